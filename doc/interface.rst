@@ -1,0 +1,160 @@
+.. ============================================================================
+.. interface.rst
+.. Reddingite-EQ ports, registers and handshake
+.. ============================================================================
+
+=============================
+Reddingite-EQ Interface
+=============================
+
+1 Ports
+=======
+
+1.1 Top
+-------
+
+The top ports of ``eq_top`` are listed in this table, grouped by interface.
+Widths are for ``TAPS`` = 7 where they depend on it.
+
+================ ===== ====== ======== ==========================================
+Port             Dir   Width  Clock    Function
+================ ===== ====== ======== ==========================================
+core_clk         in    1               core clock, 1.0368 GHz
+core_rst_n       in    1               core reset, active low, asynchronous
+adc_valid        in    1      core_clk block of samples present
+adc_data         in    288    core_clk sample i in bits 6i+5 to 6i, 0 earliest
+dec_valid        out   1      core_clk block of decisions present
+dec_hard         out   48     core_clk hard bit of output n in bit n
+dec_soft         out   144    core_clk soft value of output n in bits 3n+2 to 3n
+reg_clk          in    1               register clock, 200 MHz
+reg_rst_n        in    1               register reset, active low, asynchronous
+reg_req          in    1      reg_clk  request, four-phase
+reg_write        in    1      reg_clk  1 for a write, 0 for a read
+reg_addr         in    8      reg_clk  register address
+reg_wdata        in    32     reg_clk  write data
+reg_ack          out   1      reg_clk  acknowledge, four-phase
+reg_rdata        out   32     reg_clk  read data, valid while reg_ack is high
+test_mode        in    1               1 in scan test, 0 in service
+scan_en          in    1      core_clk scan shift enable
+scan_in          in    40     core_clk scan chain inputs
+scan_out         out   40     core_clk scan chain outputs
+================ ===== ====== ======== ==========================================
+
+Edges: clock, reset, ADC ports on the west edge centred on the spine; decoder
+ports on the east edge centred on the spine; register and test ports on the
+south edge at the centre channel.
+
+1.2 Tile
+--------
+
+The ports of ``eq_tile`` are listed in this table. Every input is captured in
+a register at the pin edge, and every output comes from a register there. All
+pins lie on the long edge that faces the spine.
+
+================ ===== ============= ==========================================
+Port             Dir   Width         Function
+================ ===== ============= ==========================================
+core_clk         in    1             core clock
+core_rst_n       in    1             core reset, synchronous, active low
+win_valid        in    1             window valid
+win_data         in    6(TAPS+5)     window sample w in bits 6w+5 to 6w
+tap_value        in    8 TAPS        tap k in bits 8k+7 to 8k
+cfg_threshold    in    16            slicer threshold T
+cfg_level        in    16            outer target level L
+cfg_soft_shift   in    4             soft-value shift S
+sym_valid        out   1             decisions valid
+sym_hard         out   6             hard bit of output i in bit i
+sym_soft         out   18            soft value of output i in bits 3i+2 to 3i
+grad_valid       out   1             gradient valid
+grad_data        out   9 TAPS        gradient of tap k in bits 9k+8 to 9k
+test_mode        in    1             test mode (not read inside the tile)
+scan_en          in    1             scan shift enable
+scan_in          in    4             scan chain inputs
+scan_out         out   4             scan chain outputs
+================ ===== ============= ==========================================
+
+The top connects tile ``t`` to samples ``6t`` to ``6t+5`` and to scan chains
+``4t`` to ``4t+3``. Tile ``2c`` is the north tile of column ``c`` and tile
+``2c+1`` the south tile.
+
+2 Register map
+==============
+
+Addresses are word addresses. Every access is acknowledged. A read of an
+unmapped address returns zero and a write to it is ignored. Unused bits read
+as zero. The registers are listed in this table.
+
+======== ========== ===== ============ ==========================================
+Address  Name       Type  Reset        Fields
+======== ========== ===== ============ ==========================================
+0x00     ID         RO    0x4551_01NN  [7:0] TAPS, [15:8] revision 1, [31:16] 0x4551
+0x01     CONTROL    RW    0x0000_0060  [0] freeze, [7:4] step, [11:8] leak_shift
+0x02     THRESHOLD  RW    0x0000_0200  [15:0] slicer threshold T
+0x03     LEVEL      RW    0x0000_0400  [15:0] outer target level L
+0x04     SOFT       RW    0x0000_0006  [3:0] soft-value shift S
+0x10+k   TAP k      RW    see below    [19:0] accumulator of tap k
+======== ========== ===== ============ ==========================================
+
+A read of TAP k returns the accumulator ``a(k)``, sign-extended to 32 bits.
+Its tap value is bits [19:12]. A write presets the accumulator with bits
+[19:0] of the write data. The reset value is ``0x0004_0000`` (tap +64) for tap
+``(TAPS-1)/2`` and zero for the others. Addresses 0x10 + ``TAPS`` and above are
+unmapped.
+
+freeze stops every accumulator update, leak included. ``step`` scales the block
+gradient as ``(G * 64) >>> step``. ``leak_shift`` of zero turns the leak off.
+The meaning of each setting is given in the specification (Reddingite-EQ
+Equalizer Specification, section 2).
+
+3 Register handshake
+====================
+
+The register port uses a four-phase handshake on reg_clk.
+
+1. The host raises ``reg_req`` with ``reg_addr``, ``reg_write`` and
+   ``reg_wdata`` stable, and holds them until ``reg_ack`` rises.
+2. The block makes the access and raises ``reg_ack``. ``reg_rdata`` is valid
+   while ``reg_ack`` is high, and is zero otherwise. For a write it is zero.
+3. The host lowers ``reg_req``.
+4. The block lowers ``reg_ack`` at the first reg_clk edge that sees ``reg_req``
+   low. The host must wait for ``reg_ack`` low before the next request.
+
+The bridge takes a request only when it is idle: no acknowledge pending in the
+core domain and ``reg_ack`` low. A request raised earlier waits, and the host
+sees only a later ``reg_ack``. In zero-delay simulation, the access is made at
+the third rising core_clk edge after the reg_clk edge that takes the request,
+and ``reg_ack`` rises at the third rising reg_clk edge after the access. In
+silicon either count can be one more, because each crosses a synchronizer.
+
+4 Outcomes of meeting requests
+==============================
+
+The cases in which two requests or events meet on one register or resource,
+and their outcomes, are given in this table.
+
+================================== =============================================
+Case                               Outcome
+================================== =============================================
+Preset of tap k and an update      The preset wins. The update of tap k in that
+of a(k) at the same edge           cycle is lost, and other taps update.
+Write and read of one register     Cannot meet: one request is in flight at a
+                                   time.
+Request while the core is in reset Not acknowledged until the core reset ends.
+                                   The access is then made.
+Core reset in mid-transfer         The request completes exactly once. Its access
+                                   is made before the reset (its effect is then
+                                   cleared by the reset) or after the reset ends.
+                                   A request already acknowledged is not
+                                   repeated, and no later request is
+                                   acknowledged by it.
+reg_clk reset in mid-transfer      reg_ack and reg_rdata go low. The access may
+                                   still be made in the core domain. No request
+                                   is taken until the core has finished it.
+Request at the first edge after    Held off by the reset hold (32 core cycles,
+a reset ends                       8 reg_clk cycles), then made as normal.
+Write to CONTROL, THRESHOLD,       The new value is used from the cycle after
+LEVEL or SOFT during traffic       the access edge; see the specification,
+                                   section 3, for the block it first applies to.
+Block at the first edge after      Ignored until the 41st rising core_clk edge
+core_rst_n rises                   after core_rst_n rises.
+================================== =============================================

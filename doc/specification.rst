@@ -1,0 +1,370 @@
+.. ============================================================================
+.. specification.rst
+.. Reddingite-EQ specification, floorplan and clocking
+.. ============================================================================
+
+========================================
+Reddingite-EQ Equalizer Specification
+========================================
+
+1 Design
+========
+
+Reddingite-EQ is the downstream duobinary equalizer of a 50G-PON ONU receiver.
+The ADC interface delivers a block of 48 six-bit samples in every cycle of
+core_clk (1.0368 GHz, 49.7664 Gbaud). A feed-forward equalizer (FFE) with
+``TAPS`` 8-bit taps shapes the band-limited channel to the 1+D duobinary
+target. Every equalized sample is sliced against two thresholds into one of
+three levels, and the bit is recovered by modulo-2 decoding, because the OLT
+precodes the downstream. A 3-bit soft value gives the distance to the nearest
+threshold. Hard bits and soft values go to the LDPC decoder, 48 of each per
+cycle, with no stall.
+
+The taps adapt by sign-error block LMS. Each block of 48 outputs contributes
+one gradient, which updates leaky 20-bit accumulators once per block. All state
+is held in flip-flops. The design has no macros of the kit.
+
+The design is built as eight identical hardened tiles (``eq_tile``) and a top
+(``eq_top``). Each tile equalizes six consecutive samples of the block. The top
+registers the samples, sums the gradients, holds the accumulators and the
+register block, and assembles the output.
+
+``TAPS`` is a constant of ``eq_pkg``. The accepted range is 5 to 9, and the
+value is set from the first synthesis (see ``runs/``). This document uses
+``TAPS`` for it and gives the figures for ``TAPS`` = 7 where a number is needed.
+
+2 Function
+==========
+
+2.1 Samples and window
+----------------------
+
+Samples are signed 6-bit values (-32 to +31). Sample ``i`` of a block is
+``adc_data[6i+5:6i]``, and sample 0 is the earliest. The top keeps the last
+``TAPS`` - 1 samples of the previous valid block as history. The history is
+cleared to zero by the core reset and changes only when a valid block is taken.
+
+Tile ``t`` (0 to 7) produces outputs ``6t`` to ``6t+5``. Its window holds
+``WINDOW`` = ``TAPS`` + 5 samples. Window sample ``w`` is block sample
+``6t + w - (TAPS - 1)``, where a negative index means the history sample of
+that age (-1 is the last sample of the previous valid block).
+
+2.2 Equalizer
+-------------
+
+Output ``n`` of a block is
+
+.. code-block:: text
+
+   y(n) = sum over k = 0 .. TAPS-1 of c(k) * x(n - k)
+
+with ``x(n - k)`` taken from the window as above and ``c(k)`` the signed 8-bit
+tap. Products are formed by plain two's-complement partial-product arrays
+without Booth recoding. One partial-product row is formed for each sample bit,
+and the row of the sample's sign bit has negative weight. All products of one
+output are reduced in a single carry-save tree, and one carry-propagate adder
+forms ``y``. ``y`` is a signed 17-bit value.
+
+2.3 Slicer, decoder and soft value
+----------------------------------
+
+The slicer uses the threshold ``T`` and the outer target level ``L``, both
+unsigned 16-bit settings, and the soft-value shift ``S`` (0 to 15). With
+``dp = y - T`` and ``dm = y + T`` (signed 18-bit):
+
+.. code-block:: text
+
+   level = +1            if dp >= 0
+   level = -1            if dm <  0
+   level =  0            otherwise
+   hard  = 1             if level = 0, else 0
+   d     = |dp|          if y >= 0, else |dm|
+   soft  = min(7, d >> S)
+   e_neg = y < L         if level = +1
+   e_neg = y < 0         if level =  0
+   e_neg = y < -L        if level = -1
+
+The middle level decodes to 1 and the outer levels to 0, as the precoded
+duobinary code requires. ``e_neg`` is the sign of the slicer error
+``y - level * L``. A zero error counts as positive.
+
+2.4 Gradient
+------------
+
+Each tile forms, for every tap ``k``, the sign-error gradient over its six
+outputs of a block:
+
+.. code-block:: text
+
+   g(t, k) = sum over i = 0 .. 5 of s(6t + i) * x(6t + i - k)
+   s(n)    = -1 if e_neg(n), else +1
+
+``g`` is a signed 9-bit value (-192 to +192). The top adds the two tiles of a
+column (10 bits) and then the four columns, which gives the block gradient
+``G(k)`` (12 bits, -1536 to +1536).
+
+2.5 Tap accumulators
+--------------------
+
+Each tap has a signed 20-bit accumulator ``a(k)``. The tap is its upper eight
+bits, ``c(k) = a(k)[19:12]``. For every valid block gradient, unless freeze is
+set, the accumulator is updated in one cycle:
+
+.. code-block:: text
+
+   delta  = (G(k) * 64) >>> step
+   leak   = 0 if leak_shift = 0, else a(k) >>> leak_shift
+   a(k)  <= saturate20(a(k) - leak - delta)
+
+``>>>`` is an arithmetic shift, which rounds towards minus infinity.
+``saturate20`` limits the result to -524288 and +524287. ``step`` and
+``leak_shift`` are 4-bit fields of the control register. With ``step`` = 6 one
+unit of the block gradient moves the accumulator by one, which is 1/4096 of a
+tap step.
+
+A preset written to a tap register loads ``a(k)`` with the written 20-bit
+value. A preset made in the same cycle as an update wins, and that update is
+lost for that tap.
+
+The core reset loads the main tap ``a(MAIN_TAP)`` with ``64 * 4096`` and every
+other accumulator with zero, where ``MAIN_TAP = (TAPS - 1) / 2``. With the reset
+threshold (512) and level (1024), an input of more than 8 in magnitude then
+reaches an outer level, so adaptation can leave the reset taps. Zero taps would
+hold every output at the middle level, and sign-error adaptation would then
+keep them at zero.
+
+2.6 Output
+----------
+
+``dec_hard[n]`` is the hard bit of output ``n`` and ``dec_soft[3n+2:3n]`` its
+soft value. ``dec_valid`` marks a block. Data outputs are zero while their
+valid is low, at the top's ports and at the tile's output ports.
+
+3 Pipeline and latency
+======================
+
+Every stage carries a valid bit. A block with ``adc_valid`` low produces no
+output, contributes no gradient and leaves the history unchanged. Registers are
+named below by the cycle in which they hold a block, counted from the window
+register (cycle 0). The figures are for zero-delay simulation, counted in
+rising edges of core_clk.
+
+The stages of one block are listed in this table.
+
+===== ========== ================= ============================================
+Cycle Register   Location          Work ahead of the register
+===== ========== ================= ============================================
+-1    I input    top, west         none (adc_data and adc_valid)
+0     W window   tile, pin edge    window from I and the history
+1     M sums     tile              partial products and carry-save tree
+2     Y compare  tile              carry-propagate add and five compares
+3     D decision tile, pin edge    level, bit, soft value, error sign
+4     O output   top, east         none (dec_* ports)
+4     G gradient tile, pin edge    ``TAPS`` sums of six signed samples
+5     C column   top, each column  north plus south tile
+6     S total    top, centre       sum of four columns
+7     A acc      top, centre       scale, leak, add and saturate
+8     B bcast    top, each column  none
+9     T tap      tile, pin edge    none
+10    M          tile              first product that uses the new tap
+===== ========== ================= ============================================
+
+The fixed latencies follow from the table:
+
+- A block on ``adc_data`` at rising edge ``e`` is in I after ``e`` and in W
+  after ``e+1``.
+- Its outputs appear on ``dec_*`` after edge ``e+5``, so the port latency is
+  five cycles.
+- The coefficient loop is 10 cycles (limit 15). A block in W after edge ``n``
+  changes the accumulators at edge ``n+7``, and the product registers loaded at
+  edge ``n+10`` are the first that use the new taps.
+- A block in W after edge ``n`` is multiplied with the taps that the
+  accumulators held after edge ``n-2``.
+- It is sliced with the threshold, level and soft shift that the register
+  block held after edge ``n-1``. The settings pass one broadcast register and
+  the tile's input register, and the soft shift is delayed once more inside
+  the tile so that all three apply to the same block.
+
+A stage added for timing closure is added for every tile, so that all 48
+outputs of a block use the same taps. Such a change moves the figures above,
+and this section is then updated with the model and the testbench.
+
+4 Register access and crossings
+===============================
+
+The register port is in the reg_clk domain (200 MHz) and the register block in
+the core domain. The ports, the register map and the handshake are given in
+the interface document (Reddingite-EQ Interface, sections 2 and 3). This
+section states how a request crosses the clocks.
+
+A request is taken at the rising reg_clk edge ``R`` at which ``reg_req`` is
+high and the bridge is idle. The address, write flag and write data are held
+in the reg_clk domain until the request is acknowledged. The request level
+passes a two-stage synchronizer into the core domain. The access is made at the
+third rising core_clk edge after ``R``: a write changes the register at that
+edge, and a read captures the register's value from before that edge. The
+acknowledge level passes a two-stage synchronizer back, and ``reg_ack`` rises
+at the third rising reg_clk edge after the access, with ``reg_rdata``. These
+figures hold in zero-delay simulation. In silicon each synchronizer can take
+one cycle more, so the access can move by one core cycle and ``reg_ack`` by one
+reg_clk cycle.
+
+Only one request is in flight at a time, so a write and a read never meet. A
+preset and an accumulator update can meet, and the preset wins (section 2.5).
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The design has two clocks and two modes, listed in this table.
+
+========= ========================== =========== ================================
+Clock     Period, func               Period,     Domain
+                                     shift
+========= ========================== =========== ================================
+core_clk  0.9645 ns (1.0368 GHz)     10 ns       datapath, tiles, register block
+reg_clk   5.0 ns, asynchronous       10 ns       register port side of the bridge
+========= ========================== =========== ================================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps for both clocks in both
+modes. In mode func, scan_en and test_mode are held at 0, and core_clk and
+reg_clk are unrelated. In mode shift, test_mode is held at 1 and scan_en is a
+timed input with the shift port budget. Capture is timed in func.
+
+5.2 Resets
+----------
+
+Each domain has an active-low reset port. Its assertion is asynchronous at the
+port. A reset synchronizer of two asynchronously cleared flip-flops followed by
+two plain flip-flops makes both edges synchronous before the reset branches.
+These first two stages are the only flip-flops with an asynchronous clear. In
+test_mode the synchronizer is bypassed and the port drives the reset directly.
+
+The core reset is held for ``CORE_RESET_HOLD`` = 32 core cycles after the
+synchronizer releases it, and is then distributed through a registered pipeline
+of ``RESET_DEPTH`` = 4 stages to the tiles and to the top's own logic, so that
+the whole core domain leaves reset at the same edge. The last of these stages
+in a tile is its own input register. The reg_clk reset is held for
+``REG_RESET_HOLD`` = 8 reg_clk cycles after its synchronizer releases it. The
+holds make every reset at least 24 core cycles long, so that a request that
+the bridge has withdrawn is seen as withdrawn before the core leaves reset.
+
+In zero-delay simulation, with core_rst_n rising between two core_clk edges,
+the first block taken is the one on ``adc_data`` at the 41st rising edge after
+core_rst_n rises. Blocks before it are ignored.
+
+5.3 Reset of one domain alone
+-----------------------------
+
+A reset of one domain leaves the other running.
+
+- Core reset: the history, all valids, the accumulators (to the reset taps),
+  the register block and the core side of the bridge return to their reset
+  state. Samples are ignored and no request is acknowledged until the reset
+  ends. A request in flight is completed exactly once, with one rise of
+  ``reg_ack``: its access is made before the reset (and its effect then cleared)
+  or after the reset ends. A request that was acknowledged just before the reset
+  is not repeated.
+- reg_clk reset: the bridge's reg_clk side returns to idle with ``reg_ack`` and
+  ``reg_rdata`` low. A request taken before the reset may still be made in the
+  core domain. The bridge takes no new request until the core side has finished
+  it, so a late acknowledge never completes a later request.
+
+6 Floorplan
+===========
+
+6.1 Tile
+--------
+
+The tile is a rectangle of aspect ratio 1:2, placed with its long edge
+horizontal and facing the spine. Utilization is the placed standard-cell area
+(taps included, fill and decap excluded) over the core area less the keep-out,
+and the target is 52%. The outline is set from the first synthesized and placed
+area (``runs/``).
+
+A 16 x 16 um keep-out lies at the outer corner away from the spine and away
+from the west end. It holds no cell and no signal wire on M1 to M4. M5 to M7
+supply straps cross it. All pins lie on the long edge facing the spine, in
+sample order. The six output slices stand side by side along that edge in
+sample order, and the slice beside the keep-out is widened so that every slice
+has the same free area. Tile signals use M1 to M6.
+
+6.2 Top
+-------
+
+The top places two rows of four tiles around a horizontal spine. The north row
+is placed R0 and the south row MX, so that both rows face the spine and both
+rows' keep-outs lie at the outer edge. Tile ``2c`` (north) and tile ``2c+1``
+(south) form column ``c`` and hold samples ``12c`` to ``12c+11``. Channels
+between tile columns are at most 12 um wide. The sample input lies at the west
+end of the spine, the output assembly at the east end, and the gradient sum,
+accumulators and register block at the centre. The register and test ports
+enter at the south edge in the centre channel. Top signals use M1 to M7.
+
+7 Power grid and IR drop
+========================
+
+The top grid is M8 and M9, fed by VDD and VSS bumps on a 48 um array over the
+whole die, alternating between VDD and VSS along each row and column. Each bump
+is modelled as a 16 um feed area on the M9 straps under it. M8 and M9 carry no
+signals and form a dense mesh. Each tile has M1 and M2 rails, M5 and M6 straps,
+and M7 straps that are its supply pins. The top's M8 straps cross the tile M7
+straps with vias.
+
+The static drop limit of the requirements is 3% per rail at 1.25 times the
+power-virus power, which is 2.4% at that power. It is split 0.6% for the tile
+(pins to cells) and 1.8% for the top (bumps to the tile pins).
+
+8 Timing budgets
+================
+
+Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
+Port budgets count from the mean clock arrival at the registers. Every port is
+driven by BUFx2_ASAP7_75t_R and every output drives 5 fF. The top's port
+budgets are given in this table.
+
+============ ====== ================ =================
+Ports        Mode   Input (min, max) Output (min, max)
+============ ====== ================ =================
+adc_*        func   0, 0.385 ns
+dec_*        func                    0, 0.435 ns
+reg_*        func   0, 2.5 ns        0, 2.5 ns
+every port   shift  0, 3.0 ns        0, 3.0 ns
+============ ====== ================ =================
+
+At the tile boundary the tile owns 25% of the period on each side (241 ps) and
+the top 75% (723 ps). The tile's input delay is therefore 723 ps and its output
+delay 723 ps, both against the mean clock arrival.
+
+9 Test
+======
+
+The design is full scan with clock gating. Flip-flops are swapped to scan
+flip-flops after the floorplan and stitched by location after global
+placement. Each tile has four chains. The top has up to eight chains of its
+own, none longer than the longest tile chain, and the 32 tile chains pass to
+top ports. Chain ``j`` of tile ``t`` is ``scan_in[4t+j]`` to
+``scan_out[4t+j]``, and the top's own chains use ``scan_in[32+j]``. The clock
+gates take scan_en on their test-enable pin. No chain ends on a synchronizer's
+first stage.
+
+10 Verification
+===============
+
+10.1 Power virus
+----------------
+
+The workload run of the testbench is the power virus. Samples are +31 or -32
+with random sign, at full rate. Every tap is preset to +127, because a +127 tap
+switches 42 of the 48 partial-product bits of a product where a -128 tap
+switches 6. Adaptation is on with the smallest step, and the threshold and
+level are set so that decisions, bits and soft values keep switching. A second
+run with mixed +127 and -128 taps gives the comparison.
+
+The datapath flip-flops are those that carry samples or values computed from
+them in each cycle: the top's input, history and window-side registers, the
+tile window, delay line, carry-save, compare, decision, symbol and gradient
+registers, and the top's column, total and output registers. At least 40% of
+them must toggle per cycle in the workload run.
