@@ -14,7 +14,7 @@ Reddingite-EQ Interface
 -------
 
 The top ports of ``eq_top`` are listed in this table, grouped by interface.
-Widths are for ``TAPS`` = 7 where they depend on it.
+Widths are for ``TAPS`` = 9 where they depend on it.
 
 ================ ===== ====== ======== ==========================================
 Port             Dir   Width  Clock    Function
@@ -87,7 +87,7 @@ as zero. The registers are listed in this table.
 ======== ========== ===== ============ ==========================================
 Address  Name       Type  Reset        Fields
 ======== ========== ===== ============ ==========================================
-0x00     ID         RO    0x4551_01NN  [7:0] TAPS, [15:8] revision 1, [31:16] 0x4551
+0x00     ID         RO    0x4551_0109  [7:0] TAPS, [15:8] revision 1, [31:16] 0x4551
 0x01     CONTROL    RW    0x0000_0060  [0] freeze, [7:4] step, [11:8] leak_shift
 0x02     THRESHOLD  RW    0x0000_0200  [15:0] slicer threshold T
 0x03     LEVEL      RW    0x0000_0400  [15:0] outer target level L

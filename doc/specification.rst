@@ -29,9 +29,10 @@ The design is built as eight identical hardened tiles (``eq_tile``) and a top
 registers the samples, sums the gradients, holds the accumulators and the
 register block, and assembles the output.
 
-``TAPS`` is a constant of ``eq_pkg``. The accepted range is 5 to 9, and the
-value is set from the first synthesis (see ``runs/``). This document uses
-``TAPS`` for it and gives the figures for ``TAPS`` = 7 where a number is needed.
+``TAPS`` is a constant of ``eq_pkg``. The accepted range is 5 to 9. It is 9,
+set from the first synthesis so that the design comes nearest the planned
+212,000 placed cells (``runs/taps.rst``). This document uses ``TAPS`` for it
+and gives the figures for ``TAPS`` = 9 where a number is needed.
 
 2 Function
 ==========

@@ -6,7 +6,7 @@
 package eq_pkg;
 
   // Equalizer size
-  localparam int TAPS         = 7;
+  localparam int TAPS         = 9;
   localparam int MAIN_TAP     = (TAPS - 1) / 2;
 
   // Block and tile geometry

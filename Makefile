@@ -1,0 +1,96 @@
+# =============================================================================
+# Makefile
+# Reddingite-EQ synthesis, layout, checks and sign-off
+# =============================================================================
+
+include tools/tools.mk
+
+BUILD        := build
+PYTHON       ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+TILE_RTL := $(shell $(PYTHON) scripts/design_files.py designs/eq_tile.json files)
+TOP_RTL  := $(shell $(PYTHON) scripts/design_files.py designs/eq_top.json files)
+
+STAMP := scripts/stamp.sh
+
+.PHONY: all synth tile-place top-place bench early floorplan-check equiv ci signoff clean FORCE
+FORCE:
+
+all: tile-place top-place
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+TILE_SYNTH := $(BUILD)/eq_tile/synth/eq_tile.v
+TOP_SYNTH  := $(BUILD)/eq_top/synth/eq_top.v
+
+synth: $(TILE_SYNTH) $(TOP_SYNTH)
+
+$(BUILD)/stamps/tile-synth: FORCE
+	@$(STAMP) $@ $(TILE_RTL) tools/synth.tcl constraints/eq_tile/flow.sdc
+
+$(TILE_SYNTH): $(BUILD)/stamps/tile-synth
+	@mkdir -p $(@D)
+	printf '%s\n' $(TILE_RTL) > $(@D)/files.f
+	$(SYNTHESIZE) eq_tile $(@D) constraints/eq_tile/flow.sdc $(@D)/files.f "" "" > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+
+$(BUILD)/stamps/top-synth: FORCE
+	@$(STAMP) $@ $(TOP_RTL) tools/synth.tcl constraints/eq_top/flow.sdc
+
+$(TOP_SYNTH): $(BUILD)/stamps/top-synth
+	@mkdir -p $(@D)
+	printf '%s\n' $(TOP_RTL) > $(@D)/files.f
+	$(SYNTHESIZE) eq_top $(@D) constraints/eq_top/flow.sdc $(@D)/files.f "eq_tile" "" > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+
+# =============================================================================
+# Layout stages
+# =============================================================================
+
+# Each stage reads the database of the one before and writes its own. A stage
+# is redone when its database input or the content of its scripts changes.
+TILE_LAYOUT := $(BUILD)/eq_tile/layout
+TILE_FLOW   := flow/eq_tile/settings.tcl flow/eq_tile/load.tcl constraints/eq_tile/flow.sdc
+TILE_ENV    := NETLIST=$(abspath $(TILE_SYNTH)) SDC=$(abspath constraints/eq_tile/flow.sdc) OUT=$(abspath $(TILE_LAYOUT))
+
+# stage(level, layout folder, stage, script, previous database, common files, environment)
+define stage
+$(BUILD)/stamps/$(1)-$(3): FORCE
+	@$$(STAMP) $$@ $(4) $(6)
+
+$(2)/$(3).odb: $(5) $(BUILD)/stamps/$(1)-$(3)
+	@mkdir -p $(2)
+	$(7) $$(PNR) -log $(2)/$(3).log $(4) > /dev/null 2>&1 || { tail -30 $(2)/$(3).log; exit 1; }
+endef
+
+$(eval $(call stage,eq_tile,$(TILE_LAYOUT),1_floorplan,flow/eq_tile/floorplan.tcl,$(TILE_SYNTH),$(TILE_FLOW),$(TILE_ENV)))
+$(eval $(call stage,eq_tile,$(TILE_LAYOUT),2_pdn,flow/eq_tile/pdn.tcl,$(TILE_LAYOUT)/1_floorplan.odb,$(TILE_FLOW),$(TILE_ENV)))
+$(eval $(call stage,eq_tile,$(TILE_LAYOUT),3_scan_swap,flow/eq_tile/scan_swap.tcl,$(TILE_LAYOUT)/2_pdn.odb,$(TILE_FLOW),$(TILE_ENV)))
+$(eval $(call stage,eq_tile,$(TILE_LAYOUT),4_place,flow/eq_tile/place.tcl,$(TILE_LAYOUT)/3_scan_swap.odb,$(TILE_FLOW),$(TILE_ENV)))
+$(eval $(call stage,eq_tile,$(TILE_LAYOUT),5_scan_stitch,flow/eq_tile/scan_stitch.tcl,$(TILE_LAYOUT)/4_place.odb,$(TILE_FLOW),$(TILE_ENV)))
+$(eval $(call stage,eq_tile,$(TILE_LAYOUT),6_legalize,flow/eq_tile/legalize.tcl,$(TILE_LAYOUT)/5_scan_stitch.odb,$(TILE_FLOW),$(TILE_ENV)))
+
+tile-place: $(TILE_LAYOUT)/6_legalize.odb
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+SIGNOFF_OUT := $(BUILD)/signoff
+
+bench:
+	signoff run signoff/eq_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eq_tile.bench
+	signoff run signoff/eq_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eq_top.bench
+
+floorplan-check: $(TILE_LAYOUT)/6_legalize.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(TILE_LAYOUT)/6_legalize.def \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  --settings flow/eq_tile/settings.tcl
+
+clean:
+	rm -rf $(BUILD)/eq_tile $(BUILD)/eq_top $(BUILD)/stamps $(SIGNOFF_OUT)

@@ -1,0 +1,80 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings against the plan and their cover
+.. ============================================================================
+
+===============================
+Reddingite-EQ Design Review
+===============================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by reading
+alone, and a second set of cases was raised against the plan later. Each
+finding below names the failing case, its severity, the change made, and the
+test or run that covers it. Bench runs are named by their plusargs
+(``test=NAME``). The state of each cover is given in the status column of
+section 2.
+
+The findings and their fixes are listed in this table.
+
+===== ======== ================================== ================================== ===================================
+ID    Severity Failing case                       Fix                                Cover
+===== ======== ================================== ================================== ===================================
+R1    medium   A tap preset enters at the         The loop delay (10 cycles) is a    ``test=loop`` prints
+               accumulator, so a loop figure from constant of the specification and  ``FIGURE loop_cycles`` and fails
+               a preset counts only A to M.       the model, and is measured end to  unless it equals 10 (limit 15).
+                                                  end from one non-zero block.
+R2    medium   Booth recoding of full-magnitude   Plain two's-complement arrays, one ``test=workload`` against
+               taps leaves most rows idle, so the row per sample bit.                ``test=traffic`` power, recorded in
+               virus would draw less than                                            ``runs/``.
+               ordinary traffic.
+R3    medium   All taps at -128 cap the flop      Virus with switching decisions,    Toggle-rate script on the
+               toggle rate near 34%.              stated set of datapath flops.      workload activity, at least 40%.
+R4    medium   A write that clears freeze lands   The access edge is specified (the  ``test=registers`` writes step,
+               in one of two core cycles, so the  third core edge after the reg_clk  freeze, levels and presets during
+               model and RTL part.                edge that takes the request) and   traffic against the model.
+                                                  the model applies it there.
+R5    high     Asynchronously reset flops have no Synchronous reset everywhere but   Floorplan and scan script (every
+               scan twin, so the loop would leave the reset synchronizer's first two flop outside the synchronizers on
+               the chains.                        stages.                            a chain), scan shift simulation.
+R6    high     scan_en held at 0 and 1 is never   Mode shift holds only test_mode;   ``signoff run`` timing, mode shift,
+               timed.                             scan_en is timed in shift.         at both levels.
+R7    medium   The top leaves reset before the    Equal-depth reset pipeline; the    ``test=core_reset`` sends a block
+               tiles, so a block can be accepted  first block taken is at the 41st   and an access in the first cycle
+               and lost.                          core edge after core_rst_n rises.  after core_rst_n rises.
+R8    medium   A reset in mid-handshake sends a   No flop that feeds a synchronizer  ``test=core_reset``,
+               runt pulse into a synchronizer.    is cleared asynchronously; the     ``test=reg_reset``; crossings
+                                                  acknowledge never rises in reset.  check of ``signoff run``.
+R9    medium   The history is not reset, so the   History resets to zero.            Four-state reset simulation; gate
+               first block reads unknown values.                                     runs from random starts.
+R10   medium   The top's IR share is too small    Split 0.6% tile and 1.8% top,      ``signoff run`` ir at both levels;
+               for the bump pattern.              dense M8/M9 mesh, pad-sized feeds. script that adds the two levels.
+R11   medium   Cell area was estimated 35% high,  Tile outline from the first        Utilization script on the placed
+               so the tile would sit near 39%.    synthesis and placement.           tile, 52%.
+R12   medium   The slice beside the keep-out is   That slice is widened so that      Placement density and IR maps of
+               the densest spot.                  every slice has the same free      the tile in ``runs/``.
+                                                  area.
+S1    medium   A -128 tap switches 6 of 48        The virus presets every tap to     ``test=workload`` (all +127) and
+               partial-product bits, so mixed     +127; the mixed run is kept for    ``test=virus_mixed``; the higher
+               taps understate IR drop.           comparison.                        activity drives IR.
+S2    high     Zero reset taps hold every output  The main tap resets to +64, which  ``test=converge`` from reset on a
+               at the middle level, and           reaches the outer levels with the  band-limited channel, checking the
+               adaptation cannot leave zero.      reset threshold and level.         recovered bits.
+S3    high     After a core reset alone, a        reg_ack is held in the reg_clk     ``test=core_reset`` cases with
+               repeated old acknowledge can       domain until reg_req falls; the    reg_ack high at the reset and with
+               complete the next request.         internal request is withdrawn at   reg_req falling as the core leaves
+                                                  the acknowledge; the core reset is reset.
+                                                  held 32 cycles.
+S4    medium   The asynchronous assertion of the  Two plain flops after the          Crossings check (reset scheme);
+               reset is sampled by ordinary       asynchronously cleared stages in   ``test=core_reset`` in mid-traffic.
+               flops, so one tile can enter reset each domain; the reset branches
+               a cycle early.                     only after them.
+===== ======== ================================== ================================== ===================================
+
+2 Status
+========
+
+The status of each cover is kept in the README's table of results and in
+``signoff/pending``. A cover that has not run is listed there as open.

@@ -1,0 +1,37 @@
+# =============================================================================
+# eq_tile.toml
+# Sign-off configuration of the equalizer tile
+# =============================================================================
+
+include = "signoff/eq_tile.limits.toml"
+design  = "designs/eq_tile.json"
+
+[files]
+synth = "build/eq_tile/synth/eq_tile.v"
+def   = "build/eq_tile/final/eq_tile.def"
+gds   = "build/eq_tile/final/eq_tile.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/eq_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/eq_tile/shift.sdc"]
+
+# Scan added after synthesis
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Test mode is a port of every partition but has no reader inside the tile
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile has no reset synchronizer or test multiplexer; the port keeps the tile's pin list equal to the top's test ports"
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,55 @@
+# =============================================================================
+# eq_top.toml
+# Sign-off configuration of the top level
+# =============================================================================
+
+include = "signoff/eq_top.limits.toml"
+design  = "designs/eq_top.json"
+patience = 3
+
+[files]
+synth = "build/eq_top/synth/eq_top.v"
+def   = "build/eq_top/final/eq_top.def"
+gds   = "build/eq_top/final/eq_top.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/eq_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/eq_top/shift.sdc"]
+
+# Hardened tile
+[[macro]]
+name = "eq_tile"
+lef  = "build/eq_tile/views/eq_tile.lef"
+gds  = "build/eq_tile/final/eq_tile.gds"
+lib  = { slow = "build/eq_tile/views/eq_tile_SS.lib", typical = "build/eq_tile/views/eq_tile_TT.lib", fast = "build/eq_tile/views/eq_tile_FF.lib" }
+
+# Scan added after synthesis
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own flip-flops are swapped to scan flip-flops after the floorplan and stitched after global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "reg_rst_n"]
+reason = "asynchronous reset ports, each released through its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_bridge.request_level", "u_reg_bridge.ack_level"]
+reason = "request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge.held_write", "u_reg_bridge.held_addr", "u_reg_bridge.held_wdata", "u_reg_bridge.read_hold"]
+reason = "request fields and read data are held stable while the request or acknowledge level that qualifies them is high"
+
+[power]
+workload = "test=workload"
