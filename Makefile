@@ -15,7 +15,7 @@ TOP_RTL  := $(shell $(PYTHON) scripts/design_files.py designs/eq_top.json files)
 
 STAMP := scripts/stamp.sh
 
-.PHONY: all synth tile-place top-place bench early floorplan-check equiv ci signoff clean FORCE
+.PHONY: all synth tile-place tile-views top-place bench early floorplan-check equiv ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -75,6 +75,41 @@ $(eval $(call stage,eq_tile,$(TILE_LAYOUT),5_scan_stitch,flow/eq_tile/scan_stitc
 $(eval $(call stage,eq_tile,$(TILE_LAYOUT),6_legalize,flow/eq_tile/legalize.tcl,$(TILE_LAYOUT)/5_scan_stitch.odb,$(TILE_FLOW),$(TILE_ENV)))
 
 tile-place: $(TILE_LAYOUT)/6_legalize.odb
+
+# Tile views for the top, one corner a session
+TILE_VIEWS := $(BUILD)/eq_tile/views
+TILE_VIEW_STAGE ?= 6_legalize
+
+$(BUILD)/stamps/eq_tile-views: FORCE
+	@$(STAMP) $@ flow/eq_tile/views.tcl $(TILE_FLOW)
+
+$(TILE_VIEWS)/eq_tile_%.lib: $(TILE_LAYOUT)/$(TILE_VIEW_STAGE).odb $(BUILD)/stamps/eq_tile-views
+	@mkdir -p $(@D)
+	$(TILE_ENV) CORNER=$* VIEWS=$(abspath $(TILE_VIEWS)) STAGE=$(TILE_VIEW_STAGE) \
+	  $(PNR) -log $(@D)/views_$*.log flow/eq_tile/views.tcl > /dev/null 2>&1 || { tail -30 $(@D)/views_$*.log; exit 1; }
+
+$(TILE_VIEWS)/eq_tile.lef: $(TILE_VIEWS)/eq_tile_SS.lib
+
+tile-views: $(TILE_VIEWS)/eq_tile.lef $(TILE_VIEWS)/eq_tile_TT.lib $(TILE_VIEWS)/eq_tile_FF.lib
+
+# =============================================================================
+# Top layout stages
+# =============================================================================
+
+TOP_LAYOUT := $(BUILD)/eq_top/layout
+TOP_FLOW   := flow/eq_top/settings.tcl constraints/eq_top/flow.sdc $(TILE_VIEWS)/eq_tile.lef $(TILE_VIEWS)/eq_tile_SS.lib
+TOP_ENV    := NETLIST=$(abspath $(TOP_SYNTH)) SDC=$(abspath constraints/eq_top/flow.sdc) OUT=$(abspath $(TOP_LAYOUT)) \
+              TILE_LEF=$(abspath $(TILE_VIEWS)/eq_tile.lef) TILE_LIB=$(abspath $(TILE_VIEWS)/eq_tile_SS.lib) \
+              TILE_NETLIST=$(abspath $(TILE_SYNTH))
+
+$(eval $(call stage,eq_top,$(TOP_LAYOUT),1_floorplan,flow/eq_top/floorplan.tcl,$(TOP_SYNTH) $(TILE_VIEWS)/eq_tile.lef,$(TOP_FLOW),$(TOP_ENV)))
+$(eval $(call stage,eq_top,$(TOP_LAYOUT),2_pdn,flow/eq_top/pdn.tcl,$(TOP_LAYOUT)/1_floorplan.odb,$(TOP_FLOW),$(TOP_ENV)))
+$(eval $(call stage,eq_top,$(TOP_LAYOUT),3_scan_swap,flow/eq_top/scan_swap.tcl,$(TOP_LAYOUT)/2_pdn.odb,$(TOP_FLOW),$(TOP_ENV)))
+$(eval $(call stage,eq_top,$(TOP_LAYOUT),4_place,flow/eq_top/place.tcl,$(TOP_LAYOUT)/3_scan_swap.odb,$(TOP_FLOW),$(TOP_ENV)))
+$(eval $(call stage,eq_top,$(TOP_LAYOUT),5_scan_stitch,flow/eq_top/scan_stitch.tcl,$(TOP_LAYOUT)/4_place.odb,$(TOP_FLOW),$(TOP_ENV)))
+$(eval $(call stage,eq_top,$(TOP_LAYOUT),6_legalize,flow/eq_top/legalize.tcl,$(TOP_LAYOUT)/5_scan_stitch.odb,$(TOP_FLOW),$(TOP_ENV)))
+
+top-place: $(TOP_LAYOUT)/6_legalize.odb
 
 # =============================================================================
 # Checks

@@ -121,7 +121,8 @@ def bit_index(name):
 def check_pins(design, misses, report):
     x0, y0, x1, y1 = design.die
     off_edge = []
-    for pin in design.pins.values():
+    signal_pins = [pin for pin in design.pins.values() if pin["use"] not in ("POWER", "GROUND")]
+    for pin in signal_pins:
         if pin["place"] is None:
             misses.append(f"pin {pin['name']} is not placed")
             continue
@@ -131,7 +132,7 @@ def check_pins(design, misses, report):
             off_edge.append(pin["name"])
     if off_edge:
         misses.append(f"{len(off_edge)} pins not on the bottom edge, e.g. {off_edge[:3]}")
-    report.append(f"{len(design.pins)} pins, {len(design.pins) - len(off_edge)} on the bottom edge")
+    report.append(f"{len(signal_pins)} signal pins, {len(signal_pins) - len(off_edge)} on the bottom edge")
 
     # Sample order: each bus runs west to east with its index
     for bus in ("win_data", "sym_hard", "sym_soft"):
@@ -178,6 +179,28 @@ def check_chains(design, macros, misses, report):
     if plain:
         misses.append(f"{len(plain)} flip-flops without scan, e.g. {plain[:3]}")
 
+    def next_stage(net, index):
+        """The scan input or scan_out port that a chain net reaches through buffers."""
+        found = []
+        frontier = [net]
+        visited = set()
+        while frontier:
+            current = frontier.pop()
+            if current in visited:
+                continue
+            visited.add(current)
+            for instance, pin in readers.get(current, []):
+                if instance == "PIN":
+                    if pin == f"scan_out[{index}]":
+                        found.append(("PIN", pin))
+                elif pin == "SI":
+                    found.append((instance, pin))
+                elif PASS_THROUGH.match(design.components[instance]["master"]):
+                    output = net_of.get((instance, "Y"))
+                    if output is not None:
+                        frontier.append(output)
+        return found
+
     on_chain = set()
     lengths = []
     for index in range(TILE_CHAINS):
@@ -187,29 +210,22 @@ def check_chains(design, macros, misses, report):
             misses.append(f"{port} drives nothing")
             continue
         length = 0
-        seen = set()
         ended = False
-        while net is not None and net not in seen:
-            seen.add(net)
-            nexts = [(i, p) for i, p in readers.get(net, []) if i == "PIN" or p == "SI"
-                     or PASS_THROUGH.match(design.components[i]["master"])]
-            if any(i == "PIN" and p == f"scan_out[{index}]" for i, p in nexts):
+        while net is not None:
+            stages = next_stage(net, index)
+            if len(stages) != 1:
+                misses.append(f"chain {index}: net {net} reaches {len(stages)} scan inputs")
+                break
+            instance, pin = stages[0]
+            if instance == "PIN":
                 ended = True
                 break
-            steps = [(i, p) for i, p in nexts if i != "PIN"]
-            if len(steps) != 1:
+            if instance in on_chain:
+                misses.append(f"flop {instance} on two chains")
                 break
-            instance, pin = steps[0]
-            master = design.components[instance]["master"]
-            if SCAN_FLOP.match(master):
-                if instance in on_chain:
-                    misses.append(f"flop {instance} on two chains")
-                    break
-                on_chain.add(instance)
-                length += 1
-                net = net_of.get((instance, "QN"))
-            else:
-                net = net_of.get((instance, "Y"))
+            on_chain.add(instance)
+            length += 1
+            net = net_of.get((instance, "QN"))
         if not ended:
             misses.append(f"chain {index} does not reach scan_out[{index}] (stopped after {length} flops)")
         lengths.append(length)

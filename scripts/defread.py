@@ -35,6 +35,8 @@ class Def:
     def __init__(self, path):
         with _open(path) as handle:
             text = handle.read()
+        # Section ends carry no semicolon
+        text = re.sub(r"^(\s*END\s+\w+)\s*$", r"\1 ;", text, flags=re.M)
         self.units = None
         self.die = None
         self.components = {}
@@ -93,9 +95,12 @@ class Def:
     def _pin(self, words):
         if words[0] != "-":
             raise ParseError(f"pin statement {' '.join(words[:4])}")
-        pin = {"name": words[1], "net": None, "direction": None, "layer": None, "place": None}
+        pin = {"name": words[1], "net": None, "direction": None, "layer": None, "place": None,
+               "use": "SIGNAL"}
         for index, word in enumerate(words):
-            if word == "NET":
+            if word == "USE":
+                pin["use"] = words[index + 1]
+            elif word == "NET":
                 pin["net"] = words[index + 1]
             elif word == "DIRECTION":
                 pin["direction"] = words[index + 1]

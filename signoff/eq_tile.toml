@@ -20,6 +20,24 @@ sdc  = ["constraints/eq_tile/func.sdc"]
 name = "shift"
 sdc  = ["constraints/eq_tile/shift.sdc"]
 
+# Tile port budgets: the top owns three quarters of the period on each side,
+# against the mean clock arrival (specification, section 8)
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.7234]
+output_ns = [0.0, 0.7234]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 7.5]
+output_ns = [0.0, 7.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
 # Scan added after synthesis
 [[inserted]]
 hold   = { scan_en = 0 }

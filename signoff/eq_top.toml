@@ -21,6 +21,13 @@ sdc  = ["constraints/eq_top/func.sdc"]
 name = "shift"
 sdc  = ["constraints/eq_top/shift.sdc"]
 
+# Scan ports in service carry nothing; a budget keeps every endpoint constrained
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
 # Hardened tile
 [[macro]]
 name = "eq_tile"
