@@ -54,16 +54,21 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 # own clock, so that no endpoint is left unconstrained. Chain 39 holds the
 # reg_clk flip-flops of the bridge.
 set scan_budget    300
-set core_scan_in   [get_ports -regexp {scan_in\[([0-9]|[1-2][0-9]|3[0-8])\]}]
-set core_scan_out  [get_ports -regexp {scan_out\[([0-9]|[1-2][0-9]|3[0-8])\]}]
+set reg_chain      39
+set core_scan_in   {}
+set core_scan_out  {}
+for {set chain 0} {$chain < $reg_chain} {incr chain} {
+  set core_scan_in [concat $core_scan_in [get_ports "scan_in\[$chain\]"]]
+  set core_scan_out [concat $core_scan_out [get_ports "scan_out\[$chain\]"]]
+}
 set_input_delay {*}$core_outside -max $scan_budget $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$reg_outside -max $scan_budget [get_ports {scan_in[39]}]
-set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[39]}]
-set_output_delay {*}$reg_outside -max $scan_budget [get_ports {scan_out[39]}]
-set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[39]}]
+set_input_delay {*}$reg_outside -max $scan_budget [get_ports "scan_in\[$reg_chain\]"]
+set_input_delay {*}$reg_outside -min 0 [get_ports "scan_in\[$reg_chain\]"]
+set_output_delay {*}$reg_outside -max $scan_budget [get_ports "scan_out\[$reg_chain\]"]
+set_output_delay {*}$reg_outside -min 0 [get_ports "scan_out\[$reg_chain\]"]
 
 # ------------------------------------------------------------------------------
 # reg_clk ports

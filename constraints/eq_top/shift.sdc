@@ -44,13 +44,16 @@ set reg_outside  [at_mean_arrival reg_clk]
 # ------------------------------------------------------------------------------
 
 # Chain 39 holds the reg_clk flip-flops of the bridge and shifts on reg_clk
-set core_inputs [concat [get_ports {core_rst_n adc_valid adc_data* scan_en}] \
-                   [get_ports -regexp {scan_in\[([0-9]|[1-2][0-9]|3[0-8])\]}]]
+set reg_chain 39
+set core_inputs [get_ports {core_rst_n adc_valid adc_data* scan_en}]
+set core_outputs [get_ports {dec_valid dec_hard* dec_soft*}]
+for {set chain 0} {$chain < $reg_chain} {incr chain} {
+  set core_inputs [concat $core_inputs [get_ports "scan_in\[$chain\]"]]
+  set core_outputs [concat $core_outputs [get_ports "scan_out\[$chain\]"]]
+}
 set_input_delay {*}$core_outside -max $shift_budget $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 
-set core_outputs [concat [get_ports {dec_valid dec_hard* dec_soft*}] \
-                    [get_ports -regexp {scan_out\[([0-9]|[1-2][0-9]|3[0-8])\]}]]
 set_output_delay {*}$core_outside -max $shift_budget $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
@@ -58,11 +61,13 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 # reg_clk ports
 # ------------------------------------------------------------------------------
 
-set reg_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr* reg_wdata* scan_in[39]}]
+set reg_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr* reg_wdata*}]
+set reg_inputs [concat $reg_inputs [get_ports "scan_in\[$reg_chain\]"]]
 set_input_delay {*}$reg_outside -max $shift_budget $reg_inputs
 set_input_delay {*}$reg_outside -min 0 $reg_inputs
 
-set reg_outputs [get_ports {reg_ack reg_rdata* scan_out[39]}]
+set reg_outputs [get_ports {reg_ack reg_rdata*}]
+set reg_outputs [concat $reg_outputs [get_ports "scan_out\[$reg_chain\]"]]
 set_output_delay {*}$reg_outside -max $shift_budget $reg_outputs
 set_output_delay {*}$reg_outside -min 0 $reg_outputs
 
