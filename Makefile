@@ -15,7 +15,7 @@ TOP_RTL  := $(shell $(PYTHON) scripts/design_files.py designs/eq_top.json files)
 
 STAMP := scripts/stamp.sh
 
-.PHONY: all synth tile-place tile-views top-place bench early floorplan-check equiv ci signoff clean FORCE
+.PHONY: all synth tile-place tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -121,11 +121,35 @@ bench:
 	signoff run signoff/eq_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eq_tile.bench
 	signoff run signoff/eq_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eq_top.bench
 
+# Placed tile: constraints, legality and supplies; any timing warning fails
+tile-checks: $(TILE_LAYOUT)/6_legalize.odb
+	$(TILE_ENV) $(PNR) -log $(TILE_LAYOUT)/checks.log flow/eq_tile/checks.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(TILE_LAYOUT)/checks.log; exit 1; }
+	! grep -E "WARNING (STA|ORD)-" $(TILE_LAYOUT)/checks.log | grep -v "ORD-2056"
+
+FLOORPLAN_LEFS := $(foreach vt,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
 floorplan-check: $(TILE_LAYOUT)/6_legalize.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(TILE_LAYOUT)/6_legalize.def \
-	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PYTHON) scripts/check_floorplan.py --def $(TILE_LAYOUT)/6_legalize.def $(FLOORPLAN_LEFS) \
 	  --settings flow/eq_tile/settings.tcl
+
+# The same check on a copy of the placed tile without its keep-out; it must fail
+floorplan-check-bad: $(TILE_LAYOUT)/6_legalize.odb
+	sed '/^BLOCKAGES/,/^END BLOCKAGES/d' $(TILE_LAYOUT)/6_legalize.def > $(TILE_LAYOUT)/bad_keepout.def
+	$(PYTHON) scripts/check_floorplan.py --def $(TILE_LAYOUT)/bad_keepout.def $(FLOORPLAN_LEFS) \
+	  --settings flow/eq_tile/settings.tcl
+
+# Placed tile netlist against the RTL, and a copy with one gate changed
+tile-equiv: tile-checks
+	$(PROVE) eq_tile $(TILE_LAYOUT)/6_legalize.v $(BUILD)/equiv/eq_tile_place $(BUILD)/eq_tile/synth/stages core_clk
+
+tile-equiv-bad: tile-checks
+	sed '0,/NAND2xp5_ASAP7_75t_L /s//NOR2xp33_ASAP7_75t_L /' $(TILE_LAYOUT)/6_legalize.v > $(TILE_LAYOUT)/bad_gate.v
+	! cmp -s $(TILE_LAYOUT)/6_legalize.v $(TILE_LAYOUT)/bad_gate.v
+	$(PROVE) eq_tile $(TILE_LAYOUT)/bad_gate.v $(BUILD)/equiv/eq_tile_bad $(BUILD)/eq_tile/synth/stages core_clk
+
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)/eq_tile $(BUILD)/eq_top $(BUILD)/stamps $(SIGNOFF_OUT)

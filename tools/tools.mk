@@ -22,3 +22,6 @@ SIMULATE = poppy sim
 
 # Equivalence of a netlist to the RTL
 EQUIVALENCE = eqcheck --config
+
+# Proof of a netlist against the RTL: top, netlist, folder, synthesis stages, clocks
+PROVE = tools/equiv.sh

@@ -1,0 +1,60 @@
+#!/bin/bash
+# =============================================================================
+# ci.sh
+# Checks of every landing, with a pass and fail count
+# =============================================================================
+
+set -u
+passed=0
+failed=0
+log_dir=build/ci
+mkdir -p "$log_dir"
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - started)) s)"
+    tail -25 "$log_dir/$name.log"
+  fi
+}
+
+# A check that must fail on a bad input
+step_fails() {
+  local name=$1
+  shift
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    failed=$((failed + 1))
+    echo "FAIL $name (passed on a bad input)"
+  else
+    passed=$((passed + 1))
+    echo "PASS $name (failed on a bad input, as it must)"
+  fi
+}
+
+# Function: bench and mutants at both levels
+step tile-bench signoff run signoff/eq_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile_bench -j 8
+step top-bench signoff run signoff/eq_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_bench -j 8
+
+# Tile flow through placement, with its own checks
+step synth make synth
+step tile-place make tile-place
+step tile-checks make tile-checks
+step tile-floorplan make floorplan-check
+step_fails tile-floorplan-bad make floorplan-check-bad
+
+# The last netlist of the flow against the RTL
+step tile-equiv make tile-equiv
+step_fails tile-equiv-bad make tile-equiv-bad
+
+# Constraints and taps of every level
+step tile-early signoff run signoff/eq_tile.toml --early build/eq_tile/layout/6_legalize.def --out build/signoff/ci_tile_early -j 8
+step top-early signoff run signoff/eq_top.toml --early build/eq_top/synth/eq_top.v --out build/signoff/ci_top_early -j 8
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
