@@ -15,7 +15,7 @@ TOP_RTL  := $(shell $(PYTHON) scripts/design_files.py designs/eq_top.json files)
 
 STAMP := scripts/stamp.sh
 
-.PHONY: all synth tile-place tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
+.PHONY: pictures all synth tile-place tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -110,6 +110,18 @@ $(eval $(call stage,eq_top,$(TOP_LAYOUT),5_scan_stitch,flow/eq_top/scan_stitch.t
 $(eval $(call stage,eq_top,$(TOP_LAYOUT),6_legalize,flow/eq_top/legalize.tcl,$(TOP_LAYOUT)/5_scan_stitch.odb,$(TOP_FLOW),$(TOP_ENV)))
 
 top-place: $(TOP_LAYOUT)/6_legalize.odb
+
+# =============================================================================
+# Pictures for the run records
+# =============================================================================
+
+PICTURE_STAGE ?= 6_legalize
+
+pictures:
+	QT_QPA_PLATFORM=offscreen $(TILE_ENV) STAGE=$(PICTURE_STAGE) PICTURE=$(abspath runs/eq_tile_$(PICTURE_STAGE).png) \
+	  PICTURE_WIDTH=1000 $(OPENROAD) flow/eq_tile/picture.tcl > $(BUILD)/pictures_tile.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) STAGE=$(PICTURE_STAGE) PICTURES=$(abspath runs) PICTURE_RESOLUTION=0.5 \
+	  $(OPENROAD) flow/eq_top/picture.tcl > $(BUILD)/pictures_top.log 2>&1
 
 # =============================================================================
 # Checks

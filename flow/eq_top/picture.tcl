@@ -34,8 +34,10 @@ foreach control $grid_controls {
   lappend cell_view $control false
   lappend grid_view $control true
 }
-picture $build_dir/$stage.png $cell_view
-picture $build_dir/${stage}_grid.png $grid_view
+set picture_dir [expr {[info exists ::env(PICTURES)] ? $::env(PICTURES) : $build_dir}]
+set resolution  [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.2}]
+picture $picture_dir/eq_top_$stage.png $cell_view {} $resolution
+picture $picture_dir/eq_top_${stage}_grid.png $grid_view {} $resolution
 
 # Centre channel where it meets the spine, below the mesh
 set block  [ord::get_db_block]
@@ -44,5 +46,5 @@ set middle [expr {double([$die xMax] + [$die xMin]) / 2 / [$block getDbUnitsPerM
 set channel_view {Nets/Signal true Nets/Clock true Layers/M8 false Layers/M9 false Layers/V8 false
                   Nets/Power true Nets/Ground true Layers/M5 true Layers/M6 true Layers/M7 true
                   Layers/V7 true}
-picture $build_dir/${stage}_channel.png $channel_view \
+picture $picture_dir/eq_top_${stage}_channel.png $channel_view \
   [list [expr {$middle - 15}] 50 [expr {$middle + 15}] 100] 0.02
