@@ -15,7 +15,7 @@ TOP_RTL  := $(shell $(PYTHON) scripts/design_files.py designs/eq_top.json files)
 
 STAMP := scripts/stamp.sh
 
-.PHONY: pictures all synth tile-place tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
+.PHONY: vt-mix vt-mix-bad pictures all synth tile-place tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -150,6 +150,14 @@ floorplan-check-bad: $(TILE_LAYOUT)/6_legalize.odb
 	sed '/^BLOCKAGES/,/^END BLOCKAGES/d' $(TILE_LAYOUT)/6_legalize.def > $(TILE_LAYOUT)/bad_keepout.def
 	$(PYTHON) scripts/check_floorplan.py --def $(TILE_LAYOUT)/bad_keepout.def $(FLOORPLAN_LEFS) \
 	  --settings flow/eq_tile/settings.tcl
+
+# SLVT share of the placed levels, and a copy of the tile in SLVT alone
+vt-mix: $(TILE_LAYOUT)/6_legalize.odb
+	cd scripts && $(PYTHON) vt_mix.py $(abspath $(wildcard $(TILE_LAYOUT)/6_legalize.def $(TOP_LAYOUT)/6_legalize.def))
+
+vt-mix-bad: $(TILE_LAYOUT)/6_legalize.odb
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /g' $(TILE_LAYOUT)/6_legalize.def > $(TILE_LAYOUT)/bad_slvt.def
+	cd scripts && $(PYTHON) vt_mix.py $(abspath $(TILE_LAYOUT)/bad_slvt.def)
 
 # Placed tile netlist against the RTL, and a copy with one gate changed
 tile-equiv: tile-checks

@@ -48,6 +48,9 @@ step tile-checks make tile-checks
 step tile-floorplan make floorplan-check
 step_fails tile-floorplan-bad make floorplan-check-bad
 
+step tile-vt-mix make vt-mix
+step_fails tile-vt-mix-bad make vt-mix-bad
+
 # The last netlist of the flow against the RTL
 step tile-equiv make tile-equiv
 step_fails tile-equiv-bad make tile-equiv-bad
