@@ -15,7 +15,7 @@ TOP_RTL  := $(shell $(PYTHON) scripts/design_files.py designs/eq_top.json files)
 
 STAMP := scripts/stamp.sh
 
-.PHONY: vt-mix vt-mix-bad pictures all synth tile-place tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
+.PHONY: toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -76,9 +76,46 @@ $(eval $(call stage,eq_tile,$(TILE_LAYOUT),6_legalize,flow/eq_tile/legalize.tcl,
 
 tile-place: $(TILE_LAYOUT)/6_legalize.odb
 
+# Clock tree, routing, ECO and fill. The route stage also writes the extracted
+# parasitics that the ECO repairs against.
+$(eval $(call stage,eq_tile,$(TILE_LAYOUT),7_cts,flow/eq_tile/cts.tcl,$(TILE_LAYOUT)/6_legalize.odb,$(TILE_FLOW),$(TILE_ENV)))
+$(eval $(call stage,eq_tile,$(TILE_LAYOUT),8_route,flow/eq_tile/route.tcl,$(TILE_LAYOUT)/7_cts.odb,$(TILE_FLOW),$(TILE_ENV)))
+$(eval $(call stage,eq_tile,$(TILE_LAYOUT),9_eco,flow/eq_tile/eco.tcl,$(TILE_LAYOUT)/8_route.odb,$(TILE_FLOW),$(TILE_ENV)))
+$(eval $(call stage,eq_tile,$(TILE_LAYOUT),10_finish,flow/eq_tile/finish.tcl,$(TILE_LAYOUT)/9_eco.odb,$(TILE_FLOW),$(TILE_ENV)))
+
+# Final layout, netlist and GDS
+TILE_FINAL := $(BUILD)/eq_tile/final
+GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
+TILE_GDS_ARGS := --top eq_tile --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a,--lef $(PLATFORM_DIR)/lef/$(lef).lef) \
+  $(foreach vt,L SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE_FINAL)/eq_tile.def: $(TILE_LAYOUT)/10_finish.odb
+	@mkdir -p $(@D)
+	cp $(TILE_LAYOUT)/10_finish.def $@
+
+$(TILE_FINAL)/eq_tile.v: $(TILE_LAYOUT)/10_finish.odb
+	@mkdir -p $(@D)
+	cp $(TILE_LAYOUT)/10_finish.v $@
+
+$(BUILD)/stamps/eq_tile-gds: FORCE
+	@$(STAMP) $@ flow/eq_tile/gds.py
+
+$(TILE_FINAL)/eq_tile.gds: $(TILE_FINAL)/eq_tile.def $(BUILD)/stamps/eq_tile-gds
+	$(GDS_PYTHON) flow/eq_tile/gds.py --def $< $(TILE_GDS_ARGS) --out $@ > $(@D)/gds.log 2>&1 \
+	  || { grep -v "^Warning" $(@D)/gds.log | tail -20; exit 1; }
+
+tile-final: $(TILE_FINAL)/eq_tile.def $(TILE_FINAL)/eq_tile.v $(TILE_FINAL)/eq_tile.gds
+
+# The merge without the technology LEF loses the routed vias; it must fail
+tile-gds-bad: $(TILE_FINAL)/eq_tile.def
+	$(GDS_PYTHON) flow/eq_tile/gds.py --def $< $(filter-out %/asap7_tech_1x_201209.lef,$(TILE_GDS_ARGS)) \
+	  --out $(TILE_FINAL)/bad_vias.gds > $(TILE_FINAL)/bad_vias.log 2>&1 || { grep "^gds.py" $(TILE_FINAL)/bad_vias.log; exit 1; }
+	grep "^gds.py" $(TILE_FINAL)/bad_vias.log
+
 # Tile views for the top, one corner a session
 TILE_VIEWS := $(BUILD)/eq_tile/views
-TILE_VIEW_STAGE ?= 6_legalize
+TILE_VIEW_STAGE ?= 10_finish
 
 $(BUILD)/stamps/eq_tile-views: FORCE
 	@$(STAMP) $@ flow/eq_tile/views.tcl $(TILE_FLOW)
@@ -110,6 +147,54 @@ $(eval $(call stage,eq_top,$(TOP_LAYOUT),5_scan_stitch,flow/eq_top/scan_stitch.t
 $(eval $(call stage,eq_top,$(TOP_LAYOUT),6_legalize,flow/eq_top/legalize.tcl,$(TOP_LAYOUT)/5_scan_stitch.odb,$(TOP_FLOW),$(TOP_ENV)))
 
 top-place: $(TOP_LAYOUT)/6_legalize.odb
+
+# Clock trees, routing, ECO and fill are timed at SS and FF, so the fast tile
+# view joins the stamps.
+TOP_LATE_FLOW := $(TOP_FLOW) $(TILE_VIEWS)/eq_tile_FF.lib
+
+$(eval $(call stage,eq_top,$(TOP_LAYOUT),7_cts,flow/eq_top/cts.tcl,$(TOP_LAYOUT)/6_legalize.odb,$(TOP_LATE_FLOW),$(TOP_ENV)))
+$(eval $(call stage,eq_top,$(TOP_LAYOUT),8_route,flow/eq_top/route.tcl,$(TOP_LAYOUT)/7_cts.odb,$(TOP_LATE_FLOW),$(TOP_ENV)))
+$(eval $(call stage,eq_top,$(TOP_LAYOUT),9_eco,flow/eq_top/eco.tcl,$(TOP_LAYOUT)/8_route.odb,$(TOP_LATE_FLOW),$(TOP_ENV)))
+$(eval $(call stage,eq_top,$(TOP_LAYOUT),10_finish,flow/eq_top/finish.tcl,$(TOP_LAYOUT)/9_eco.odb,$(TOP_LATE_FLOW),$(TOP_ENV)))
+
+# Final layout, netlist and GDS, with the tile's layout merged in
+TOP_FINAL    := $(BUILD)/eq_top/final
+TOP_GDS_ARGS := --top eq_top --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  $(foreach lef,asap7_tech_1x_201209 $(foreach vt,L SL R,asap7sc7p5t_28_$(vt)_1x_220121a),--lef $(PLATFORM_DIR)/lef/$(lef).lef) \
+  --lef $(TILE_VIEWS)/eq_tile.lef \
+  $(foreach vt,L SL R,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  --gds $(TILE_FINAL)/eq_tile.gds
+
+$(TOP_FINAL)/eq_top.def: $(TOP_LAYOUT)/10_finish.odb
+	@mkdir -p $(@D)
+	cp $(TOP_LAYOUT)/10_finish.def $@
+
+$(TOP_FINAL)/eq_top.v: $(TOP_LAYOUT)/10_finish.odb
+	@mkdir -p $(@D)
+	cp $(TOP_LAYOUT)/10_finish.v $@
+
+$(BUILD)/stamps/eq_top-gds: FORCE
+	@$(STAMP) $@ flow/eq_top/gds.py
+
+$(TOP_FINAL)/eq_top.gds: $(TOP_FINAL)/eq_top.def $(TILE_FINAL)/eq_tile.gds $(BUILD)/stamps/eq_top-gds
+	$(GDS_PYTHON) flow/eq_top/gds.py --def $< $(TOP_GDS_ARGS) --out $@ > $(@D)/gds.log 2>&1 \
+	  || { grep -v "^Warning" $(@D)/gds.log | tail -20; exit 1; }
+
+.PHONY: top-cts top-route top-final top-bumps top-backend
+top-cts: $(TOP_LAYOUT)/7_cts.odb
+top-route: $(TOP_LAYOUT)/9_eco.odb
+top-final: $(TOP_FINAL)/eq_top.def $(TOP_FINAL)/eq_top.v $(TOP_FINAL)/eq_top.gds
+
+# Bump feed points of the sign-off configuration, and the drop analysis's
+# source files beside them
+signoff/eq_top.bumps.toml: $(TOP_LAYOUT)/2_pdn.def scripts/bumps.py
+	$(PYTHON) scripts/bumps.py $< --out $@ --sources $(BUILD)/eq_top/ir
+
+top-bumps: signoff/eq_top.bumps.toml
+
+# Timing and layout checks of the final top, in a folder of their own
+top-backend: top-final
+	signoff run signoff/eq_top.toml --only timing,layout --out $(SIGNOFF_OUT)/top_backend -j 8
 
 # =============================================================================
 # Pictures for the run records
@@ -158,6 +243,26 @@ vt-mix: $(TILE_LAYOUT)/6_legalize.odb
 vt-mix-bad: $(TILE_LAYOUT)/6_legalize.odb
 	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /g' $(TILE_LAYOUT)/6_legalize.def > $(TILE_LAYOUT)/bad_slvt.def
 	cd scripts && $(PYTHON) vt_mix.py $(abspath $(TILE_LAYOUT)/bad_slvt.def)
+
+# Toggle rate of the datapath flops in the workload run (at least 40%)
+ACTIVITY := $(BUILD)/activity
+
+$(BUILD)/stamps/activity: FORCE
+	@$(STAMP) $@ $(TOP_RTL) tb/eq_tb.sv model/eq_model.sv tb/cells/icg_model.sv tb/eq_tb.f
+
+$(ACTIVITY)/workload.vcd: $(BUILD)/stamps/activity
+	@mkdir -p $(@D)
+	$(SIMULATE_DUMP) $@ +test=workload +period_ns=0.9645 > $(ACTIVITY)/workload.log 2>&1 \
+	  || { tail -20 $(ACTIVITY)/workload.log; exit 1; }
+
+toggle-rate: $(ACTIVITY)/workload.vcd
+	$(PYTHON) scripts/toggle_rate.py $< --log $(ACTIVITY)/workload.log
+
+# The same dump judged over the reset, where nothing moves; it must fail
+toggle-rate-bad: $(ACTIVITY)/workload.vcd
+	sed -e 's/^FIGURE window_start_ns .*/FIGURE window_start_ns 0/' \
+	    -e 's/^FIGURE window_end_ns .*/FIGURE window_end_ns 30/' $(ACTIVITY)/workload.log > $(ACTIVITY)/reset_window.log
+	$(PYTHON) scripts/toggle_rate.py $< --log $(ACTIVITY)/reset_window.log
 
 # Placed tile netlist against the RTL, and a copy with one gate changed
 tile-equiv: tile-checks
