@@ -54,7 +54,8 @@
       "+test=adapt_limits",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=traffic +seed=2"
+      "+test=traffic +seed=2",
+      "+test=reset_check"
     ],
     "timescale": "1ns/1ps"
   },

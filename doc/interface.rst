@@ -141,11 +141,11 @@ Write and read of one register     Cannot meet: one request is in flight at a
                                    time.
 Request while the core is in reset Not acknowledged until the core reset ends.
                                    The access is then made.
-Core reset in mid-transfer         The request completes exactly once. Its access
-                                   is made before the reset (its effect is then
-                                   cleared by the reset) or after the reset ends.
-                                   A request already acknowledged is not
-                                   repeated, and no later request is
+Core reset in mid-transfer         reg_ack rises exactly once. The access is
+                                   made before the reset (its effect is then
+                                   cleared by the reset), after the reset ends,
+                                   or both. A request already acknowledged is
+                                   not repeated, and no later request is
                                    acknowledged by it.
 reg_clk reset in mid-transfer      reg_ack and reg_rdata go low. The access may
                                    still be made in the core domain. No request

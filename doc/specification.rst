@@ -252,9 +252,17 @@ in a tile is its own input register. The reg_clk reset is held for
 holds make every reset at least 24 core cycles long, so that a request that
 the bridge has withdrawn is seen as withdrawn before the core leaves reset.
 
-In zero-delay simulation, with core_rst_n rising between two core_clk edges,
-the first block taken is the one on ``adc_data`` at the 41st rising edge after
-core_rst_n rises. Blocks before it are ignored.
+The figures below hold in zero-delay simulation, with each reset port
+changing between two edges of its clock.
+
+- The core domain is cleared at the 8th rising core_clk edge after core_rst_n
+  falls. Blocks taken before that edge are cleared with it.
+- The first block taken is the one on ``adc_data`` at the 41st rising edge
+  after core_rst_n rises. Blocks before it are ignored.
+- The reg_clk side of the bridge is cleared at the 4th rising reg_clk edge
+  after reg_rst_n falls.
+- The bridge takes a request again from the 13th rising reg_clk edge after
+  reg_rst_n rises.
 
 5.3 Reset of one domain alone
 -----------------------------
@@ -264,10 +272,13 @@ A reset of one domain leaves the other running.
 - Core reset: the history, all valids, the accumulators (to the reset taps),
   the register block and the core side of the bridge return to their reset
   state. Samples are ignored and no request is acknowledged until the reset
-  ends. A request in flight is completed exactly once, with one rise of
-  ``reg_ack``: its access is made before the reset (and its effect then cleared)
-  or after the reset ends. A request that was acknowledged just before the reset
-  is not repeated.
+  ends. A request in flight is completed with exactly one rise of ``reg_ack``.
+  Its access is made before the reset (its effect is then cleared), after the
+  reset ends, or both, when the reset clears the core acknowledge before the
+  reg_clk side has seen it. A write made twice writes the same data. A request
+  that was acknowledged before the reset is not repeated. The request
+  synchronizer is not reset, so a pending request is made at the first edge
+  after the reset ends.
 - reg_clk reset: the bridge's reg_clk side returns to idle with ``reg_ack`` and
   ``reg_rdata`` low. A request taken before the reset may still be made in the
   core domain. The bridge takes no new request until the core side has finished
