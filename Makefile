@@ -87,8 +87,8 @@ $(eval $(call stage,eq_tile,$(TILE_LAYOUT),10_finish,flow/eq_tile/finish.tcl,$(T
 TILE_FINAL := $(BUILD)/eq_tile/final
 GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 TILE_GDS_ARGS := --top eq_tile --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-  $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a,--lef $(PLATFORM_DIR)/lef/$(lef).lef) \
-  $(foreach vt,L SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+  $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a,--lef=$(PLATFORM_DIR)/lef/$(lef).lef) \
+  $(foreach vt,L SL,--gds=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(TILE_FINAL)/eq_tile.def: $(TILE_LAYOUT)/10_finish.odb
 	@mkdir -p $(@D)
@@ -109,7 +109,7 @@ tile-final: $(TILE_FINAL)/eq_tile.def $(TILE_FINAL)/eq_tile.v $(TILE_FINAL)/eq_t
 
 # The merge without the technology LEF loses the routed vias; it must fail
 tile-gds-bad: $(TILE_FINAL)/eq_tile.def
-	$(GDS_PYTHON) flow/eq_tile/gds.py --def $< $(filter-out %/asap7_tech_1x_201209.lef,$(TILE_GDS_ARGS)) \
+	$(GDS_PYTHON) flow/eq_tile/gds.py --def $< $(filter-out --lef=%/asap7_tech_1x_201209.lef,$(TILE_GDS_ARGS)) \
 	  --out $(TILE_FINAL)/bad_vias.gds > $(TILE_FINAL)/bad_vias.log 2>&1 || { grep "^gds.py" $(TILE_FINAL)/bad_vias.log; exit 1; }
 	grep "^gds.py" $(TILE_FINAL)/bad_vias.log
 

@@ -108,3 +108,32 @@ set place_repair_timing   1
 set setup_margin          0
 set max_utilization       70
 set report_paths          20
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+set cts_buffer            BUFx12_ASAP7_75t_L
+set cts_setup_margin      10
+# Hold is kept this far past sign-off's, for the top's flat timing
+set hold_margin           10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# At the platform's 0.25 global routing ended two tracks over on two edges
+set route_adjustment      0.20
+set route_setup_margin    5
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+set eco_setup_margin      5
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+set fill_cells            {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -18,6 +18,11 @@ foreach lib $lib_files {
 }
 read_db $out_dir/$stage.odb
 
+# A routed stage has its extracted wires and a built tree, whose latency the
+# views carry
+set routed [file exists $out_dir/$stage.spef]
+set ::clock_tree_built $routed
+
 # Views are timed without the port driver, which the top's own constraints
 # supply; a driver here would count into every arc of the view.
 set sdc_file [open $::env(SDC)]
@@ -29,10 +34,14 @@ puts $view_file $sdc_text
 close $view_file
 read_sdc $view_sdc
 
-source $platform/setRC.tcl
-set_wire_rc -signal -layers $rc_signal_layers
-set_wire_rc -clock -layer $rc_clock_layer
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $out_dir/$stage.spef
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -signal -layers $rc_signal_layers
+  set_wire_rc -clock -layer $rc_clock_layer
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name eq_tile_$corner $view_dir/eq_tile_$corner.lib
 if {$corner eq "SS"} {

@@ -1,0 +1,89 @@
+# ==============================================================================
+# route.tcl
+# eq_tile global route, repair, antennas, detailed route
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+define_corners slow fast
+foreach lib $lib_files {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+read_db $out_dir/7_cts.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_dont_use $dont_use
+
+source $platform/setRC.tcl
+set_wire_rc -signal -layers $rc_signal_layers
+set_wire_rc -clock -layer $rc_clock_layer
+
+file mkdir $out_dir/reports
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# The router writes its congestion report only where it leaves overflow
+set congestion_report $out_dir/reports/8_route_congestion.rpt
+file delete $congestion_report
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -verbose -congestion_report_file $congestion_report
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement
+
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay min_max -format end -group_path_count 3
+}
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# ASAP7 has no antenna rules and no diode cell, so the check finds nothing
+# today and a cure could only use metal bridges.
+if {[check_antennas] > 0} {
+  repair_antennas -jumper_only
+}
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+# Violations left here are the ECO's to clear; it fails on any that remain
+lassign [split $signal_layers -] bottom_layer top_layer
+set drc_report $out_dir/reports/8_route_drc.rpt
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $drc_report
+if {[file size $drc_report] > 0} {
+  puts "WARNING: router violations left, see $drc_report"
+}
+check_antennas -report_file $out_dir/reports/8_route_antennas.rpt
+
+write_db $out_dir/8_route.odb
+write_def $out_dir/8_route.def
+
+# ------------------------------------------------------------------------------
+# Parasitics for the ECO
+# ------------------------------------------------------------------------------
+
+# Extracted after the database is written, since extraction drops the
+# router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/8_route.spef
