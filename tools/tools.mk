@@ -31,3 +31,9 @@ SIMULATE_BENCH = poppy sim -f tb/eq_tb.f tb/cells/icg_model.sv --top eq_tb --see
 
 # The same with a dump of every signal to the file that follows
 SIMULATE_DUMP = $(SIMULATE_BENCH) -vcd
+
+# Simulation models of the kit's cells, from their Liberty, to the file that follows
+CELL_MODELS = gatesyn models $(foreach lib,$(SS_LIBS),--lib $(lib)) -o
+
+# Netlist simulation of the scan flush bench, files and plusargs follow
+SIMULATE_SCAN = poppy sim --top scan_flush_tb --seed 1 --threads 4
