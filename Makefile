@@ -15,7 +15,13 @@ TOP_RTL  := $(shell $(PYTHON) scripts/design_files.py designs/eq_top.json files)
 
 STAMP := scripts/stamp.sh
 
-.PHONY: toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
+# SS Liberty of the cell flavours in use
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SS_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+
+.PHONY: scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -195,6 +201,35 @@ top-bumps: signoff/eq_top.bumps.toml
 # Timing and layout checks of the final top, in a folder of their own
 top-backend: top-final
 	signoff run signoff/eq_top.toml --only timing,layout --out $(SIGNOFF_OUT)/top_backend -j 8
+
+# =============================================================================
+# Scan shift simulation of the final netlists
+# =============================================================================
+
+SCAN := $(BUILD)/scan
+CELL_LEFS := $(foreach vt,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(SCAN)/cells.v:
+	@mkdir -p $(@D)
+	$(CELL_MODELS) $@ > $(SCAN)/cells.log 2>&1 || { tail -5 $(SCAN)/cells.log; exit 1; }
+
+$(SCAN)/tile_stubs.v: $(SCAN)/cells.v $(TILE_FINAL)/eq_tile.v
+	$(PYTHON) scripts/cell_stubs.py $^ > $@
+
+$(SCAN)/tile.plusargs: $(TILE_FINAL)/eq_tile.def
+	@mkdir -p $(@D)
+	cd scripts && $(PYTHON) scan_lengths.py --tile-def $(abspath $<) $(CELL_LEFS) > $(abspath $@)
+
+scan-flush-tile: $(SCAN)/cells.v $(SCAN)/tile_stubs.v $(SCAN)/tile.plusargs
+	$(SIMULATE_SCAN) $(SCAN)/cells.v $(SCAN)/tile_stubs.v $(TILE_FINAL)/eq_tile.v tests/scan_flush_tb.sv \
+	  $$(cat $(SCAN)/tile.plusargs) > $(SCAN)/tile.log 2>&1; tail -3 $(SCAN)/tile.log; grep -q "SCAN FLUSH PASS" $(SCAN)/tile.log
+
+# The same on a copy of the tile with one scan input tied low; it must fail
+scan-flush-tile-bad: $(SCAN)/cells.v $(SCAN)/tile_stubs.v $(SCAN)/tile.plusargs
+	sed '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' $(TILE_FINAL)/eq_tile.v > $(SCAN)/tile_broken.v
+	! cmp -s $(TILE_FINAL)/eq_tile.v $(SCAN)/tile_broken.v
+	$(SIMULATE_SCAN) $(SCAN)/cells.v $(SCAN)/tile_stubs.v $(SCAN)/tile_broken.v tests/scan_flush_tb.sv \
+	  $$(cat $(SCAN)/tile.plusargs) > $(SCAN)/tile_broken.log 2>&1; tail -3 $(SCAN)/tile_broken.log; grep -q "SCAN FLUSH PASS" $(SCAN)/tile_broken.log
 
 # =============================================================================
 # Pictures for the run records

@@ -8,6 +8,7 @@ import argparse
 import re
 import sys
 
+import chains
 import defread
 
 # Targets of the specification, section 6.1 and 9
@@ -23,7 +24,6 @@ TILE_CHAINS        = 4
 NOT_PLACED_AREA = re.compile(r"^(FILLER|DECAP)")
 SCAN_FLOP       = re.compile(r"^SDF")
 PLAIN_FLOP      = re.compile(r"^DFF")
-PASS_THROUGH    = re.compile(r"^(BUF|HB\dx)")
 
 
 def overlaps(a, b):
@@ -147,94 +147,20 @@ def check_pins(design, misses, report):
 
 
 def check_chains(design, macros, misses, report):
-    # Pin to net, and the reader of each net's SI input
-    driver = {}
-    readers = {}
-    for net, connections in design.nets.items():
-        for instance, pin in connections:
-            if instance == "PIN":
-                direction = design.pins.get(pin, {}).get("direction")
-                if direction == "INPUT":
-                    driver[net] = ("PIN", pin)
-                else:
-                    readers.setdefault(net, []).append(("PIN", pin))
-                continue
-            master = design.components.get(instance, {}).get("master")
-            if master is None:
-                misses.append(f"net {net} names unknown instance {instance}")
-                continue
-            direction = macros.get(master, {}).get("pins", {}).get(pin)
-            if direction == "OUTPUT":
-                driver[net] = (instance, pin)
-            else:
-                readers.setdefault(net, []).append((instance, pin))
-    net_of = {}
-    for net, connections in design.nets.items():
-        for instance, pin in connections:
-            net_of[(instance, pin)] = net
-
     flops = {name for name, c in design.components.items() if SCAN_FLOP.match(c["master"])}
     plain = sorted(name for name, c in design.components.items() if PLAIN_FLOP.match(c["master"])
                    and not c["master"].startswith("DFFASRHQN"))
     if plain:
         misses.append(f"{len(plain)} flip-flops without scan, e.g. {plain[:3]}")
-
-    def next_stage(net, index):
-        """The scan input or scan_out port that a chain net reaches through buffers."""
-        found = []
-        frontier = [net]
-        visited = set()
-        while frontier:
-            current = frontier.pop()
-            if current in visited:
-                continue
-            visited.add(current)
-            for instance, pin in readers.get(current, []):
-                if instance == "PIN":
-                    if pin == f"scan_out[{index}]":
-                        found.append(("PIN", pin))
-                elif pin == "SI":
-                    found.append((instance, pin))
-                elif PASS_THROUGH.match(design.components[instance]["master"]):
-                    output = net_of.get((instance, "Y"))
-                    if output is not None:
-                        frontier.append(output)
-        return found
-
-    on_chain = set()
-    lengths = []
-    for index in range(TILE_CHAINS):
-        port = f"scan_in[{index}]"
-        net = net_of.get(("PIN", port))
-        if net is None:
-            misses.append(f"{port} drives nothing")
-            continue
-        length = 0
-        ended = False
-        while net is not None:
-            stages = next_stage(net, index)
-            if len(stages) != 1:
-                misses.append(f"chain {index}: net {net} reaches {len(stages)} scan inputs")
-                break
-            instance, pin = stages[0]
-            if instance == "PIN":
-                ended = True
-                break
-            if instance in on_chain:
-                misses.append(f"flop {instance} on two chains")
-                break
-            on_chain.add(instance)
-            length += 1
-            net = net_of.get((instance, "QN"))
-        if not ended:
-            misses.append(f"chain {index} does not reach scan_out[{index}] (stopped after {length} flops)")
-        lengths.append(length)
+    lengths, _, on_chain, chain_misses = chains.trace(design, macros, range(TILE_CHAINS))
+    misses.extend(chain_misses)
     off_chain = sorted(flops - on_chain)
     if off_chain:
         misses.append(f"{len(off_chain)} scan flops off the chains, e.g. {off_chain[:3]}")
-    if lengths and max(lengths) - min(lengths) > 1:
-        misses.append(f"chain lengths {lengths} are not balanced")
-    report.append(f"{len(flops)} scan flops, chains {lengths}")
+    values = list(lengths.values())
+    if values and max(values) - min(values) > 1:
+        misses.append(f"chain lengths {values} are not balanced")
+    report.append(f"{len(flops)} scan flops, chains {values}")
 
 
 def main():
