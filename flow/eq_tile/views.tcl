@@ -44,6 +44,8 @@ if {$routed} {
 }
 
 write_timing_model -library_name eq_tile_$corner $view_dir/eq_tile_$corner.lib
+# The default bloat merges pin stubs into obstructions that cap some pins, so
+# the top's router cannot reach them without end-of-line markers
 if {$corner eq "SS"} {
-  write_abstract_lef $view_dir/eq_tile.lef
+  write_abstract_lef -bloat_factor 0 $view_dir/eq_tile.lef
 }
