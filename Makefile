@@ -154,9 +154,9 @@ $(eval $(call stage,eq_top,$(TOP_LAYOUT),6_legalize,flow/eq_top/legalize.tcl,$(T
 
 top-place: $(TOP_LAYOUT)/6_legalize.odb
 
-# Clock trees, routing, ECO and fill are timed at SS and FF, so the fast tile
-# view joins the stamps.
-TOP_LATE_FLOW := $(TOP_FLOW) $(TILE_VIEWS)/eq_tile_FF.lib
+# Clock trees, routing, ECO and fill are timed at SS and FF and in the shift
+# mode too, so the fast tile view and the shift constraints join the stamps.
+TOP_LATE_FLOW := $(TOP_FLOW) $(TILE_VIEWS)/eq_tile_FF.lib constraints/eq_top/shift.sdc
 
 $(eval $(call stage,eq_top,$(TOP_LAYOUT),7_cts,flow/eq_top/cts.tcl,$(TOP_LAYOUT)/6_legalize.odb,$(TOP_LATE_FLOW),$(TOP_ENV)))
 $(eval $(call stage,eq_top,$(TOP_LAYOUT),8_route,flow/eq_top/route.tcl,$(TOP_LAYOUT)/7_cts.odb,$(TOP_LATE_FLOW),$(TOP_ENV)))

@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # =============================================================================
 
-include = "signoff/eq_top.limits.toml"
+include = ["signoff/eq_top.limits.toml", "signoff/eq_top.bumps.toml"]
 design  = "designs/eq_top.json"
 patience = 3
 

@@ -39,6 +39,48 @@ proc input_file {variable candidates {optional 0}} {
   error "input $variable: none of [join $candidates {, }] exists"
 }
 
+# Worst setup slack at SS and worst hold slack at SS and FF, in ps, over the
+# modes that are read
+proc corner_slacks {} {
+  set result {}
+  foreach {side corner} {max SS min SS min FF} {
+    set scenes [lmap scene [get_scenes *$corner] { get_name $scene }]
+    with_output_to_variable text \
+      [list report_checks -path_delay $side -scenes $scenes -format end -group_path_count 1 -digits 3]
+    set worst 1e9
+    foreach {match slack} [regexp -all -inline -line {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text] {
+      set worst [expr {min($worst, $slack)}]
+    }
+    lappend result $worst
+  }
+  return $result
+}
+
+# Summary of a stage in reports/STAGE.rpt: slacks, setup TNS, cells and area
+# of the top's own logic (taps, fill and tiles left out)
+proc stage_summary {stage} {
+  global report_dir tap_cell
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set cells 0
+  set area  0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [$master getName] eq $tap_cell} { continue }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  with_output_to_variable text { report_tns -digits 1 }
+  regexp {(-?[0-9.]+)\s*$} [string trim $text] -> tns
+  lassign [corner_slacks] setup hold_slow hold_fast
+  set line [format "%-10s setup %7.1f ps TNS %8.1f ps, hold %6.1f ps SS %6.1f ps FF, %6d cells %8.1f um2" \
+    $stage $setup $tns $hold_slow $hold_fast $cells $area]
+  puts $line
+  set file [open $report_dir/$stage.rpt w]
+  puts $file $line
+  close $file
+}
+
 # ------------------------------------------------------------------------------
 # Kit
 # ------------------------------------------------------------------------------
@@ -91,6 +133,41 @@ proc tile_inputs {} {
     set candidates [lsort [glob -nocomplain -directory $tile_views *ss*.lib *SS*.lib *slow*.lib]]
   }
   list $lef [input_file TILE_LIB $candidates 1]
+}
+
+# Setup is repaired at the slow corner and hold at both, each corner with its
+# own tile view. The fast view is the one beside the slow view in use.
+proc tile_fast_lib {tile_lib} {
+  global tile_views placeholder_dir
+  if {[file normalize [file dirname $tile_lib]] eq [file normalize $placeholder_dir]} {
+    return $tile_lib
+  }
+  set candidates [lsort [glob -nocomplain -directory $tile_views *ff*.lib *FF*.lib *fast*.lib]]
+  input_file TILE_FAST_LIB $candidates
+}
+
+proc read_corners {} {
+  global corner_files
+  lassign [tile_inputs] tile_lef tile_lib
+  if {$tile_lib eq ""} { error "no slow tile view to time the tiles with" }
+  set corner_files(SS) [concat [corner_libs SS] [list $tile_lib]]
+  set corner_files(FF) [concat [corner_libs FF] [list [tile_fast_lib $tile_lib]]]
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib $corner_files($corner) { read_liberty -corner $corner $lib }
+  }
+}
+
+# The flow's constraints time service paths with scan_en free, in mode flow. A
+# second mode adds what only scan shift checks, such as the removal of the
+# register clock's reset, so that hold repair sees it too. The flow mode is
+# named first, because naming a mode later drops the default mode's constraints.
+proc read_shift_mode {} {
+  global project_dir corner_files
+  read_sdc -mode shift $project_dir/constraints/eq_top/shift.sdc
+  foreach corner {SS FF} {
+    define_scene shift_$corner -mode shift -liberty $corner_files($corner)
+  }
 }
 
 proc top_sdc {} {
@@ -201,3 +278,52 @@ set ir_corner               TT
 set ir_supply               0.7
 set tile_power              0.0135
 set top_activity            0.2
+
+# ------------------------------------------------------------------------------
+# Clock trees and repair
+# ------------------------------------------------------------------------------
+
+# Times in ps, sizes in um
+set clock_layers            M4-M7
+set clock_rc_layer          M5
+set cts_cluster_size        20
+set cts_cluster_diameter    30
+set cts_setup_margin        10
+
+# Hold margins just under zero. From zero up, hold repair also pads every end
+# that meets hold narrowly, which took 1,400 buffers at global route.
+set cts_hold_margin         -1
+
+# Tile trunk from the clock port along the spine to a driver at each tile
+# clock pin. Delay buffers put each pin its view's insertion ahead of the
+# registers, to within the tolerance.
+set trunk_buffer            BUFx12f_ASAP7_75t_SL
+set tile_driver_sizes       {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+                             BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set tile_clock_slew         40
+set delay_buffer            BUFx2_ASAP7_75t_SL
+set balance_tolerance       8
+set balance_steps           40
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_threads           8
+set route_setup_margin      10
+set route_hold_margin       -1
+set route_iterations        64
+
+# ------------------------------------------------------------------------------
+# ECO on extracted wires
+# ------------------------------------------------------------------------------
+
+# Hold is kept 3 ps in hand against sign-off's own extraction
+set eco_setup_margin        5
+set eco_hold_margin         3
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+set fill_cells              {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,102 @@
+# ==============================================================================
+# finish.tcl
+# eq_top fill, checks, final DEF, netlist and reports
+# ==============================================================================
+
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+
+set_thread_count $route_threads
+read_corners
+read_db $layout_dir/9_eco.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set sdc_file [top_sdc]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_rc_layer
+set ::clock_tree_built 1
+read_sdc -mode flow $sdc_file
+read_shift_mode
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+filler_placement $fill_cells
+global_connect
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+set failures {}
+
+check_placement -verbose -report_file_name $report_dir/final_placement.rpt
+
+set unplaced 0
+set loose {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} { incr unplaced }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {$unplaced > 0} { lappend failures "$unplaced instances unplaced" }
+if {[llength $loose] > 0} { lappend failures "[llength $loose] supply pins without a net" }
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $report_dir/final_grid_$net.rpt
+}
+
+detailed_route -check_only -output_drc $report_dir/final_drc.rpt
+set file [open $report_dir/final_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+if {$markers > 0} { lappend failures "$markers router violations" }
+
+set file [open $report_dir/final_checks.rpt w]
+puts $file "router violations $markers, unplaced instances $unplaced, supply pins without a net [llength $loose]"
+foreach failure $failures { puts $file "FAIL $failure" }
+close $file
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db  $layout_dir/10_finish.odb
+write_def $layout_dir/10_finish.def
+if {[llength $failures] > 0} { error "final checks: [join $failures {; }]" }
+
+set physical [concat $fill_cells [list $tap_cell]]
+write_verilog -remove_cells $physical $layout_dir/10_finish.v
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/10_finish.spef
+read_spef $layout_dir/10_finish.spef
+
+stage_summary 10_finish
+
+set file [open $report_dir/final_clocks.rpt w]
+with_output_to_variable text { report_clock_latency -include_internal_latency -digits 1 }
+puts $file $text
+with_output_to_variable text { report_clock_skew -digits 1 }
+puts $file $text
+close $file
+report_check_types -max_slew -max_capacitance -violators > $report_dir/final_limits.rpt
+report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report_dir/final_setup.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report_dir/final_hold.rpt
+
+set file [open $report_dir/final_clocks.rpt]
+puts [read $file]
+close $file
