@@ -26,8 +26,10 @@ EQUIVALENCE = eqcheck --config
 # Proof of a netlist against the RTL: top, netlist, folder, synthesis stages, clocks
 PROVE = tools/equiv.sh
 
-# Four-state simulation of the testbench, with the clock-gate cell model
-SIMULATE_BENCH = poppy sim -f tb/eq_tb.f tb/cells/icg_model.sv --top eq_tb --seed 1 --threads 4
+# Four-state simulation of the testbench, with the clock-gate cell model; the
+# second form takes its file list from what follows
+SIMULATE_BENCH_FILES = poppy sim tb/cells/icg_model.sv --top eq_tb --seed 1 --threads 4
+SIMULATE_BENCH = $(SIMULATE_BENCH_FILES) -f tb/eq_tb.f
 
 # The same with a dump of every signal to the file that follows
 SIMULATE_DUMP = $(SIMULATE_BENCH) -vcd
