@@ -21,7 +21,7 @@ SS_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123
              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-.PHONY: scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
+.PHONY: reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -231,6 +231,19 @@ scan-flush-tile-bad: $(SCAN)/cells.v $(SCAN)/tile_stubs.v $(SCAN)/tile.plusargs
 	$(SIMULATE_SCAN) $(SCAN)/cells.v $(SCAN)/tile_stubs.v $(SCAN)/tile_broken.v tests/scan_flush_tb.sv \
 	  $$(cat $(SCAN)/tile.plusargs) > $(SCAN)/tile_broken.log 2>&1; tail -3 $(SCAN)/tile_broken.log; grep -q "SCAN FLUSH PASS" $(SCAN)/tile_broken.log
 
+$(SCAN)/top_stubs.v: $(SCAN)/cells.v $(TILE_FINAL)/eq_tile.v $(BUILD)/eq_top/final/eq_top.v
+	$(PYTHON) scripts/cell_stubs.py $^ > $@
+
+$(SCAN)/top.plusargs: $(TILE_FINAL)/eq_tile.def $(BUILD)/eq_top/final/eq_top.def
+	@mkdir -p $(@D)
+	cd scripts && $(PYTHON) scan_lengths.py --tile-def $(abspath $(TILE_FINAL)/eq_tile.def) \
+	  --top-def $(abspath $(BUILD)/eq_top/final/eq_top.def) $(CELL_LEFS) > $(abspath $@)
+
+scan-flush-top: $(SCAN)/cells.v $(SCAN)/top_stubs.v $(SCAN)/top.plusargs
+	$(SIMULATE_SCAN) +define+TOP_LEVEL $(SCAN)/cells.v $(SCAN)/top_stubs.v $(TILE_FINAL)/eq_tile.v \
+	  $(BUILD)/eq_top/final/eq_top.v tests/scan_flush_tb.sv $$(cat $(SCAN)/top.plusargs) > $(SCAN)/top.log 2>&1; \
+	  tail -3 $(SCAN)/top.log; grep -q "SCAN FLUSH PASS" $(SCAN)/top.log
+
 # =============================================================================
 # Pictures for the run records
 # =============================================================================
@@ -278,6 +291,24 @@ vt-mix: $(TILE_LAYOUT)/6_legalize.odb
 vt-mix-bad: $(TILE_LAYOUT)/6_legalize.odb
 	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /g' $(TILE_LAYOUT)/6_legalize.def > $(TILE_LAYOUT)/bad_slvt.def
 	cd scripts && $(PYTHON) vt_mix.py $(abspath $(TILE_LAYOUT)/bad_slvt.def)
+
+# Four-state run: no output unknown from the end of reset on
+reset-check:
+	@mkdir -p $(BUILD)/reset_check
+	$(SIMULATE_BENCH) +test=reset_check +period_ns=0.9645 > $(BUILD)/reset_check/run.log 2>&1 \
+	  || { tail -20 $(BUILD)/reset_check/run.log; exit 1; }
+	tail -2 $(BUILD)/reset_check/run.log
+	test "$$(tail -1 $(BUILD)/reset_check/run.log)" = "BENCH PASS"
+
+# The same on a copy of the RTL whose sample history has no reset; it must fail
+reset-check-bad:
+	@mkdir -p $(BUILD)/reset_check/rtl
+	cp rtl/*.sv $(BUILD)/reset_check/rtl/
+	sed -i "s/history <= '0;/history <= history;/" $(BUILD)/reset_check/rtl/eq_sample_in.sv
+	! cmp -s rtl/eq_sample_in.sv $(BUILD)/reset_check/rtl/eq_sample_in.sv
+	sed 's#^rtl/#$(BUILD)/reset_check/rtl/#' tb/eq_tb.f > $(BUILD)/reset_check/bad.f
+	$(SIMULATE_BENCH_FILES) -f $(BUILD)/reset_check/bad.f +test=reset_check +period_ns=0.9645 > $(BUILD)/reset_check/bad.log 2>&1; \
+	  tail -2 $(BUILD)/reset_check/bad.log; test "$$(tail -1 $(BUILD)/reset_check/bad.log)" = "BENCH PASS"
 
 # Toggle rate of the datapath flops in the workload run (at least 40%)
 ACTIVITY := $(BUILD)/activity

@@ -38,8 +38,9 @@ step_fails() {
 }
 
 # Function: bench and mutants at both levels
-step tile-bench signoff run signoff/eq_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile_bench -j 8
-step top-bench signoff run signoff/eq_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_bench -j 8
+# Function: bench, coverage and mutants at both levels
+step tile-bench signoff run signoff/eq_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile_bench -j 8
+step top-bench signoff run signoff/eq_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_bench -j 8
 
 # Tile flow through placement, with its own checks
 step synth make synth
@@ -55,8 +56,13 @@ step_fails tile-vt-mix-bad make vt-mix-bad
 step tile-equiv make tile-equiv
 step_fails tile-equiv-bad make tile-equiv-bad
 
+# Four-state reset run, and the same on RTL without the history reset
+step reset-check make reset-check
+step_fails reset-check-bad make reset-check-bad
+
 # Constraints and taps of every level
 step tile-early signoff run signoff/eq_tile.toml --early build/eq_tile/layout/6_legalize.def --out build/signoff/ci_tile_early -j 8
+step tile-views make tile-views
 step top-early signoff run signoff/eq_top.toml --early build/eq_top/synth/eq_top.v --out build/signoff/ci_top_early -j 8
 
 echo "$passed passed, $failed failed"
