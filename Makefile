@@ -21,7 +21,7 @@ SS_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123
              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-.PHONY: reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
+.PHONY: flat-timing ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -243,6 +243,40 @@ scan-flush-top: $(SCAN)/cells.v $(SCAN)/top_stubs.v $(SCAN)/top.plusargs
 	$(SIMULATE_SCAN) +define+TOP_LEVEL $(SCAN)/cells.v $(SCAN)/top_stubs.v $(TILE_FINAL)/eq_tile.v \
 	  $(BUILD)/eq_top/final/eq_top.v tests/scan_flush_tb.sv $$(cat $(SCAN)/top.plusargs) > $(SCAN)/top.log 2>&1; \
 	  tail -3 $(SCAN)/top.log; grep -q "SCAN FLUSH PASS" $(SCAN)/top.log
+
+# =============================================================================
+# Checks across both levels, from the whole sign-off runs
+# =============================================================================
+
+TILE_SIGNOFF := $(SIGNOFF_OUT)/eq_tile
+TOP_SIGNOFF  := $(SIGNOFF_OUT)/eq_top
+FLAT         := $(BUILD)/flat
+
+# Flat timing of the top with its eight tiles, every mode at SS and FF
+flat-timing:
+	@mkdir -p $(FLAT)
+	for mode in func shift; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner TILE_SIGNOFF=$(abspath $(TILE_SIGNOFF)) TOP_SIGNOFF=$(abspath $(TOP_SIGNOFF)) \
+	    REPORT=$(abspath $(FLAT))/$$mode.$$corner.rpt $(PNR) -log $(FLAT)/$$mode.$$corner.log flow/flat/timing.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(FLAT)/$$mode.$$corner.log; exit 1; }; \
+	done; done
+	$(PYTHON) scripts/flat_summary.py $(FLAT)/func.SS.rpt $(FLAT)/func.FF.rpt $(FLAT)/shift.SS.rpt $(FLAT)/shift.FF.rpt
+
+# Static drop of both levels added, at 1.25 times the virus power (at most 3%)
+ir-total:
+	$(PYTHON) scripts/ir_total.py $(TILE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
+
+# Placed cells of eight tiles and the top against the planned 212,000
+cell-total:
+	$(PYTHON) scripts/cell_total.py $(TILE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
+
+# SLVT share of the final levels
+vt-mix-final:
+	cd scripts && $(PYTHON) vt_mix.py $(abspath $(TILE_FINAL)/eq_tile.def $(BUILD)/eq_top/final/eq_top.def)
+
+# Whole sign-off of both levels and the project's own checks
+signoff:
+	scripts/signoff.sh
 
 # =============================================================================
 # Pictures for the run records

@@ -42,6 +42,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's own flip-flops are swapped to scan flip-flops after the floorplan and stitched after global placement"
 
+# Write data above bit 19 has no register to go to (the widest field is a
+# 20-bit accumulator preset)
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register of the map has bits above 19, so writes ignore them"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"

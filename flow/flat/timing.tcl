@@ -1,0 +1,43 @@
+# ==============================================================================
+# timing.tcl
+# Flat timing of the top with its eight tiles
+# ==============================================================================
+
+# One mode and one corner a session, from the final netlists and the
+# parasitics that sign-off extracted at each level.
+set mode      $::env(MODE)
+set corner    $::env(CORNER)
+set tile_out  $::env(TILE_SIGNOFF)
+set top_out   $::env(TOP_SIGNOFF)
+set report    $::env(REPORT)
+set lib_dir   $::env(PLATFORM_DIR)/lib/NLDM
+
+foreach vt {LVT SLVT RVT} {
+  foreach group {SEQ_%s_%s_nldm_220123.lib INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                 AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz} {
+    read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner]
+  }
+}
+
+read_verilog $tile_out/layout/final.v
+read_verilog $top_out/layout/final.v
+link_design eq_top
+
+set ::clock_tree_built 1
+read_sdc constraints/eq_top/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Parasitics of the top, then of each tile under its instance
+read_spef $top_out/parasitics/$corner.spef
+foreach tile [get_cells u_tile*] {
+  read_spef -path [get_full_name $tile] $tile_out/parasitics/$corner.spef
+}
+
+set out [open $report w]
+puts $out [format "mode %s corner %s" $mode $corner]
+puts $out [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $out [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $out [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $out
+report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report

@@ -1,0 +1,46 @@
+#!/bin/bash
+# =============================================================================
+# signoff.sh
+# Both levels from a clean checkout to GDS, then sign-off
+# =============================================================================
+
+set -u
+passed=0
+failed=0
+log_dir=build/signoff_logs
+mkdir -p "$log_dir"
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - started)) s)"
+    tail -15 "$log_dir/$name.log"
+  fi
+}
+
+# Layout of both levels, the tile's views between them
+step layout make tile-final tile-views top-final
+
+# The sign-off command, the tile first
+step eq_tile signoff run signoff/eq_tile.toml --out build/signoff/eq_tile -j 8
+step eq_top signoff run signoff/eq_top.toml --out build/signoff/eq_top -j 6
+
+# The project's own checks of what the command does not measure
+step floorplan make floorplan-check
+step vt-mix make vt-mix-final
+step toggle-rate make toggle-rate
+step reset-check make reset-check
+step scan-flush-tile make scan-flush-tile
+step scan-flush-top make scan-flush-top
+step flat-timing make flat-timing
+step ir-total make ir-total
+step cell-total make cell-total
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
