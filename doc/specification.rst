@@ -303,6 +303,20 @@ sample order. The six output slices stand side by side along that edge in
 sample order, and the slice beside the keep-out is widened so that every slice
 has the same free area. Tile signals use M1 to M6.
 
+The outline follows from the synthesized tile. Its cell area is given in
+this table, with each step that leads to the die.
+
+================================= ============= ===============================
+Step                              Value         Derivation
+================================= ============= ===============================
+Synthesized cell area             1,366.0 um2   ``TAPS`` = 9
+Scan flip-flops                   +79.8 um2     1,095 flops swapped to SDFH
+Placement growth                  x 1.06        from the previous placed run
+Taps and end caps                 496 cells     one tap per 25 um of row
+Core area less keep-out           3,006 um2     cells over 0.52, whole rows
+Die                               82.62 x 41.31 1:2, keep-out added
+================================= ============= ===============================
+
 6.2 Top
 -------
 
@@ -310,7 +324,11 @@ The top places two rows of four tiles around a horizontal spine. The north row
 is placed R0 and the south row MX, so that both rows face the spine and both
 rows' keep-outs lie at the outer edge. Tile ``2c`` (north) and tile ``2c+1``
 (south) form column ``c`` and hold samples ``12c`` to ``12c+11``. Channels
-between tile columns are at most 12 um wide. The sample input lies at the west
+between tile columns are at most 12 um wide. The column pitch is the tile
+width plus 12 um, snapped down to the placement grid of 0.432 um (94.608 um),
+which leaves channels of 11.988 um. The die is 378.864 x 125.280 um: four
+columns, a 6 um edge margin on each side and, in height, two tiles and a
+30.24 um spine. The sample input lies at the west
 end of the spine, the output assembly at the east end, and the gradient sum,
 accumulators and register block at the centre. The register and test ports
 enter at the south edge in the centre channel. Top signals use M1 to M7.
