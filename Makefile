@@ -21,7 +21,7 @@ SS_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123
              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-.PHONY: flat-timing ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
+.PHONY: top-views handoff flat-timing ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -201,6 +201,33 @@ top-bumps: signoff/eq_top.bumps.toml
 # Timing and layout checks of the final top, in a folder of their own
 top-backend: top-final
 	signoff run signoff/eq_top.toml --only timing,layout --out $(SIGNOFF_OUT)/top_backend -j 8
+
+# Top views, one corner a session
+TOP_VIEWS := $(BUILD)/eq_top/views
+
+$(TOP_VIEWS)/eq_top_%.lib: $(TOP_LAYOUT)/10_finish.odb flow/eq_top/views.tcl
+	@mkdir -p $(@D)
+	$(TOP_ENV) CORNER=$* VIEWS=$(abspath $(TOP_VIEWS)) \
+	  $(PNR) -log $(@D)/views_$*.log flow/eq_top/views.tcl > /dev/null 2>&1 || { tail -30 $(@D)/views_$*.log; exit 1; }
+
+$(TOP_VIEWS)/eq_top.lef: $(TOP_VIEWS)/eq_top_SS.lib
+
+top-views: $(TOP_VIEWS)/eq_top.lef $(TOP_VIEWS)/eq_top_TT.lib $(TOP_VIEWS)/eq_top_FF.lib
+
+# Hand-off views of both levels in one folder
+HANDOFF := $(BUILD)/handoff
+
+handoff: top-final top-views tile-final tile-views
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/eq_top/final/eq_top.gds $(BUILD)/eq_top/final/eq_top.v $(BUILD)/eq_top/final/eq_top.def $(HANDOFF)/
+	cp $(TOP_VIEWS)/eq_top.lef $(TOP_VIEWS)/eq_top_SS.lib $(TOP_VIEWS)/eq_top_TT.lib $(TOP_VIEWS)/eq_top_FF.lib $(HANDOFF)/
+	cp $(TOP_LAYOUT)/10_finish.spef $(HANDOFF)/eq_top.spef
+	cp $(TILE_FINAL)/eq_tile.gds $(TILE_FINAL)/eq_tile.v $(TILE_FINAL)/eq_tile.def $(HANDOFF)/
+	cp $(TILE_VIEWS)/eq_tile.lef $(TILE_VIEWS)/eq_tile_SS.lib $(TILE_VIEWS)/eq_tile_TT.lib $(TILE_VIEWS)/eq_tile_FF.lib $(HANDOFF)/
+	cp $(TILE_LAYOUT)/10_finish.spef $(HANDOFF)/eq_tile.spef
+	for level in eq_tile eq_top; do for mode in func shift; do \
+	  cp constraints/$$level/$$mode.sdc $(HANDOFF)/$$level.$$mode.sdc; done; done
+	ls $(HANDOFF)
 
 # =============================================================================
 # Scan shift simulation of the final netlists

@@ -1,0 +1,36 @@
+# ==============================================================================
+# views.tcl
+# eq_top abstract and timing view of one corner
+# ==============================================================================
+
+# One corner a session, as for the tile
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+set_thread_count $thread_count
+
+set corner   $::env(CORNER)
+set view_dir $::env(VIEWS)
+file mkdir $view_dir
+
+lassign [tile_inputs] tile_lef tile_lib
+foreach lib [corner_libs $corner] {
+  read_liberty $lib
+}
+read_liberty $tile_views/eq_tile_$corner.lib
+read_db $layout_dir/10_finish.odb
+
+# Timed with the built trees and without the port driver
+set ::clock_tree_built 1
+set sdc_file [open [top_sdc]]
+set sdc_text [regsub -all -line {^\s*set_driving_cell.*$} [read $sdc_file] ""]
+close $sdc_file
+set view_sdc $view_dir/eq_top_$corner.sdc
+set view_file [open $view_sdc w]
+puts $view_file $sdc_text
+close $view_file
+read_sdc $view_sdc
+read_spef $layout_dir/10_finish.spef
+
+write_timing_model -library_name eq_top_$corner $view_dir/eq_top_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef $view_dir/eq_top.lef
+}
