@@ -22,6 +22,8 @@ View                             File                                       Targ
 Top GDS (tiles merged)           ``build/eq_top/final/eq_top.gds``          ``top-final``
 Top netlist                      ``build/eq_top/final/eq_top.v``            ``top-final``
 Top DEF                          ``build/eq_top/final/eq_top.def``          ``top-final``
+Top abstract                     ``build/eq_top/views/eq_top.lef``          ``top-views``
+Top timing, SS, TT, FF           ``build/eq_top/views/eq_top_*.lib``        ``top-views``
 Tile GDS, netlist, DEF           ``build/eq_tile/final/eq_tile.*``          ``tile-final``
 Tile abstract                    ``build/eq_tile/views/eq_tile.lef``        ``tile-views``
 Tile timing, SS, TT, FF          ``build/eq_tile/views/eq_tile_*.lib``      ``tile-views``
@@ -34,8 +36,8 @@ driver, so that the top's constraints give the drive and the fast view holds
 the fast clock-to-output. The tile abstract is written without bloat, because
 the default bloat caps some of its M5 pins.
 
-A Liberty and LEF view of the whole top are not built yet, and are open in
-``signoff/pending``.
+``make handoff`` gathers all of them, with the flow's own SPEF of each level,
+into ``build/handoff/``.
 
 2 Clocks and resets
 ===================
