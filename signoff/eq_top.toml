@@ -53,7 +53,16 @@ reason = "no register of the map has bits above 19, so writes ignore them"
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "reg_rst_n"]
+modes  = ["func"]
 reason = "asynchronous reset ports, each released through its domain's reset synchronizer"
+
+# In scan test, test_mode bypasses the reset synchronizers, so the ports drive
+# the hold counters' synchronous clears directly; the tester holds them static
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers; in shift the reset ports are static tester inputs"
 
 [[crossing]]
 scheme = "synchroniser"
