@@ -7,6 +7,7 @@ include tools/tools.mk
 
 BUILD        := build
 PYTHON       ?= python3
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
