@@ -44,7 +44,7 @@ height rounds up to a whole row.
 
 The top was synthesized with the tile as a black box (7,619 cells) and placed
 with the eight tiles from their placed views (``make top-place``). The die is
-475.6 x 150.7 um with 11.8 um channels and a 30.2 um spine.
+378.9 x 125.3 um with 11.99 um channels and a 30.24 um spine.
 
 The first run with these views failed the early sign-off check: 39 scan inputs
 had no input delay, because the constraints selected the core_clk chains with

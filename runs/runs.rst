@@ -18,7 +18,7 @@ Run   Level        Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow   DRC   
 ===== ============ ============== ========= ========= ======== ========== ===== ============ ============
 1     both         synthesis      (met)     0         n/a      n/a        n/a   1,366 tile   taps.rst
 2     eq_tile      placement      +42.4     0         +10.4    n/a        n/a   1,541        placement.rst
-3     eq_top       placement      -38.4     -64.8     -7.1     n/a        n/a   die 71,659   placement.rst
+3     eq_top       placement      -38.4     -64.8     -7.1     n/a        n/a   die 47,464   placement.rst
 4     eq_tile      routed, final  +28.2     0         +11.3 FF 0          0     1,575        tile_backend.rst
 5     eq_tile      sign-off PASS  +36.5     0         +11.1 FF 0          0     1,561        tile_backend.rst
 6     eq_top       routed, final  +61.0     0         +7.5 FF  0          121   2,199        top_backend.rst
