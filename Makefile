@@ -276,8 +276,8 @@ scan-flush-top: $(SCAN)/cells.v $(SCAN)/top_stubs.v $(SCAN)/top.plusargs
 # Checks across both levels, from the whole sign-off runs
 # =============================================================================
 
-TILE_SIGNOFF := $(SIGNOFF_OUT)/eq_tile
-TOP_SIGNOFF  := $(SIGNOFF_OUT)/eq_top
+TILE_SIGNOFF := $(BUILD)/signoff/eq_tile
+TOP_SIGNOFF  := $(BUILD)/signoff/eq_top
 FLAT         := $(BUILD)/flat
 
 # Flat timing of the top with its eight tiles, every mode at SS and FF

@@ -41,3 +41,9 @@ puts $out [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min
 close $out
 report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+
+# Every net must carry parasitics
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set out [open $report a]
+puts $out $annotation
+close $out
