@@ -22,7 +22,7 @@ SS_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123
              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-.PHONY: top-views handoff flat-timing ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
+.PHONY: top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -293,6 +293,16 @@ flat-timing:
 # Static drop of both levels added, at 1.25 times the virus power (at most 3%)
 ir-total:
 	$(PYTHON) scripts/ir_total.py $(TILE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
+
+# Failing cases: a flat report with a hold miss, and a top report with a drop
+# that takes the sum over 3%
+flat-timing-bad:
+	sed 's/^hold_wns_ps .*/hold_wns_ps -5.0/' $(FLAT)/func.FF.rpt > $(FLAT)/bad_hold.rpt
+	$(PYTHON) scripts/flat_summary.py $(FLAT)/func.SS.rpt $(FLAT)/bad_hold.rpt
+
+ir-total-bad:
+	sed 's/"text": "[0-9.]* % (at most/"text": "2.5 % (at most/' $(TOP_SIGNOFF)/report.json > $(BUILD)/bad_ir_report.json
+	$(PYTHON) scripts/ir_total.py $(TILE_SIGNOFF)/report.json $(BUILD)/bad_ir_report.json
 
 # Placed cells of eight tiles and the top against the planned 212,000
 cell-total:

@@ -24,6 +24,19 @@ step() {
   fi
 }
 
+# A check that must fail on a bad input
+step_fails() {
+  local name=$1
+  shift
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    failed=$((failed + 1))
+    echo "FAIL $name (passed on a bad input)"
+  else
+    passed=$((passed + 1))
+    echo "PASS $name (failed on a bad input, as it must)"
+  fi
+}
+
 # Layout of both levels, the tile's views between them
 step layout make tile-final tile-views top-final
 
@@ -38,8 +51,12 @@ step toggle-rate make toggle-rate
 step reset-check make reset-check
 step scan-flush-tile make scan-flush-tile
 step scan-flush-top make scan-flush-top
+step_fails scan-flush-tile-bad make scan-flush-tile-bad
+step_fails toggle-rate-bad make toggle-rate-bad
 step flat-timing make flat-timing
+step_fails flat-timing-bad make flat-timing-bad
 step ir-total make ir-total
+step_fails ir-total-bad make ir-total-bad
 step cell-total make cell-total
 
 echo "$passed passed, $failed failed"
