@@ -398,3 +398,11 @@ them in each cycle: the top's input, history and window-side registers, the
 tile window, delay line, carry-save, compare, decision, symbol and gradient
 registers, and the top's column, total and output registers. At least 40% of
 them must toggle per cycle in the workload run.
+
+10.2 RTL freeze
+---------------
+
+The RTL is frozen at commit ``3473e61``, the last commit that changed
+``rtl/``. Both levels have since been taken through layout and the whole
+sign-off on it. A later change of the RTL needs a reason from a report, a
+review or a failing test, stated in its commit message and in ``runs/``.
