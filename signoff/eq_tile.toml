@@ -51,5 +51,9 @@ what   = "unread_input"
 names  = ["test_mode"]
 reason = "the tile has no reset synchronizer or test multiplexer; the port keeps the tile's pin list equal to the top's test ports"
 
-[power]
+# The power run; the comparison runs name another bench run with -D
+[vars]
 workload = "test=workload"
+
+[power]
+workload = "$workload"
