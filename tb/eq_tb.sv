@@ -348,7 +348,16 @@ module eq_tb;
         finish_run();
       end
     end
-    data    = reg_rdata;
+    data = reg_rdata;
+
+    // A host may hold the request after the acknowledge; reg_rdata must stay
+    // valid for as long as reg_ack is high
+    repeat ($urandom_range(3)) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b1 || reg_rdata !== data) begin
+        fail("reg_ack or reg_rdata changed while reg_req was held high");
+      end
+    end
     reg_req = 1'b0;
     scramble_request_fields();
   endtask

@@ -4,46 +4,60 @@ Reddingite-EQ is the downstream duobinary equalizer of a 50G-PON ONU receiver,
 in ASAP7 at 1.0368 GHz. It takes 48 six-bit ADC samples per cycle, equalizes
 them with a 9-tap feed-forward equalizer adapted by sign-error block LMS
 towards a 1+D target, and delivers 48 hard bits and 48 soft values per cycle to
-the LDPC decoder. It is built as eight identical hardened tiles (`eq_tile`)
-around a spine (`eq_top`).
+the LDPC decoder. It is built as eight identical hardened tiles (`eq_tile`,
+82.6 x 41.3 um) around a spine (`eq_top`, 378.9 x 125.3 um).
 
 ![Placed top with its eight tiles](runs/eq_top_6_legalize.png)
 
-**The design is not signed off.** The figures below come from placement and
-from partial sign-off runs; open items are listed in `signoff/pending`.
+**Sign-off state.** The tile passes the whole sign-off (`SIGNOFF PASS
+eq_tile`). The top's whole run is recorded in `runs/signoff_top.rst`. One
+target of the requirements is missed and listed in `signoff/pending`: the
+design holds about 114,000 placed cells against the planned 212,000, because
+`TAPS` is at its largest accepted value. The design is therefore not signed
+off as a whole.
 
 ## Targets and results
 
-Each figure names the run that made it (`runs/`), at commit `4b613d4` unless
-the row says otherwise.
+Each figure names the run that made it (records in `runs/`). The RTL is
+frozen at `3473e61`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile placed setup WNS at SS, func | no worse than -48 ps | +42.4 ps | runs/placement.rst |
-| Top placed setup WNS at SS, func | no worse than -48 ps | -38.4 ps | runs/placement.rst |
-| Tile utilization over core less keep-out | 52% | 51.3% | runs/placement.rst |
-| Tile aspect ratio | 1:2 | 1:2 (82.6 x 41.3 um) | runs/placement.rst |
-| Total placed cells | about 212,000 | about 112,000 | runs/taps.rst, runs/placement.rst |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS | runs/tile_backend.rst |
+| Sign-off, top | SIGNOFF PASS | see the record | runs/signoff_top.rst |
+| Setup slack, tile, SS | at least 0 | +36.5 ps | runs/tile_backend.rst |
+| Hold slack, tile, FF | at least 0 | +11.1 ps | runs/tile_backend.rst |
+| Setup slack, top, SS | at least 0 | +66.9 ps | runs/top_backend.rst |
+| Hold slack, top, FF | at least 0 | +7.4 ps | runs/top_backend.rst |
+| Flat timing, top with tiles, func and shift, SS and FF | at least 0 | setup +36.4 ps, hold +1.9 ps | runs/signoff_top.rst |
+| Static drop, tile, at the virus power | 0.6% | 0.365% VDD, 0.331% VSS | runs/tile_backend.rst |
+| Static drop, top (bumps to tile pins) | 1.8% | 0.80% VDD, 0.77% VSS | runs/top_backend.rst |
+| Both levels at 1.25 times the virus power | 3% | 1.46% | runs/top_backend.rst |
+| Power, virus workload, whole design at TT | | 58.8 mW | runs/power.rst |
+| Datapath flop toggle rate in the virus run | at least 40% | 44.0% | runs/power.rst |
+| Throughput | 48 symbols per cycle | 48.00 | bench, test=workload |
+| Coefficient loop | at most 15 cycles | 10 | bench, test=loop |
+| SLVT share of cells | at most 32% | tile 31.1%, top 9.0% | make vt-mix-final |
+| Tile utilization over core less keep-out | 52% | 51.3% placed | runs/placement.rst |
+| Tile aspect ratio, keep-out | 1:2, 16 x 16 um | 1:2, 16 x 16 um | runs/placement.rst |
+| Placed cells, eight tiles and top | about 212,000 | 114,233 (missed) | runs/taps.rst |
 | TAPS | 5 to 9 | 9 | runs/taps.rst |
-| Loop delay | at most 15 cycles | 10 by design | doc/specification.rst |
-| Throughput | 48 symbols per cycle | not yet measured | |
-| Static IR drop, tile and top | 0.6% and 1.8% at the virus power | not yet measured | |
-| SLVT share | at most 32% of cells | not yet measured | |
-| Sign-off, both levels | SIGNOFF PASS | not yet run whole | |
+| Scan chains flushed, routed netlists | every chain | 4 tile, 40 top | make scan-flush-tile, scan-flush-top |
 
 ## Use
 
-The project needs the installed `signoff` command (the sign-off of both
-levels) and the tools named in `tools/README.rst`, where the versions and the
-step each tool runs are listed. The kit is the ASAP7 platform under
+The project needs the installed `signoff` command, which is its sign-off, and
+the tools named in `tools/README.rst`, where their versions and the step each
+one runs are listed. The kit is the ASAP7 platform under
 `$FLOW_HOME/platforms/asap7`.
 
 | Command | Result |
 |---|---|
 | `make ci` | the checks of every landing (the test command of CI) |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off of each level and the project's own checks |
 | `make synth` | synthesized netlists of both levels |
-| `make tile-place`, `make top-place` | placed databases of both levels |
-| `make tile-views` | the tile's abstract and timing views |
+| `make tile-final`, `make top-final` | routed levels with GDS |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff/` |
 | `make pictures` | the layout pictures in `runs/` |
 
 `build/` holds every result and is never committed.
@@ -53,5 +67,6 @@ step each tool runs are listed. The kit is the ASAP7 platform under
 - `doc/specification.rst`: function, pipeline, clocks, resets, floorplan,
   power grid and test.
 - `doc/interface.rst`: ports, registers and the register handshake.
+- `doc/integration.rst`: hand-off views and what the chip must provide.
 - `doc/design_review.rst`: review findings and their cover.
 - `runs/`: the table of runs and a record of each run that decided something.
