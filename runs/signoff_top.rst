@@ -1,0 +1,72 @@
+.. ============================================================================
+.. signoff_top.rst
+.. Whole sign-off runs of the top
+.. ============================================================================
+
+=========================
+Run: sign-off of the top
+=========================
+
+1 First whole run
+=================
+
+The first whole run of the top (``signoff run signoff/eq_top.toml``) was made
+on the routed top with the tile's final views and GDS. It was stopped after 65
+minutes, because the routing check had spent over an hour on one strip of the
+die; every other check had finished.
+
+The verdicts of that run are given in this table.
+
+============== ======= ===========================================================
+Check          Verdict Report line or note
+============== ======= ===========================================================
+structure      fail    12 unread inputs not listed: reg_wdata[20] to reg_wdata[31]
+crossings      fail    reset/core_rst_n in mode shift: stage 1 of 2
+                       (u_core_reset.core_hold_count[0]) must feed one flip-flop
+routing        stopped one strip ran for over an hour
+drc            pass    on the merged GDS
+lvs            pass    metal and vias traced to the cells' pins
+bench          pass    11 runs
+gatesim        pass    22 runs, synthesized and final netlists
+coverage       pass
+mutants        pass    one control survivor (below)
+power, ir      pass    58.8 mW at TT; drop 0.80% VDD, 0.77% VSS (limit 1.8%)
+slack, clocks  pass    timed by the tile's views, not flat
+all others     pass
+============== ======= ===========================================================
+
+Causes and fixes:
+
+- ``reg_wdata[31:20]`` are unread by design, because no register of the map is
+  wider than 20 bits. They are listed under ``[[allow]]`` with that reason.
+- In mode shift, test_mode bypasses the reset synchronizers, so the reset
+  ports drive the hold counters' synchronous clears directly. The reset scheme
+  refuses that structure. The reset crossing is now limited to mode func, and
+  mode shift has an entry of its own (scheme other) with that reason.
+- The surviving mutant inverted the reset term of the bridge's read-data clock
+  enable, so that ``reg_rdata`` would clear one cycle after ``reg_ack`` rises.
+  The bench always lowered ``reg_req`` at once, so ``reg_ack`` was never high
+  for two cycles. The bench host now holds the request for 0 to 3 cycles after
+  the acknowledge and checks that ``reg_ack`` and ``reg_rdata`` stay put.
+
+2 Flat timing
+=============
+
+Flat timing of the routed top with its eight routed tiles, each with its own
+level's parasitics (``make flat-timing``), meets in both modes at SS and FF.
+Only drivers of unloaded nets carry no parasitics.
+
+The results are given in this table.
+
+====== ====== ============== ============
+Mode   Corner Setup WNS (ps) Hold WNS (ps)
+====== ====== ============== ============
+func   SS     +36.4          +13.2
+func   FF     +344.9         +1.9
+shift  SS     +421.6         +13.2
+shift  FF     +677.1         +1.9
+====== ====== ============== ============
+
+The worst hold at FF, +1.9 ps, is the register port input ``reg_wdata[11]``
+into the bridge's hold register, with the port's minimum input delay of 0. It
+meets, with little margin.
