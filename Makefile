@@ -22,7 +22,7 @@ SS_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123
              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-.PHONY: top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
+.PHONY: tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -307,6 +307,16 @@ ir-total-bad:
 # Placed cells of eight tiles and the top against the planned 212,000
 cell-total:
 	$(PYTHON) scripts/cell_total.py $(TILE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
+
+# Density and drop maps of the tile for the run records; slice edges are those
+# of the floorplan report
+TILE_SLICES := $(shell sed -n 's/^slice [0-9]*: x \([0-9.]*\) to \([0-9.]*\) um.*/\1 \2/p' $(TILE_LAYOUT)/reports/1_floorplan.rpt 2>/dev/null | tr ' ' '\n' | sort -nu | paste -sd,)
+
+tile-maps:
+	test -n "$(TILE_SLICES)"
+	$(PYTHON) scripts/tile_maps.py --def $(TILE_SIGNOFF)/layout/final.def \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  --voltage $(TILE_SIGNOFF)/ir/VDD.voltage.csv --slices $(TILE_SLICES) --out runs/eq_tile_map
 
 # SLVT share of the final levels
 vt-mix-final:
