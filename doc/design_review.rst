@@ -76,5 +76,30 @@ S4    medium   The asynchronous assertion of the  Two plain flops after the     
 2 Status
 ========
 
-The status of each cover is kept in the README's table of results and in
-``signoff/pending``. A cover that has not run is listed there as open.
+The state of each cover, and the run that shows it, is given in this table.
+
+===== ====================================================================== =========================
+ID    Result                                                                 Run
+===== ====================================================================== =========================
+R1    loop_cycles 10, equal to the specification, limit 15                   bench, test=loop
+R2    virus 5.97 mW against 4.02 mW for ordinary traffic (tile, TT)          runs/power.rst
+R3    44.0% of datapath flop bits toggle per cycle                           runs/power.rst
+R4    writes during traffic stay bit-exact against the model                 bench, test=registers
+R5    every flop but the four asynchronous synchronizer stages on a chain;   make scan-flush-tile,
+      all 44 chains flush                                                    scan-flush-top
+R6    shift mode timed at both levels, scan_en with the shift budget        runs/tile_backend.rst,
+                                                                             runs/signoff_top.rst
+R7    first block taken at the 41st edge after core_rst_n rises             bench, test=core_reset
+R8    each reset alone in mid-transfer; crossings check passes               bench, test=core_reset,
+                                                                             test=reg_reset
+R9    no output unknown from the end of reset; fails without the reset      make reset-check
+R10   1.46% for both levels at 1.25 times the virus power (limit 3%)        runs/top_backend.rst
+R11   51.3% placed, 1:2                                                      runs/placement.rst
+R12   keep-out slice no denser than the others; no hot spot at the corner   runs/tile_maps.rst
+S1    all-+127 virus 8% above the mixed taps; it drives the drop analysis   runs/power.rst
+S2    acquisition from reset: bit errors at the reset taps, none after       bench, test=converge
+      1,000 blocks
+S3    no repeated acknowledge in 41 reset phases; reg_ack held until         bench, test=core_reset
+      reg_req falls
+S4    reset branches only after two plain flops; crossings check passes      runs/signoff_top.rst
+===== ====================================================================== =========================
