@@ -44,8 +44,10 @@ if {$routed} {
 }
 
 write_timing_model -library_name eq_tile_$corner $view_dir/eq_tile_$corner.lib
-# The default bloat merges pin stubs into obstructions that cap some pins, so
-# the top's router cannot reach them without end-of-line markers
+# Each layer that the tile uses is one obstruction round its pins. The default
+# bloat capped some M5 pins and left end-of-line markers at the top's router,
+# and no bloat kept 350,000 shapes, which the sign-off's router check could not
+# get through in an hour.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_factor 0 $view_dir/eq_tile.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/eq_tile.lef
 }
