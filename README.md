@@ -7,7 +7,7 @@ towards a 1+D target, and delivers 48 hard bits and 48 soft values per cycle to
 the LDPC decoder. It is built as eight identical hardened tiles (`eq_tile`,
 82.6 x 41.3 um) around a spine (`eq_top`, 378.9 x 125.3 um).
 
-![Placed top with its eight tiles](runs/eq_top_6_legalize.png)
+![Routed top with its eight tiles](runs/eq_top_10_finish.png)
 
 **Sign-off state.** The tile passes the whole sign-off (`SIGNOFF PASS
 eq_tile`). The top's whole run is recorded in `runs/signoff_top.rst`. One
