@@ -49,7 +49,46 @@ Causes and fixes:
   for two cycles. The bench host now holds the request for 0 to 3 cycles after
   the acknowledge and checks that ``reg_ack`` and ``reg_rdata`` stay put.
 
-2 Flat timing
+2 Tile abstract and the router check
+====================================
+
+The second whole run stopped the same way: the sign-off's router check ran
+for over an hour on one strip of the die. The tile's abstract, written without
+bloat since the first routed top (``top_backend.rst``), held 350,000 shapes,
+eight times over. The abstract is now written with each layer that the tile
+uses as one obstruction round its pins (653 shapes). The top was routed again
+on it with no marker (setup +30.6 ps at SS and hold +3.4 ps at FF in the
+flow's ECO), and the router check then took 7 minutes.
+
+3 Final whole run
+=================
+
+The third whole run (``signoff run signoff/eq_top.toml --record``) gave
+``SIGNOFF PASS eq_top``: 29 checks passed, and frozen, antenna, rebuilt, faults
+and record had nothing to judge. The levels check passed on the tile's own
+``SIGNOFF PASS`` on the same GDS and RTL.
+
+The main figures are given in this table.
+
+============================= ===============================================
+Figure                        Value
+============================= ===============================================
+Setup slack                   +49.2 ps (SS, tiles by their views)
+Hold slack                    +3.2 ps
+Port-register skew            4.8 ps at SS (limit 48.2), 0 of 494 over
+Clock-pin slew at TT          22.6 ps (limit 60)
+Power, workload               58.2 mW at TT
+Static drop                   0.787% VDD, 0.627% VSS (limit 1.8%)
+Router violations             0, no open, no short
+DRC                           pass; the deck ran on 99 of the die's 494 windows
+LVS                           pass; metal and vias traced to the cells' pins
+Mutants                       pass, no survivor
+============================= ===============================================
+
+The DRC deck samples windows on a large die, as the command states; the
+windows it left out were not checked.
+
+4 Flat timing
 =============
 
 Flat timing of the routed top with its eight routed tiles, each with its own
@@ -58,15 +97,20 @@ Only drivers of unloaded nets carry no parasitics.
 
 The results are given in this table.
 
-====== ====== ============== ============
-Mode   Corner Setup WNS (ps) Hold WNS (ps)
-====== ====== ============== ============
-func   SS     +36.4          +13.2
-func   FF     +344.9         +1.9
-shift  SS     +421.6         +13.2
-shift  FF     +677.1         +1.9
-====== ====== ============== ============
+====== ====== ============== ============= =============
+Mode   Corner Setup WNS (ps) Hold WNS (ps) Run
+====== ====== ============== ============= =============
+func   SS     +36.4          +13.2         first top
+func   FF     +344.9         +1.9          first top
+shift  SS     +421.6         +13.2         first top
+shift  FF     +677.1         +1.9          first top
+func   SS     +36.4          +18.2         final top
+func   FF     +330.0         +3.3          final top
+shift  SS     +320.5         +18.2         final top
+shift  FF     +633.4         +3.3          final top
+====== ====== ============== ============= =============
 
-The worst hold at FF, +1.9 ps, is the register port input ``reg_wdata[11]``
-into the bridge's hold register, with the port's minimum input delay of 0. It
-meets, with little margin.
+On the first top, the worst hold at FF, +1.9 ps, was the register port input
+``reg_wdata[11]`` into the bridge's hold register, with the port's minimum
+input delay of 0. It meets on both, with little margin. The worst setup is
+inside a tile, as in the tile's own run.
