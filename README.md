@@ -9,12 +9,13 @@ the LDPC decoder. It is built as eight identical hardened tiles (`eq_tile`,
 
 ![Routed top with its eight tiles](runs/eq_top_10_finish.png)
 
-**Sign-off state.** The tile passes the whole sign-off (`SIGNOFF PASS
-eq_tile`). The top's whole run is recorded in `runs/signoff_top.rst`. One
-target of the requirements is missed and listed in `signoff/pending`: the
-design holds about 114,000 placed cells against the planned 212,000, because
-`TAPS` is at its largest accepted value. The design is therefore not signed
-off as a whole.
+**Sign-off state.** Both levels pass the whole sign-off on the same routed
+databases (`SIGNOFF PASS eq_tile`, `SIGNOFF PASS eq_top`), with timing closed
+in both modes and the static drop within its limit at each level. One target
+of the requirements is missed and listed in `signoff/pending`: the design
+holds about 114,000 placed cells against the planned 212,000, because `TAPS`
+is at its largest accepted value. Because one of the project's own checks
+fails on it, the design is not signed off as a whole.
 
 ## Targets and results
 
@@ -24,23 +25,23 @@ frozen at `3473e61`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS | runs/tile_backend.rst |
-| Sign-off, top | SIGNOFF PASS | see the record | runs/signoff_top.rst |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS | runs/signoff_top.rst |
 | Setup slack, tile, SS | at least 0 | +36.5 ps | runs/tile_backend.rst |
 | Hold slack, tile, FF | at least 0 | +11.1 ps | runs/tile_backend.rst |
-| Setup slack, top, SS | at least 0 | +66.9 ps | runs/top_backend.rst |
-| Hold slack, top, FF | at least 0 | +7.4 ps | runs/top_backend.rst |
-| Flat timing, top with tiles, func and shift, SS and FF | at least 0 | setup +36.4 ps, hold +1.9 ps | runs/signoff_top.rst |
+| Setup slack, top, SS | at least 0 | +49.2 ps | runs/signoff_top.rst |
+| Hold slack, top | at least 0 | +3.2 ps | runs/signoff_top.rst |
+| Flat timing, top with tiles, func and shift, SS and FF | at least 0 | setup +36.4 ps, hold +3.3 ps | runs/signoff_top.rst |
 | Static drop, tile, at the virus power | 0.6% | 0.365% VDD, 0.331% VSS | runs/tile_backend.rst |
-| Static drop, top (bumps to tile pins) | 1.8% | 0.80% VDD, 0.77% VSS | runs/top_backend.rst |
-| Both levels at 1.25 times the virus power | 3% | 1.46% | runs/top_backend.rst |
-| Power, virus workload, whole design at TT | | 58.8 mW | runs/power.rst |
+| Static drop, top (bumps to tile pins) | 1.8% | 0.787% VDD, 0.627% VSS | runs/signoff_top.rst |
+| Both levels at 1.25 times the virus power | 3% | 1.44% | runs/signoff_top.rst |
+| Power, virus workload, whole design at TT | | 58.2 mW | runs/signoff_top.rst |
 | Datapath flop toggle rate in the virus run | at least 40% | 44.0% | runs/power.rst |
 | Throughput | 48 symbols per cycle | 48.00 | bench, test=workload |
 | Coefficient loop | at most 15 cycles | 10 | bench, test=loop |
-| SLVT share of cells | at most 32% | tile 31.1%, top 9.0% | make vt-mix-final |
+| SLVT share of cells | at most 32% | tile 31.1%, top 6.2% | make vt-mix-final |
 | Tile utilization over core less keep-out | 52% | 51.3% placed | runs/placement.rst |
 | Tile aspect ratio, keep-out | 1:2, 16 x 16 um | 1:2, 16 x 16 um | runs/placement.rst |
-| Placed cells, eight tiles and top | about 212,000 | 114,233 (missed) | runs/taps.rst |
+| Placed cells, eight tiles and top | about 212,000 | 114,249 (missed) | runs/taps.rst, make cell-total |
 | TAPS | 5 to 9 | 9 | runs/taps.rst |
 | Scan chains flushed, routed netlists | every chain | 4 tile, 40 top | make scan-flush-tile, scan-flush-top |
 
