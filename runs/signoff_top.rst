@@ -88,6 +88,12 @@ Mutants                       pass, no survivor
 The DRC deck samples windows on a large die, as the command states; the
 windows it left out were not checked.
 
+With the tile's own drop (0.365% VDD, 0.331% VSS), the two levels add to
+1.152% and 0.957% at the virus power, and to 1.440% and 1.197% at 1.25 times
+it (``make ir-total``), against the 3% of the requirements. The placed cells
+of eight tiles and the top come to 114,249 (``make cell-total``), which misses
+the planned 212,000 and stays open.
+
 4 Flat timing
 =============
 
