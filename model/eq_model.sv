@@ -60,7 +60,7 @@ package eq_model_pkg;
   } result_t;
 
   // ---------------------------------------------------------------------------
-  // Sample, tap and accumulator helpers
+  // Sample, tap and accumulator arithmetic
   // ---------------------------------------------------------------------------
 
   // Index -1 is the last sample of the previous valid block
