@@ -61,7 +61,7 @@ $(TOP_SYNTH): $(BUILD)/stamps/top-synth
 # Each stage reads the database of the one before and writes its own. A stage
 # is redone when its database input or the content of its scripts changes.
 TILE_LAYOUT := $(BUILD)/eq_tile/layout
-TILE_FLOW   := flow/eq_tile/settings.tcl flow/eq_tile/load.tcl constraints/eq_tile/flow.sdc
+TILE_FLOW   := flow/eq_tile/settings.tcl flow/eq_tile/load.tcl flow/eq_tile/load_corners.tcl constraints/eq_tile/flow.sdc
 TILE_ENV    := NETLIST=$(abspath $(TILE_SYNTH)) SDC=$(abspath constraints/eq_tile/flow.sdc) OUT=$(abspath $(TILE_LAYOUT))
 
 # stage(level, layout folder, stage, script, previous database, common files, environment)

@@ -3,23 +3,9 @@
 # eq_tile clock tree, setup and hold repair
 # ==============================================================================
 
-source [file join [file dirname [info script]] settings.tcl]
-set_thread_count $threads
-
-# Hold is repaired at SS and FF together, so both corners are loaded
-define_corners slow fast
-foreach lib $lib_files {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
-}
-read_db $out_dir/6_legalize.odb
-set_routing_layers -signal $signal_layers -clock $clock_layers
-read_sdc $::env(SDC)
-set_dont_use $dont_use
-
-source $platform/setRC.tcl
-set_wire_rc -signal -layers $rc_signal_layers
-set_wire_rc -clock -layer $rc_clock_layer
+set input_stage 6_legalize
+set tree_built  0
+source [file join [file dirname [info script]] load_corners.tcl]
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -3,25 +3,9 @@
 # eq_tile repair on extracted wires and incremental route
 # ==============================================================================
 
-source [file join [file dirname [info script]] settings.tcl]
-set_thread_count $threads
-
-define_corners slow fast
-foreach lib $lib_files {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
-}
-read_db $out_dir/8_route.odb
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_dont_use $dont_use
-
-source $platform/setRC.tcl
-set_wire_rc -signal -layers $rc_signal_layers
-set_wire_rc -clock -layer $rc_clock_layer
-
-set block [ord::get_db_block]
+set input_stage 8_route
+set tree_built  1
+source [file join [file dirname [info script]] load_corners.tcl]
 
 # Pins and places of a net, to find the nets that the repair touched
 proc net_signature {net} {

@@ -100,7 +100,10 @@ def main():
             print(f"gds.py: FAIL {failure}")
         sys.exit(1)
 
-    merged.write(args.out)
+    # No time stamps, so that the same layout streams to the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"gds.py: wrote {args.out}")
 
 

@@ -99,7 +99,10 @@ def main():
         if cell != top.cell_index():
             layout.delete_cell_rec(cell)
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
-    layout.write(args.out)
+    # No time stamps, so that the same layout streams to the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds.py: wrote {args.out}")
 
 
