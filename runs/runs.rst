@@ -26,4 +26,6 @@ Run   Level        Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow   DRC   
 8     eq_top       sign-off, stop (as 7)    0         (as 7)   0          n/a   2,199        signoff_top.rst
 9     eq_top       routed, final  +30.6     0         +3.4 FF  0          0     2,111        signoff_top.rst
 10    eq_top       sign-off PASS  +49.2     0         +3.2     0          0     2,111        signoff_top.rst
+11    eq_tile      sign-off PASS  +36.5     0         +11.1 FF 0          0     1,561        tile_backend.rst
+12    eq_top       sign-off PASS  +49.2     0         +3.2     0          0     2,111        signoff_top.rst
 ===== ============ ============== ========= ========= ======== ========== ===== ============ ============

@@ -1,9 +1,9 @@
 name,figure,value
-eq_tile,bench_cycles,5512
+eq_tile,bench_cycles,5658
 eq_tile,bench_loop_cycles,10
 eq_tile,bench_symbols_per_cycle,48
-eq_tile,bench_window_end_ns,4847.51
-eq_tile,bench_window_start_ns,991.51
+eq_tile,bench_window_end_ns,4922.7
+eq_tile,bench_window_start_ns,1066.7
 eq_tile,cell_area_um2,1560.85
 eq_tile,core_area_um2,3236.91
 eq_tile,die_area_um2,3413.03
@@ -11,7 +11,7 @@ eq_tile,excepted_endpoints,0
 eq_tile,exceptions,3
 eq_tile,hold_slack_ns,0.011083
 eq_tile,period_ns,0.9645
-eq_tile,power_mw,5.97212
+eq_tile,power_mw,5.86868
 eq_tile,setup_slack_ns,0.036528
 eq_tile,synth_cells,10853
 eq_tile,timed_endpoints,5730
@@ -29,7 +29,7 @@ eq_top,exceptions,15
 eq_top,hold_slack_ns,0.003206
 eq_top,max_delays_ns,5.9645
 eq_top,period_ns,0.9645
-eq_top,power_mw,58.155
+eq_top,power_mw,57.3275
 eq_top,setup_slack_ns,0.049241
 eq_top,synth_cells,7381
 eq_top,timed_endpoints,12648

@@ -64,7 +64,11 @@ flow's ECO), and the router check then took 7 minutes.
 =================
 
 The third whole run (``signoff run signoff/eq_top.toml --record``) gave
-``SIGNOFF PASS eq_top``: 29 checks passed, and frozen, antenna, rebuilt, faults
+``SIGNOFF PASS eq_top``. After the GDS merges were made to leave out time
+stamps, both levels were run whole once more with ``--record``, on the same
+layouts: the tile again gave ``SIGNOFF PASS eq_tile`` and the top
+``SIGNOFF PASS eq_top``, and the figures below are from these last runs. In
+the top's run: 29 checks passed, and frozen, antenna, rebuilt, faults
 and record had nothing to judge. The levels check passed on the tile's own
 ``SIGNOFF PASS`` on the same GDS and RTL.
 
@@ -77,10 +81,12 @@ Setup slack                   +49.2 ps (SS, tiles by their views)
 Hold slack                    +3.2 ps
 Port-register skew            4.8 ps at SS (limit 48.2), 0 of 494 over
 Clock-pin slew at TT          22.6 ps (limit 60)
-Power, workload               58.2 mW at TT
-Static drop                   0.787% VDD, 0.627% VSS (limit 1.8%)
+Power, workload               57.3 mW at TT
+Static drop                   0.783% VDD, 0.623% VSS (limit 1.8%)
 Router violations             0, no open, no short
-DRC                           pass; the deck ran on 99 of the die's 494 windows
+DRC                           pass; the deck ran on 99 of the die's 494 windows,
+                              and 81,285 markers in 15 rules that stock blocks
+                              break too were not judged
 LVS                           pass; metal and vias traced to the cells' pins
 Mutants                       pass, no survivor
 ============================= ===============================================
@@ -88,8 +94,8 @@ Mutants                       pass, no survivor
 The DRC deck samples windows on a large die, as the command states; the
 windows it left out were not checked.
 
-With the tile's own drop (0.365% VDD, 0.331% VSS), the two levels add to
-1.152% and 0.957% at the virus power, and to 1.440% and 1.197% at 1.25 times
+With the tile's own drop (0.363% VDD, 0.329% VSS), the two levels add to
+1.146% and 0.952% at the virus power, and to 1.432% and 1.190% at 1.25 times
 it (``make ir-total``), against the 3% of the requirements. The placed cells
 of eight tiles and the top come to 114,249 (``make cell-total``), which misses
 the planned 212,000 and stays open.

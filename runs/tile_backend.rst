@@ -77,6 +77,12 @@ tile therefore never reaches a port of the top, and no bench run through the
 top's ports can see these mutants. They are listed as a known weakness of
 testing the tile through the top only.
 
+The last whole run of the tile, after the GDS merge was made to leave out time
+stamps and the bench host was changed to hold its request after the
+acknowledge, gave ``SIGNOFF PASS eq_tile`` again with the same timing,
+5.87 mW on the workload, and a drop of 0.363% VDD and 0.329% VSS, worst at a
+clock leaf buffer (``clkbuf_leaf_12_core_clk``).
+
 The DRC deck ran on 36 of the die's 45 windows, and 15,775 markers in 12
 rules that stock blocks break too were not judged, as the command states.
 LVS on ASAP7 traces metal and vias to the cells' pins and extracts no device.

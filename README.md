@@ -19,8 +19,10 @@ fails on it, the design is not signed off as a whole.
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). The RTL is
-frozen at `3473e61`.
+Each figure names the run that made it (records in `runs/`). The sign-off
+figures come from the last whole runs of both levels on commit `aa303cf`
+(layout and scripts as at that commit; only records changed after it). The RTL
+is frozen at `3473e61`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,10 +33,10 @@ frozen at `3473e61`.
 | Setup slack, top, SS | at least 0 | +49.2 ps | runs/signoff_top.rst |
 | Hold slack, top | at least 0 | +3.2 ps | runs/signoff_top.rst |
 | Flat timing, top with tiles, func and shift, SS and FF | at least 0 | setup +36.4 ps, hold +3.3 ps | runs/signoff_top.rst |
-| Static drop, tile, at the virus power | 0.6% | 0.365% VDD, 0.331% VSS | runs/tile_backend.rst |
-| Static drop, top (bumps to tile pins) | 1.8% | 0.787% VDD, 0.627% VSS | runs/signoff_top.rst |
-| Both levels at 1.25 times the virus power | 3% | 1.44% | runs/signoff_top.rst |
-| Power, virus workload, whole design at TT | | 58.2 mW | runs/signoff_top.rst |
+| Static drop, tile, at the virus power | 0.6% | 0.363% VDD, 0.329% VSS | runs/tile_backend.rst |
+| Static drop, top (bumps to tile pins) | 1.8% | 0.783% VDD, 0.623% VSS | runs/signoff_top.rst |
+| Both levels at 1.25 times the virus power | 3% | 1.43% | runs/signoff_top.rst |
+| Power, virus workload, whole design at TT | | 57.3 mW | runs/signoff_top.rst |
 | Datapath flop toggle rate in the virus run | at least 40% | 44.0% | runs/power.rst |
 | Throughput | 48 symbols per cycle | 48.00 | bench, test=workload |
 | Coefficient loop | at most 15 cycles | 10 | bench, test=loop |
