@@ -35,5 +35,6 @@ cycle over 4,000 cycles (``make toggle-rate``), against 40%. The same dump
 judged over the first 30 ns, where the design is in reset, gives 0.7% and
 fails, as it must.
 
-The top's whole sign-off run measured 58.8 mW for the whole design on the
-workload, 47.8 mW of it in the eight tiles.
+The top's sign-off runs measured 58.8 mW for the whole design on the workload
+in the first routed top (47.8 mW of it in the eight tiles) and 57.3 mW in the
+last whole run (``signoff_top.rst``).
