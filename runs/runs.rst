@@ -28,4 +28,5 @@ Run   Level        Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow   DRC   
 10    eq_top       sign-off PASS  +49.2     0         +3.2     0          0     2,111        signoff_top.rst
 11    eq_tile      sign-off PASS  +36.5     0         +11.1 FF 0          0     1,561        tile_backend.rst
 12    eq_top       sign-off PASS  +49.2     0         +3.2     0          0     2,111        signoff_top.rst
+13    both         make signoff   +36.5     0         +3.2     0          0     (as 11, 12)  make_signoff.rst
 ===== ============ ============== ========= ========= ======== ========== ===== ============ ============

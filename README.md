@@ -46,6 +46,7 @@ is frozen at `3473e61`.
 | Placed cells, eight tiles and top | about 212,000 | 114,249 (missed) | runs/taps.rst, make cell-total |
 | TAPS | 5 to 9 | 9 | runs/taps.rst |
 | Scan chains flushed, routed netlists | every chain | 4 tile, 40 top | make scan-flush-tile, scan-flush-top |
+| `make signoff` from a clean checkout | all steps pass | 16 of 17; cell total open | runs/make_signoff.rst |
 
 ## Use
 
