@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size 25,000 cells; the ceiling is twice that
-cells = 50000
+# Planned size: first estimate 25,000 cells, corrected after synthesis at
+# TAPS = 9 to about 12,300 placed; the ceiling is twice that
+cells = 25000
 
 # Static drop at the power-virus power. The specification allows 3% per rail at
 # 1.25 times that power, which is 2.4% at it; 0.6% is the tile's share.
@@ -28,3 +29,9 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 82.62 x 41.31 um, from 52% utilization at 1:2 with
+# the 16 x 16 um keep-out
+[[goal]]
+figure = "die_area_um2"
+max    = 3414

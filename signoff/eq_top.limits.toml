@@ -82,3 +82,9 @@ load_ff   = 5.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min    = 48
+
+# Outline at RTL freeze: 378.864 x 125.280 um, four tile columns with channels
+# of 12 um or less, a 30.24 um spine and 6 um edge margins
+[[goal]]
+figure = "die_area_um2"
+max    = 47465
