@@ -22,7 +22,7 @@ SS_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123
              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-.PHONY: tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
+.PHONY: cell-total-bad tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -304,9 +304,16 @@ ir-total-bad:
 	sed 's/"text": "[0-9.]* % (at most/"text": "2.5 % (at most/' $(TOP_SIGNOFF)/report.json > $(BUILD)/bad_ir_report.json
 	$(PYTHON) scripts/ir_total.py $(TILE_SIGNOFF)/report.json $(BUILD)/bad_ir_report.json
 
-# Placed cells of eight tiles and the top against the planned 212,000
+# Placed cells of eight tiles and the top against the planned 114,000
 cell-total:
 	$(PYTHON) scripts/cell_total.py $(TILE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
+
+# The same with the tile's count halved, which takes the total out of range
+cell-total-bad:
+	$(PYTHON) -c "import json, sys; report = json.load(open(sys.argv[1])); \
+	  figure = report['checks']['placement']['figures']['placed_cells']; figure['value'] //= 2; \
+	  json.dump(report, open(sys.argv[2], 'w'))" $(TILE_SIGNOFF)/report.json $(BUILD)/bad_cells_report.json
+	$(PYTHON) scripts/cell_total.py $(BUILD)/bad_cells_report.json $(TOP_SIGNOFF)/report.json
 
 # Density and drop maps of the tile for the run records; slice edges are those
 # of the floorplan report

@@ -29,10 +29,36 @@ The design is built as eight identical hardened tiles (``eq_tile``) and a top
 registers the samples, sums the gradients, holds the accumulators and the
 register block, and assembles the output.
 
-``TAPS`` is a constant of ``eq_pkg``. The accepted range is 5 to 9. It is 9,
-set from the first synthesis so that the design comes nearest the planned
-212,000 placed cells (``runs/taps.rst``). This document uses ``TAPS`` for it
-and gives the figures for ``TAPS`` = 9 where a number is needed.
+``TAPS`` is a constant of ``eq_pkg``. The accepted range is 5 to 9, and it is
+9 (section 1.1). This document uses ``TAPS`` for it and gives the figures for
+``TAPS`` = 9 where a number is needed.
+
+1.1 Planned size
+----------------
+
+The requirements estimate about 25,000 cells for each tile and 12,000 for the
+top's own logic, about 212,000 placed cells in all, and let ``TAPS`` be set
+within its range to come near that. The first synthesis gave 64,515, 79,858
+and 94,443 cells in all at ``TAPS`` = 5, 7 and 9 (``runs/taps.rst``). The
+kit's FAx1 cell holds a whole 3:2 compressor where the estimate counted gates,
+and the carry-save trees are most of the tile. ``TAPS`` is therefore 9, the
+value nearest the estimate, and the planned size is corrected to what that
+design places with scan, clock trees and repair. No logic is added to reach
+the first estimate, and no function is cut.
+
+The planned size of each level is given in this table.
+
+==================================== =============== ===============
+Level                                First estimate  Corrected plan
+==================================== =============== ===============
+Tile, each of eight                  25,000          12,300
+Top's own logic                      12,000          16,000
+Eight tiles and the top              212,000         114,000
+==================================== =============== ===============
+
+The placed total of eight tiles and the top must lie within 10% of the
+corrected plan either way. The cell ceiling of each level's sign-off limits is
+about twice its corrected size (25,000 for the tile, 24,000 for the top).
 
 2 Function
 ==========

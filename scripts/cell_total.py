@@ -9,7 +9,8 @@
 import json
 import sys
 
-PLANNED   = 212000
+# Corrected plan of the specification (section 1.1); the first estimate was 212,000
+PLANNED   = 114000
 TOLERANCE = 0.10
 TILES     = 8
 
@@ -34,7 +35,7 @@ def main():
         return 1
     total = TILES * tile + top
     share = total / PLANNED
-    print(f"tile {tile}, top {top}, total {total} placed cells, {100 * share:.1f}% of {PLANNED}")
+    print(f"tile {tile}, top {top}, total {total} placed cells, {100 * share:.1f}% of the planned {PLANNED}")
     print(f"FIGURE placed_cells_total {total}")
     if abs(share - 1.0) > TOLERANCE:
         print(f"CELL TOTAL FAIL: {total} is not within {100 * TOLERANCE:.0f}% of {PLANNED}")

@@ -58,6 +58,7 @@ step_fails flat-timing-bad make flat-timing-bad
 step ir-total make ir-total
 step_fails ir-total-bad make ir-total-bad
 step cell-total make cell-total
+step_fails cell-total-bad make cell-total-bad
 step tile-maps make tile-maps
 
 echo "$passed passed, $failed failed"
