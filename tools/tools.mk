@@ -17,6 +17,10 @@ PNR = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
 # Layout pictures and DEF reading in OpenROAD itself
 OPENROAD = openroad -exit -no_init -no_splash -threads 4
 
+# Timing of the hand-off constraints in OpenSTA, where the layout tool takes an
+# output delay's reference pin at its early arrival (README.rst, section 3)
+STA = sta -no_init -no_splash -exit -threads 4
+
 # Four-state simulation
 SIMULATE = poppy sim
 
@@ -33,6 +37,9 @@ SIMULATE_BENCH = $(SIMULATE_BENCH_FILES) -f tb/eq_tb.f
 
 # The same with a dump of every signal to the file that follows
 SIMULATE_DUMP = $(SIMULATE_BENCH) -vcd
+
+# Four-state simulation of the tile testbench, files and plusargs follow
+SIMULATE_TILE_BENCH = poppy sim tb/cells/icg_model.sv --top eq_tile_tb --seed 1 --threads 4
 
 # Simulation models of the kit's cells, from their Liberty, to the file that follows
 CELL_MODELS = gatesyn models $(foreach lib,$(SS_LIBS),--lib $(lib)) -o
