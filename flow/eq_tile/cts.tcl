@@ -12,7 +12,9 @@ source [file join [file dirname [info script]] load_corners.tcl]
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer
+clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -sink_clustering_buffer $cts_leaf_buffer
 report_cts
 
 # ------------------------------------------------------------------------------

@@ -23,6 +23,13 @@ foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7] {
   add_pdn_stripe -grid tile -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 
+# Register band along the pin edge: M6 straps at half the pitch, because the
+# window, tap, delay-line and gradient registers and their clock leaves draw
+# the densest current there
+lassign $strap_m6_band width spacing pitch offset count
+add_pdn_stripe -grid tile -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset \
+  -number_of_straps $count
+
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}

@@ -72,9 +72,11 @@ set slice_outputs         {sym_hard sym_soft}
 
 set rail_width            0.018
 #                         width  spacing  pitch  offset
-set strap_m5              {0.12   0.072    5.4    0.300}
+set strap_m5              {0.12   0.072    2.7    0.300}
 set strap_m6              {0.288  0.096    5.4    0.513}
 set strap_m7              {0.544  0.224    10.8   1.000}
+#                         width  spacing  pitch  offset  straps
+set strap_m6_band         {0.288  0.096    5.4    3.213   2}
 # V6 cuts at the default pitch break the via spacing rule
 set cut_pitch_m6_m7       0.078
 
@@ -114,6 +116,9 @@ set report_paths          20
 # ------------------------------------------------------------------------------
 
 set cts_buffer            BUFx12_ASAP7_75t_L
+set cts_leaf_buffer       BUFx6f_ASAP7_75t_L
+set cts_cluster_size      20
+set cts_cluster_diameter  12
 set cts_setup_margin      10
 # Hold is kept this far past sign-off's, for the top's flat timing
 set hold_margin           10
