@@ -22,7 +22,7 @@ SS_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123
              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-.PHONY: cell-total-bad tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-check-bad ir-maps ir-maps-bad tile-bench tile-bench-bad cell-total-bad tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -215,20 +215,77 @@ $(TOP_VIEWS)/eq_top.lef: $(TOP_VIEWS)/eq_top_SS.lib
 
 top-views: $(TOP_VIEWS)/eq_top.lef $(TOP_VIEWS)/eq_top_TT.lib $(TOP_VIEWS)/eq_top_FF.lib
 
-# Hand-off views of both levels in one folder
-HANDOFF := $(BUILD)/handoff
+# =============================================================================
+# Hand-off package
+# =============================================================================
 
-handoff: top-final top-views tile-final tile-views
-	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/eq_top/final/eq_top.gds $(BUILD)/eq_top/final/eq_top.v $(BUILD)/eq_top/final/eq_top.def $(HANDOFF)/
-	cp $(TOP_VIEWS)/eq_top.lef $(TOP_VIEWS)/eq_top_SS.lib $(TOP_VIEWS)/eq_top_TT.lib $(TOP_VIEWS)/eq_top_FF.lib $(HANDOFF)/
-	cp $(TOP_LAYOUT)/10_finish.spef $(HANDOFF)/eq_top.spef
-	cp $(TILE_FINAL)/eq_tile.gds $(TILE_FINAL)/eq_tile.v $(TILE_FINAL)/eq_tile.def $(HANDOFF)/
-	cp $(TILE_VIEWS)/eq_tile.lef $(TILE_VIEWS)/eq_tile_SS.lib $(TILE_VIEWS)/eq_tile_TT.lib $(TILE_VIEWS)/eq_tile_FF.lib $(HANDOFF)/
-	cp $(TILE_LAYOUT)/10_finish.spef $(HANDOFF)/eq_tile.spef
+# Each level's folder holds its GDS, abstract, timing views, the sign-off's
+# final netlist and parasitics, plain SDC of each mode, and the results of its
+# last whole sign-off run. Both whole runs must have finished.
+HANDOFF     := $(BUILD)/handoff
+HANDOFF_RUN ?= $(SIGNOFF_OUT)
+
+handoff: top-final top-views tile-final tile-views handoff-sdc ir-maps
+	for level in eq_tile eq_top; do \
+	  dir=$(HANDOFF)/$$level; run=$(HANDOFF_RUN)/$$level; mkdir -p $$dir/results; \
+	  grep -q '"verdict": "PASS"' $$run/report.json || { echo "$$run: no whole sign-off pass"; exit 1; }; \
+	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/views/$$level.lef $$dir/; \
+	  for corner in SS TT FF; do \
+	    cp $(BUILD)/$$level/views/$${level}_$$corner.lib $$dir/; \
+	    cp $$run/parasitics/$$corner.spef $$dir/$$level.$$corner.spef; \
+	  done; \
+	  cp $$run/layout/final.v $$dir/$$level.v; \
+	  cp $$run/report.json $$dir/results/signoff_report.json; \
+	  for mode in func shift; do for corner in SS FF; do for check in setup hold; do \
+	    cp $$run/timing/$$mode/$$corner/$$check.rpt $$dir/results/$$check.$$mode.$$corner.rpt; \
+	  done; done; done; \
+	  cp runs/$${level}_ir_VDD.png runs/$${level}_ir_VSS.png $(IR_MAPS)/$$level.txt $$dir/results/; \
+	done
+	ls -R $(HANDOFF)
+
+# Plain SDC of each level and mode, with the port delays resolved against the
+# routed design of the level's whole sign-off run
+HANDOFF_SDC := $(BUILD)/handoff_sdc
+
+handoff-sdc:
+	@mkdir -p $(HANDOFF_SDC)
 	for level in eq_tile eq_top; do for mode in func shift; do \
-	  cp constraints/$$level/$$mode.sdc $(HANDOFF)/$$level.$$mode.sdc; done; done
-	ls $(HANDOFF)
+	  mkdir -p $(HANDOFF)/$$level; sdc=$(HANDOFF)/$$level/$$level.$$mode.sdc; log=$(HANDOFF_SDC)/write.$$level.$$mode.log; rm -f $$sdc; \
+	  LEVEL=$$level MODE=$$mode SIGNOFF=$(HANDOFF_RUN)/$$level TILE_VIEWS=$(TILE_VIEWS) SDC_OUT=$$sdc \
+	    $(PNR) -log $$log flow/handoff/write_sdc.tcl > /dev/null 2>&1 || { tail -20 $$log; exit 1; }; \
+	  test -s $$sdc || exit 1; \
+	  if grep -nE "^\s*source|/opt/signoff|at_mean_arrival" $$sdc; then echo "$$sdc is not plain SDC"; exit 1; fi; \
+	done; done
+
+# Each level and mode timed at SS and FF from the hand-off files alone, within
+# 1 ps of the sign-off's worst slacks
+HANDOFF_SDC_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(HANDOFF_SDC)/$(1).$(mode).$(corner).rpt))
+
+handoff-sdc-check: handoff-sdc
+	for level in eq_tile eq_top; do for mode in func shift; do for corner in SS FF; do \
+	  name=$(HANDOFF_SDC)/$$level.$$mode.$$corner; rm -f $$name.rpt; \
+	  LEVEL=$$level MODE=$$mode CORNER=$$corner SIGNOFF=$(HANDOFF_RUN)/$$level TILE_VIEWS=$(TILE_VIEWS) \
+	    SDC_FILE=$(HANDOFF)/$$level/$$level.$$mode.sdc REPORT=$$name.rpt $(STA) flow/handoff/check_sdc.tcl > $$name.log 2>&1 \
+	    || { tail -20 $$name.log; exit 1; }; \
+	done; done; done
+	$(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF_RUN)/eq_tile/report.json $(call HANDOFF_SDC_REPORTS,eq_tile); \
+	  tile=$$?; $(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF_RUN)/eq_top/report.json $(call HANDOFF_SDC_REPORTS,eq_top) \
+	  && test $$tile -eq 0
+
+# The same check on a copy of the tile's service SDC with every maximum input
+# delay 50 ps later, beside the good shift reports; it must fail
+handoff-sdc-check-bad: handoff-sdc-check
+	awk '$$1 == "set_input_delay" && / -max / { $$2 += 50 } { print }' $(HANDOFF)/eq_tile/eq_tile.func.sdc > $(HANDOFF_SDC)/late_inputs.sdc
+	! cmp -s $(HANDOFF)/eq_tile/eq_tile.func.sdc $(HANDOFF_SDC)/late_inputs.sdc
+	for corner in SS FF; do \
+	  name=$(HANDOFF_SDC)/late_inputs.$$corner; rm -f $$name.rpt; \
+	  LEVEL=eq_tile MODE=func CORNER=$$corner SIGNOFF=$(HANDOFF_RUN)/eq_tile \
+	    SDC_FILE=$(HANDOFF_SDC)/late_inputs.sdc REPORT=$$name.rpt $(STA) flow/handoff/check_sdc.tcl > $$name.log 2>&1 \
+	    || { tail -20 $$name.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF_RUN)/eq_tile/report.json \
+	  $(HANDOFF_SDC)/late_inputs.SS.rpt $(HANDOFF_SDC)/late_inputs.FF.rpt \
+	  $(HANDOFF_SDC)/eq_tile.shift.SS.rpt $(HANDOFF_SDC)/eq_tile.shift.FF.rpt
 
 # =============================================================================
 # Scan shift simulation of the final netlists
@@ -304,6 +361,23 @@ ir-total-bad:
 	sed 's/"text": "[0-9.]* % (at most/"text": "2.5 % (at most/' $(TOP_SIGNOFF)/report.json > $(BUILD)/bad_ir_report.json
 	$(PYTHON) scripts/ir_total.py $(TILE_SIGNOFF)/report.json $(BUILD)/bad_ir_report.json
 
+# Static drop maps of both levels and the ten worst places of each rail
+IR_MAPS := $(BUILD)/ir_maps
+
+ir-maps:
+	@mkdir -p $(IR_MAPS)
+	$(PYTHON) scripts/ir_maps.py eq_tile --run $(TILE_SIGNOFF) --pictures runs/eq_tile_ir --table $(IR_MAPS)/eq_tile.txt
+	$(PYTHON) scripts/ir_maps.py eq_top --run $(TOP_SIGNOFF) --pictures runs/eq_top_ir --table $(IR_MAPS)/eq_top.txt
+
+# Failing case: a tile run whose VDD voltage file holds its header alone
+ir-maps-bad:
+	@mkdir -p $(IR_MAPS)/bad/ir $(IR_MAPS)/bad/layout
+	cp $(TILE_SIGNOFF)/report.json $(IR_MAPS)/bad/
+	cp $(TILE_SIGNOFF)/layout/final.def $(IR_MAPS)/bad/layout/
+	head -1 $(TILE_SIGNOFF)/ir/VDD.voltage.csv > $(IR_MAPS)/bad/ir/VDD.voltage.csv
+	cp $(TILE_SIGNOFF)/ir/VSS.voltage.csv $(IR_MAPS)/bad/ir/
+	$(PYTHON) scripts/ir_maps.py eq_tile --run $(IR_MAPS)/bad
+
 # Placed cells of eight tiles and the top against the planned 114,000
 cell-total:
 	$(PYTHON) scripts/cell_total.py $(TILE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
@@ -329,9 +403,10 @@ tile-maps:
 vt-mix-final:
 	cd scripts && $(PYTHON) vt_mix.py $(abspath $(TILE_FINAL)/eq_tile.def $(BUILD)/eq_top/final/eq_top.def)
 
-# Whole sign-off of both levels and the project's own checks
+# Whole sign-off of both levels and the project's own checks; SIGNOFF_FLAGS
+# passes --release to the sign-off command
 signoff:
-	scripts/signoff.sh
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff.sh
 
 # =============================================================================
 # Pictures for the run records
@@ -398,6 +473,28 @@ reset-check-bad:
 	sed 's#^rtl/#$(BUILD)/reset_check/rtl/#' tb/eq_tb.f > $(BUILD)/reset_check/bad.f
 	$(SIMULATE_BENCH_FILES) -f $(BUILD)/reset_check/bad.f +test=reset_check +period_ns=0.9645 > $(BUILD)/reset_check/bad.log 2>&1; \
 	  tail -2 $(BUILD)/reset_check/bad.log; test "$$(tail -1 $(BUILD)/reset_check/bad.log)" = "BENCH PASS"
+
+# Tile testbench on the tile's own ports, every run of its sign-off table
+TILE_BENCH      := $(BUILD)/tile_bench
+TILE_BENCH_RUNS := reset_power_up "reset_power_up +seed=2 +reset_cycles=1" reset_mid_traffic "reset_mid_traffic +seed=2"
+
+tile-bench:
+	@mkdir -p $(TILE_BENCH)
+	for run in $(TILE_BENCH_RUNS); do \
+	  log=$(TILE_BENCH)/$$(echo $$run | tr ' =+' '_-_').log; \
+	  $(SIMULATE_TILE_BENCH) $(TILE_RTL) tb/eq_tile_tb.sv +test=$$run +period_ns=0.9645 > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  tail -1 $$log; test "$$(tail -1 $$log)" = "BENCH PASS" || exit 1; \
+	done
+
+# The same on a copy of the tile whose valid bits have no reset; it must fail
+tile-bench-bad:
+	@mkdir -p $(TILE_BENCH)/rtl
+	sed "s/if (!reset_n) begin/if (1'b0) begin/" rtl/eq_tile.sv > $(TILE_BENCH)/rtl/eq_tile.sv
+	! cmp -s rtl/eq_tile.sv $(TILE_BENCH)/rtl/eq_tile.sv
+	$(SIMULATE_TILE_BENCH) $(patsubst rtl/eq_tile.sv,$(TILE_BENCH)/rtl/eq_tile.sv,$(TILE_RTL)) tb/eq_tile_tb.sv \
+	  +test=reset_mid_traffic +period_ns=0.9645 > $(TILE_BENCH)/bad.log 2>&1; \
+	  tail -2 $(TILE_BENCH)/bad.log; test "$$(tail -1 $(TILE_BENCH)/bad.log)" = "BENCH PASS"
 
 # Toggle rate of the datapath flops in the workload run (at least 40%)
 ACTIVITY := $(BUILD)/activity

@@ -77,6 +77,43 @@ The top connects tile ``t`` to samples ``6t`` to ``6t+5`` and to scan chains
 ``4t`` to ``4t+3``. Tile ``2c`` is the north tile of column ``c`` and tile
 ``2c+1`` the south tile.
 
+1.3 Tile outputs in reset
+-------------------------
+
+The tile's ``core_rst_n`` is a synchronous reset. It is driven by the
+next-to-last stage of the top's reset pipeline (Reddingite-EQ Equalizer
+Specification, section 5.2), so it changes between rising core_clk edges. The
+tile registers it once, and that register clears the valid bit of every stage
+at the following edge. Outside reset, a block taken at edge ``n`` (win_valid
+high) is marked by ``sym_valid`` after edge ``n+3`` and by ``grad_valid``
+after edge ``n+4``.
+
+The data outputs ``sym_hard``, ``sym_soft`` and ``grad_data`` are zero in
+every cycle in which their valid is low, in reset and out of it. ``scan_out``
+carries the scan chains and is not bound by this rule.
+
+The outputs around a core reset are given in this table. Edge ``k`` is
+the ``k``-th rising core_clk edge after core_rst_n falls or rises.
+
+============ ================================ ==================================
+Output       After core_rst_n falls           After core_rst_n rises
+============ ================================ ==================================
+sym_valid    as outside reset after edge 1,   low through edge 4, high after
+             low after edge 2                 edge 5 if win_valid was high at
+                                              edge 2
+grad_valid   as outside reset after edge 1,   low through edge 5, high after
+             low after edge 2                 edge 6 if win_valid was high at
+                                              edge 2
+sym_hard,    zero after edge 2                zero through edge 4
+sym_soft
+grad_data    zero after edge 2                zero through edge 5
+============ ================================ ==================================
+
+Every block still inside the tile at edge 2 after the fall is dropped, and
+win_valid is ignored until edge 2 after the rise, which takes the first block.
+The same holds for a reset of one cycle (core_rst_n low at a single edge),
+where edge 2 after the fall is edge 1 after the rise.
+
 2 Register map
 ==============
 

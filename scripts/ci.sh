@@ -37,7 +37,6 @@ step_fails() {
   fi
 }
 
-# Function: bench and mutants at both levels
 # Function: bench, coverage and mutants at both levels
 step tile-bench signoff run signoff/eq_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile_bench -j 8
 step top-bench signoff run signoff/eq_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_bench -j 8
@@ -59,6 +58,10 @@ step_fails tile-equiv-bad make tile-equiv-bad
 # Four-state reset run, and the same on RTL without the history reset
 step reset-check make reset-check
 step_fails reset-check-bad make reset-check-bad
+
+# Tile testbench on the tile's own ports, and the same on a tile without the valid reset
+step tile-bench make tile-bench
+step_fails tile-bench-bad make tile-bench-bad
 
 # Constraints and taps of every level
 step tile-early signoff run signoff/eq_tile.toml --early build/eq_tile/layout/6_legalize.def --out build/signoff/ci_tile_early -j 8

@@ -40,15 +40,18 @@ step_fails() {
 # Layout of both levels, the tile's views between them
 step layout make tile-final tile-views top-final
 
-# The sign-off command, the tile first
-step eq_tile signoff run signoff/eq_tile.toml --out build/signoff/eq_tile -j 8
-step eq_top signoff run signoff/eq_top.toml --out build/signoff/eq_top -j 6
+# The sign-off command, the tile first; SIGNOFF_FLAGS=--release applies the
+# release bars
+step eq_tile signoff run signoff/eq_tile.toml ${SIGNOFF_FLAGS:-} --out build/signoff/eq_tile -j 8
+step eq_top signoff run signoff/eq_top.toml ${SIGNOFF_FLAGS:-} --out build/signoff/eq_top -j 6
 
 # The project's own checks of what the command does not measure
 step floorplan make floorplan-check
 step vt-mix make vt-mix-final
 step toggle-rate make toggle-rate
 step reset-check make reset-check
+step tile-bench make tile-bench
+step_fails tile-bench-bad make tile-bench-bad
 step scan-flush-tile make scan-flush-tile
 step scan-flush-top make scan-flush-top
 step_fails scan-flush-tile-bad make scan-flush-tile-bad
@@ -60,6 +63,13 @@ step_fails ir-total-bad make ir-total-bad
 step cell-total make cell-total
 step_fails cell-total-bad make cell-total-bad
 step tile-maps make tile-maps
+step ir-maps make ir-maps
+step_fails ir-maps-bad make ir-maps-bad
+
+# Hand-off package, and its constraints timed alone against the sign-off
+step handoff-sdc-check make handoff-sdc-check
+step_fails handoff-sdc-check-bad make handoff-sdc-check-bad
+step handoff make handoff
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -51,6 +51,12 @@ what   = "unread_input"
 names  = ["test_mode"]
 reason = "the tile has no reset synchronizer or test multiplexer; the port keeps the tile's pin list equal to the top's test ports"
 
+# Tile ports under reset
+[[extra_bench]]
+top      = "eq_tile_tb"
+files    = ["tb/eq_tile_tb.sv"]
+plusargs = ["+test=reset_power_up", "+test=reset_power_up +seed=2 +reset_cycles=1", "+test=reset_mid_traffic", "+test=reset_mid_traffic +seed=2"]
+
 # The power run; the comparison runs name another bench run with -D
 [vars]
 workload = "test=workload"
