@@ -36,6 +36,25 @@ add_straps top M7 $m7_strap
 add_straps top M8 $m8_strap
 add_straps top M9 $m9_strap
 
+# The tile halo cuts the M6 pair nearest the north row, which leaves the
+# repeaters and tile clock drivers along the spine's north edge on M5 alone.
+# They get a pair of their own just below the halo.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set north_row_y {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_cell && [$inst getOrient] eq "R0"} {
+    lappend north_row_y [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
+  }
+}
+set core_y0      [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set strap_width  [dict get $m6_strap width]
+set strap_gap    [dict get $m6_strap spacing]
+set vdd_centre   [expr {[tcl::mathfunc::min {*}$north_row_y] - [lindex $macro_halo 1] - $spine_edge_clearance - $strap_width / 2}]
+set vss_centre   [expr {$vdd_centre - $strap_width - $strap_gap}]
+add_pdn_stripe -grid top -layer M6 -width $strap_width -spacing $strap_gap \
+  -pitch [dict get $m6_strap pitch] -offset [expr {$vss_centre - $core_y0}] -number_of_straps 1
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -232,13 +232,15 @@ set column_guide            {u_gradient_sum.column_sum u_tap_broadcast.column_ta
 # ------------------------------------------------------------------------------
 
 # Spine and channels: M1 and M2 rails, M5 to M7 straps. M8 and M9 form the
-# mesh over the whole die, each rail pair covering half of its layer.
+# mesh over the whole die, each rail covering a third of its layer.
 set rail_width              0.018
-set m5_strap                {width 0.12  spacing 0.072 pitch 5.4  offset 0.3}
+set m5_strap                {width 0.12  spacing 0.072 pitch 2.7  offset 0.3}
 set m6_strap                {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
-set m7_strap                {width 0.544 spacing 1.616 pitch 10.8 offset 1.0}
-set m8_strap                {width 1.6   spacing 1.6   pitch 6.4  offset 0.8}
-set m9_strap                {width 1.6   spacing 1.6   pitch 6.4  offset 0.8}
+set m7_strap                {width 0.544 spacing 1.616 pitch 5.4  offset 1.0}
+set m8_strap                {width 2.0   spacing 1.0   pitch 6.0  offset 0.5}
+set m9_strap                {width 2.0   spacing 1.0   pitch 6.0  offset 0.5}
+# Gap from the extra M6 pair along the spine's north edge to the tile halo
+set spine_edge_clearance    0.54
 
 # Via cut pitches that keep V6, V7 and V8 at their spacing rules
 set cut_pitch_m6            {0.34 0.08}
