@@ -241,6 +241,11 @@ handoff: top-final top-views tile-final tile-views handoff-sdc ir-maps
 	  done; done; done; \
 	  cp runs/$${level}_ir_VDD.png runs/$${level}_ir_VSS.png $(IR_MAPS)/$$level.txt $$dir/results/; \
 	done
+	cd scripts && $(PYTHON) scan_lengths.py --tile-def $(abspath $(TILE_FINAL)/eq_tile.def) $(CELL_LEFS) \
+	  --order $(abspath $(HANDOFF))/eq_tile/scan_chains.txt > /dev/null
+	cd scripts && $(PYTHON) scan_lengths.py --tile-def $(abspath $(TILE_FINAL)/eq_tile.def) \
+	  --top-def $(abspath $(TOP_FINAL)/eq_top.def) $(CELL_LEFS) --order $(abspath $(HANDOFF))/eq_top/scan_chains.txt > /dev/null
+	cp $(TOP_LAYOUT)/reports/tile_clock.rpt $(HANDOFF)/eq_top/results/
 	ls -R $(HANDOFF)
 
 # Plain SDC of each level and mode, with the port delays resolved against the

@@ -31,8 +31,10 @@ def connectivity(design, macros):
     return readers, net_of, unknown
 
 
-def trace(design, macros, chains):
-    """Length and inverter count of each chain from scan_in[j] to scan_out[j], its flops, and the misses."""
+def trace(design, macros, chains, orders=None):
+    """Length and inverter count of each chain from scan_in[j] to scan_out[j], its flops, and the misses.
+
+    Where orders is a dictionary, it receives the flops of each chain in shift order."""
     readers, net_of, misses = connectivity(design, macros)
 
     def next_stage(net, index):
@@ -83,6 +85,8 @@ def trace(design, macros, chains):
                 misses.append(f"flop {instance} on two chains")
                 break
             on_chain.add(instance)
+            if orders is not None:
+                orders.setdefault(index, []).append(instance)
             length += 1
             net = net_of.get((instance, "QN"))
         if not ended:
