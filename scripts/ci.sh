@@ -60,8 +60,8 @@ step reset-check make reset-check
 step_fails reset-check-bad make reset-check-bad
 
 # Tile testbench on the tile's own ports, and the same on a tile without the valid reset
-step tile-bench make tile-bench
-step_fails tile-bench-bad make tile-bench-bad
+step tile-testbench make tile-bench
+step_fails tile-testbench-bad make tile-bench-bad
 
 # Constraints and taps of every level
 step tile-early signoff run signoff/eq_tile.toml --early build/eq_tile/layout/6_legalize.def --out build/signoff/ci_tile_early -j 8

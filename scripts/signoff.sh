@@ -50,8 +50,8 @@ step floorplan make floorplan-check
 step vt-mix make vt-mix-final
 step toggle-rate make toggle-rate
 step reset-check make reset-check
-step tile-bench make tile-bench
-step_fails tile-bench-bad make tile-bench-bad
+step tile-testbench make tile-bench
+step_fails tile-testbench-bad make tile-bench-bad
 step scan-flush-tile make scan-flush-tile
 step scan-flush-top make scan-flush-top
 step_fails scan-flush-tile-bad make scan-flush-tile-bad
