@@ -87,16 +87,17 @@ R3    44.0% of datapath flop bits toggle per cycle                           run
 R4    writes during traffic stay bit-exact against the model                 bench, test=registers
 R5    every flop but the four asynchronous synchronizer stages on a chain;   make scan-flush-tile,
       all 44 chains flush                                                    scan-flush-top
-R6    shift mode timed at both levels, scan_en with the shift budget        runs/tile_backend.rst,
+R6    shift mode timed at both levels, scan_en with the shift budget         runs/tile_backend.rst,
                                                                              runs/signoff_top.rst
-R7    first block taken at the 41st edge after core_rst_n rises             bench, test=core_reset
+R7    first block taken at the 41st edge after core_rst_n rises              bench, test=core_reset
 R8    each reset alone in mid-transfer; crossings check passes               bench, test=core_reset,
                                                                              test=reg_reset
-R9    no output unknown from the end of reset; fails without the reset      make reset-check
-R10   1.46% for both levels at 1.25 times the virus power (limit 3%)        runs/top_backend.rst
+R9    no output unknown from the end of reset; fails without the reset       make reset-check
+R10   0.847% for both levels at 1.25 times the virus power (limit 3%)        runs/ir_hot_spots.rst
 R11   51.3% placed, 1:2                                                      runs/placement.rst
-R12   keep-out slice no denser than the others; no hot spot at the corner   runs/tile_maps.rst
-S1    all-+127 virus 8% above the mixed taps; it drives the drop analysis   runs/power.rst
+R12   keep-out slice no denser than the others; no hot spot at the corner;   runs/tile_maps.rst,
+      the drop lay at clock leaves along the pin edge, cleared there         runs/ir_hot_spots.rst
+S1    all-+127 virus 8% above the mixed taps; it drives the drop analysis    runs/power.rst
 S2    acquisition from reset: bit errors at the reset taps, none after       bench, test=converge
       1,000 blocks
 S3    no repeated acknowledge in 41 reset phases; reg_ack held until         bench, test=core_reset

@@ -369,6 +369,26 @@ signals and form a dense mesh. Each tile has M1 and M2 rails, M5 and M6 straps,
 and M7 straps that are its supply pins. The top's M8 straps cross the tile M7
 straps with vias.
 
+The straps of both levels are given in this table. Each pitch holds one VDD
+and one VSS strap.
+
+======= ================ ========== ========== ==========================================
+Level   Layer            Width (um) Pitch (um) Note
+======= ================ ========== ========== ==========================================
+tile    M5               0.12       2.7        carries the rails' via stacks
+tile    M6               0.288      5.4        2.7 over the register band at the pin edge
+tile    M7               0.544      10.8       the tile's supply pins
+top     M5               0.12       2.7        spine and channels
+top     M6               0.288      5.4        one more pair along the spine's north edge
+top     M7               0.544      5.4        spine and channels
+top     M8, M9           2.0        6.0        the layers' widest strap; a third of each
+                                               layer for each rail
+======= ================ ========== ========== ==========================================
+
+The tile's clock leaves drive at most 20 flip-flops within 12 um through BUFx6f
+cells, so that no leaf draws a current far above its neighbours in the
+register band (``runs/ir_hot_spots.rst``).
+
 The static drop limit of the requirements is 3% per rail at 1.25 times the
 power-virus power, which is 2.4% at that power. It is split 0.6% for the tile
 (pins to cells) and 1.8% for the top (bumps to the tile pins).

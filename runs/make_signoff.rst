@@ -37,3 +37,7 @@ check passed at the top, so the rebuilt figures lie within 2% of
 ``runs/signoff.csv``. The lock check had nothing to judge in the clone, which
 had no specification lock folder beside it. The run ended with 16 steps passed
 and 1 failed, the open cell total.
+
+The release run on commit ``7902795`` (``release.rst``) repeats this from a
+clean checkout with the release bars, after the hot-spot clearing, and passes
+every step.

@@ -11,7 +11,10 @@ Each run that decided something has a record in this folder. The runs are
 listed in this table. Slacks are at SS with 5% OCV and 30 ps setup
 uncertainty, from the flow's own reports unless the row names the sign-off.
 Area is the cell area of the level's own cells; the top's excludes the tiles.
-Runs 6 and 7 differ only in the tile abstract (``top_backend.rst``).
+Runs 6 and 7 differ only in the tile abstract (``top_backend.rst``). Runs 14
+to 20 are runs of the sign-off's power, drop and slack checks alone on each
+step of the hot-spot clearing, with the WNS and hold of the sign-off and the
+flow's own cell area.
 
 ===== ============ ============== ========= ========= ======== ========== ===== ============ ============
 Run   Level        Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow   DRC   Area (um2)   Record
@@ -29,4 +32,14 @@ Run   Level        Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow   DRC   
 11    eq_tile      sign-off PASS  +36.5     0         +11.1 FF 0          0     1,561        tile_backend.rst
 12    eq_top       sign-off PASS  +49.2     0         +3.2     0          0     2,111        signoff_top.rst
 13    both         make signoff   +36.5     0         +3.2     0          0     (as 11, 12)  make_signoff.rst
+14    eq_tile      sign-off, ir   +36.7     0         +11.1 FF 0          0     1,597        ir_hot_spots.rst
+15    eq_tile      sign-off, ir   +38.6     0         +11.1 FF 0          0     1,597        ir_hot_spots.rst
+16    eq_tile      sign-off, ir   +32.0     0         +11.1 FF 0          0     1,597        ir_hot_spots.rst
+17    eq_top       sign-off, ir   +37.8     0         +2.5     0          0     2,086        ir_hot_spots.rst
+18    eq_top       sign-off, ir   +65.9     0         +2.7     0          0     2,150        ir_hot_spots.rst
+19    eq_top       sign-off, ir   +31.3     0         +3.1     0          0     2,136        ir_hot_spots.rst
+20    eq_top       sign-off, ir   +52.1     0         +5.7     0          0     2,127        ir_hot_spots.rst
+21    eq_tile      sign-off PASS  +31.9     0         +11.1 FF 0          0     1,583        ir_hot_spots.rst
+22    eq_top       sign-off PASS  +52.1     0         +5.7     0          0     2,127        ir_hot_spots.rst
+23    both         release PASS   +31.9     0         +5.7     0          0     (as 21, 22)  release.rst
 ===== ============ ============== ========= ========= ======== ========== ===== ============ ============

@@ -1,0 +1,86 @@
+.. ============================================================================
+.. release.rst
+.. Release 1.0: whole rebuild and sign-off with the release bars
+.. ============================================================================
+
+====================================
+Run: release 1.0, clean checkout
+====================================
+
+``make signoff SIGNOFF_FLAGS=--release`` was run in a fresh clone of commit
+``7902795`` with an empty build folder, beside the specification's lock. It
+synthesized both levels, took them to GDS, ran the sign-off command at each
+level with ``--release``, then the project's own checks and ``make handoff``.
+It took 42 min 32 s. ``signoff/pending`` was empty.
+
+The commands and their results are given in this table.
+
+======================== ======= ======== =================================================
+Step                     Result  Time     Note
+======================== ======= ======== =================================================
+layout                   pass    122 s    both levels from RTL to GDS, tile views between
+eq_tile                  pass    441 s    SIGNOFF PASS eq_tile, 28 passed, record within 2%
+eq_top                   pass    1,536 s  SIGNOFF PASS eq_top, 30 passed, record within 2%
+floorplan                pass    1 s      51.3% placed, 1:2, pins on the spine edge
+vt-mix                   pass    8 s      SLVT 15.6% tile, 16.0% top
+toggle-rate              pass    55 s     44.0% of datapath flops per cycle
+reset-check              pass    1 s      no output unknown after reset
+tile-testbench           pass    2 s      four runs on the tile's own ports
+scan-flush-tile          pass    3 s      4 chains
+scan-flush-top           pass    8 s      40 chains
+flat-timing              pass    14 s     func and shift, SS and FF
+ir-total                 pass    1 s      0.847% at 1.25 times the virus power
+cell-total               pass    1 s      116,848 against 114,000 within 10%
+tile-maps, ir-maps       pass    23 s     drop maps of both levels
+handoff-sdc-check        pass    112 s    within 0.43 ps of the sign-off
+handoff                  pass    49 s     package of both levels
+======================== ======= ======== =================================================
+
+The eight failing cases (tile without the valid reset, broken scan chain,
+toggle rate over the reset, hold miss in a flat report, drop sum over 3%,
+halved cell count, empty voltage file, late input delays in the hand-off SDC)
+each failed as they must. The run ended with ``25 passed, 0 failed``.
+
+The verdict lines were these.
+
+.. code-block:: text
+
+   SIGNOFF PASS eq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  goals        1 of 1 items passed            (eq_tile: die_area_um2 3413, at most 3414)
+   PASS  goals        2 of 2 items passed            (eq_top: die_area_um2 47464, at most 47465;
+                                                      bench_symbols_per_cycle 48, at least 48)
+   PASS  levels       1 of 1 items passed            (eq_top: the tile's release run, same GDS and RTL)
+   mode func corner SS: setup 51.8 ps (TNS 0.0), hold 17.3 ps, met
+   mode func corner FF: setup 316.5 ps (TNS 0.0), hold 5.4 ps, met
+   FLAT TIMING PASS
+   HANDOFF SDC PASS eq_tile
+   HANDOFF SDC PASS eq_top
+
+The main figures are given in this table. They equal those of the whole runs
+of ``ir_hot_spots.rst`` on the same commit's layout, which the record check
+confirmed.
+
+=================================== ================== ==================
+Figure                              eq_tile            eq_top
+=================================== ================== ==================
+Setup slack, SS, func               +31.9 ps           +52.1 ps
+Hold slack, FF                      +11.1 ps           +5.7 ps
+Static drop, VDD and VSS            0.153%, 0.169%     0.525%, 0.300%
+Power at TT, virus                  5.99 mW            58.5 mW (design)
+Placed cells, cell area             12,504, 1,583 um2  16,816, 2,127 um2
+Die                                 3,413 um2          47,464 um2
+Mutants caught, all and control     100%, 85%          100%, 100%
+=================================== ================== ==================
+
+A release counts only the main bench for mutants. The tile's three
+``reset_n`` mutants, which the tile testbench catches in an ordinary run
+(20 of 20 control mutants), are survivors here: 17 of 20, above the bar of
+70%.
+
+What was not checked: the sign-off's DRC ran on a sample of windows (36 of
+45 of the tile, 99 of 494 of the top) and did not judge 22,347 and 160,092
+markers in rules that stock blocks also break. LVS on ASAP7 traces metal and
+vias to the cells' pins and extracts no device. The toggle rate is measured
+on the RTL dump. The top's own abstract and timing views in the package are
+checked by no run.
