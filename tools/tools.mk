@@ -46,3 +46,6 @@ CELL_MODELS = gatesyn models $(foreach lib,$(SS_LIBS),--lib $(lib)) -o
 
 # Netlist simulation of the scan flush bench, files and plusargs follow
 SIMULATE_SCAN = poppy sim --top scan_flush_tb --seed 1 --threads 4
+
+# Netlist simulation of the testbench with the toggle probe as a second root
+SIMULATE_GATE_BENCH = poppy sim --top eq_tb --top gate_toggle_probe --seed 1 --threads 4
