@@ -22,7 +22,7 @@ SS_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123
              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-check-bad ir-maps ir-maps-bad tile-bench tile-bench-bad cell-total-bad tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
+.PHONY: gate-toggle-rate gate-toggle-rate-bad handoff-sdc handoff-sdc-check handoff-sdc-check-bad ir-maps ir-maps-bad tile-bench tile-bench-bad cell-total-bad tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -520,6 +520,35 @@ toggle-rate-bad: $(ACTIVITY)/workload.vcd
 	sed -e 's/^FIGURE window_start_ns .*/FIGURE window_start_ns 0/' \
 	    -e 's/^FIGURE window_end_ns .*/FIGURE window_end_ns 30/' $(ACTIVITY)/workload.log > $(ACTIVITY)/reset_window.log
 	$(PYTHON) scripts/toggle_rate.py $< --log $(ACTIVITY)/reset_window.log
+
+# The same flops in the workload run of the final netlists, both levels at
+# gate level, over the same window; and their whole-run rate in the activity
+# files that the sign-off's power and drop analysis read
+GATE_ACTIVITY := $(BUILD)/gate_activity
+GATE_NETLISTS := $(TILE_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v
+
+gate-toggle-rate: $(SCAN)/cells.v
+	@mkdir -p $(GATE_ACTIVITY)
+	rm -f $(GATE_ACTIVITY)/counts.txt
+	cd scripts && $(PYTHON) gate_toggle.py probe --top $(abspath $(TOP_SIGNOFF))/layout/final.v \
+	  --tile $(abspath $(TILE_SIGNOFF))/layout/final.v --out $(abspath $(GATE_ACTIVITY))/probe.sv --counts $(GATE_ACTIVITY)/counts.txt
+	$(PYTHON) scripts/cell_stubs.py $(SCAN)/cells.v $(GATE_NETLISTS) > $(GATE_ACTIVITY)/stubs.v
+	$(SIMULATE_GATE_BENCH) $(SCAN)/cells.v $(GATE_ACTIVITY)/stubs.v $(GATE_NETLISTS) rtl/eq_pkg.sv model/eq_model.sv tb/eq_tb.sv \
+	  $(GATE_ACTIVITY)/probe.sv +test=workload +period_ns=0.9645 > $(GATE_ACTIVITY)/workload.log 2>&1 \
+	  || { tail -20 $(GATE_ACTIVITY)/workload.log; exit 1; }
+	test "$$(tail -1 $(GATE_ACTIVITY)/workload.log)" = "BENCH PASS"
+	cd scripts && $(PYTHON) gate_toggle.py rate --probe $(abspath $(GATE_ACTIVITY))/probe.sv \
+	  --counts $(abspath $(GATE_ACTIVITY))/counts.txt --log $(abspath $(GATE_ACTIVITY))/workload.log
+	cd scripts && $(PYTHON) gate_toggle.py activity --top $(abspath $(TOP_SIGNOFF))/layout/final.v \
+	  --tile $(abspath $(TILE_SIGNOFF))/layout/final.v --top-activity $(abspath $(TOP_SIGNOFF))/activity/activity.tcl \
+	  --tile-activity $(abspath $(TILE_SIGNOFF))/activity/activity.tcl --run-log $(abspath $(TOP_SIGNOFF))/activity/run.log
+
+# The same counts judged over the reset, where nothing moves; it must fail
+gate-toggle-rate-bad:
+	sed -e 's/^FIGURE window_start_ns .*/FIGURE window_start_ns 0/' \
+	    -e 's/^FIGURE window_end_ns .*/FIGURE window_end_ns 30/' $(GATE_ACTIVITY)/workload.log > $(GATE_ACTIVITY)/reset_window.log
+	cd scripts && $(PYTHON) gate_toggle.py rate --probe $(abspath $(GATE_ACTIVITY))/probe.sv \
+	  --counts $(abspath $(GATE_ACTIVITY))/counts.txt --log $(abspath $(GATE_ACTIVITY))/reset_window.log
 
 # Placed tile netlist against the RTL, and a copy with one gate changed
 tile-equiv: tile-checks

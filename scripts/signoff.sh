@@ -49,6 +49,7 @@ step eq_top signoff run signoff/eq_top.toml ${SIGNOFF_FLAGS:-} --out build/signo
 step floorplan make floorplan-check
 step vt-mix make vt-mix-final
 step toggle-rate make toggle-rate
+step gate-toggle-rate make gate-toggle-rate
 step reset-check make reset-check
 step tile-testbench make tile-bench
 step_fails tile-testbench-bad make tile-bench-bad
@@ -56,6 +57,7 @@ step scan-flush-tile make scan-flush-tile
 step scan-flush-top make scan-flush-top
 step_fails scan-flush-tile-bad make scan-flush-tile-bad
 step_fails toggle-rate-bad make toggle-rate-bad
+step_fails gate-toggle-rate-bad make gate-toggle-rate-bad
 step flat-timing make flat-timing
 step_fails flat-timing-bad make flat-timing-bad
 step ir-total make ir-total

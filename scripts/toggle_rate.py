@@ -25,6 +25,39 @@ DATAPATH = [
 ]
 
 
+def read_window(path, failure):
+    """Activity window printed by the workload run, or None with the reason."""
+    window = {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"FIGURE (window_start_ns|window_end_ns) (\S+)", line.strip())
+                if match:
+                    window[match.group(1)] = float(match.group(2))
+    except OSError as error:
+        print(f"{failure}: {error}")
+        return None
+    if set(window) != {"window_start_ns", "window_end_ns"}:
+        print(f"{failure}: the log gives no activity window")
+        return None
+    return window
+
+
+def judge(bits, edges, toggles, figure, label):
+    """Rate over the window against the target, as an exit status."""
+    if edges == 0:
+        print(f"{label} FAIL: no clock edge in the window")
+        return 1
+    rate = toggles / (bits * edges)
+    print(f"datapath flop bits {bits}, cycles {edges}, bit toggles {toggles}")
+    print(f"FIGURE {figure} {rate:.3f}")
+    if rate < TOGGLE_TARGET:
+        print(f"{label} FAIL: {100 * rate:.1f}% under {100 * TOGGLE_TARGET:.0f}%")
+        return 1
+    print(f"{label} PASS: {100 * rate:.1f}% of datapath flops toggle per cycle")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("vcd")
@@ -33,19 +66,8 @@ def main():
     parser.add_argument("--clock", default="core_clk")
     arguments = parser.parse_args()
 
-    # Activity window printed by the workload run
-    window = {}
-    try:
-        with open(arguments.log) as handle:
-            for line in handle:
-                match = re.match(r"FIGURE (window_start_ns|window_end_ns) (\S+)", line.strip())
-                if match:
-                    window[match.group(1)] = float(match.group(2))
-    except OSError as error:
-        print(f"TOGGLE RATE FAIL: {error}")
-        return 1
-    if set(window) != {"window_start_ns", "window_end_ns"}:
-        print("TOGGLE RATE FAIL: the log gives no activity window")
+    window = read_window(arguments.log, "TOGGLE RATE FAIL")
+    if window is None:
         return 1
 
     patterns = [(re.compile(rf"^{re.escape(arguments.dut)}\.{scope}$"), re.compile(rf"^({names})$"))
@@ -129,18 +151,7 @@ def main():
             if old is not None and start_ps <= now < end_ps:
                 toggles += sum(1 for a, b in zip(old, value) if a != b)
 
-    bits = sum(selected.values())
-    if edges == 0:
-        print("TOGGLE RATE FAIL: no clock edge in the window")
-        return 1
-    rate = toggles / (bits * edges)
-    print(f"datapath flop bits {bits}, cycles {edges}, bit toggles {toggles}")
-    print(f"FIGURE toggle_rate {rate:.3f}")
-    if rate < TOGGLE_TARGET:
-        print(f"TOGGLE RATE FAIL: {100 * rate:.1f}% under {100 * TOGGLE_TARGET:.0f}%")
-        return 1
-    print(f"TOGGLE RATE PASS: {100 * rate:.1f}% of datapath flops toggle per cycle")
-    return 0
+    return judge(sum(selected.values()), edges, toggles, "toggle_rate", "TOGGLE RATE")
 
 
 if __name__ == "__main__":
