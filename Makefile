@@ -6,6 +6,7 @@
 include tools/tools.mk
 
 BUILD        := build
+SIGNOFF_OUT  := $(BUILD)/signoff
 PYTHON       ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -22,7 +23,7 @@ SS_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123
              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-.PHONY: gate-toggle-rate gate-toggle-rate-bad handoff-sdc handoff-sdc-check handoff-sdc-check-bad ir-maps ir-maps-bad tile-bench tile-bench-bad cell-total-bad tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
+.PHONY: top-views-check top-views-check-bad top-abstract-check top-abstract-check-bad gate-toggle-rate gate-toggle-rate-bad handoff-sdc handoff-sdc-check handoff-sdc-check-bad ir-maps ir-maps-bad tile-bench tile-bench-bad cell-total-bad tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -203,17 +204,96 @@ top-bumps: signoff/eq_top.bumps.toml
 top-backend: top-final
 	signoff run signoff/eq_top.toml --only timing,layout --out $(SIGNOFF_OUT)/top_backend -j 8
 
-# Top views, one corner a session
+# Top views, one corner a session, each from its corner's parasitics of the
+# top's whole sign-off run
 TOP_VIEWS := $(BUILD)/eq_top/views
 
-$(TOP_VIEWS)/eq_top_%.lib: $(TOP_LAYOUT)/10_finish.odb flow/eq_top/views.tcl
+$(TOP_VIEWS)/eq_top_%.lib: $(TOP_LAYOUT)/10_finish.odb flow/eq_top/views.tcl $(SIGNOFF_OUT)/eq_top/report.json
 	@mkdir -p $(@D)
-	$(TOP_ENV) CORNER=$* VIEWS=$(abspath $(TOP_VIEWS)) \
+	$(TOP_ENV) CORNER=$* VIEWS=$(abspath $(TOP_VIEWS)) SPEF=$(abspath $(SIGNOFF_OUT)/eq_top/parasitics/$*.spef) \
 	  $(PNR) -log $(@D)/views_$*.log flow/eq_top/views.tcl > /dev/null 2>&1 || { tail -30 $(@D)/views_$*.log; exit 1; }
 
-$(TOP_VIEWS)/eq_top.lef: $(TOP_VIEWS)/eq_top_SS.lib
+# Top abstract: pins and supply straps from the routed top, obstructions cut
+# out round the pins and over the layout's own metal
+$(TOP_VIEWS)/eq_top.lef: $(TOP_LAYOUT)/10_finish.odb $(TOP_FINAL)/eq_top.gds flow/eq_top/abstract.tcl scripts/abstract_obstructions.py
+	@mkdir -p $(@D)
+	$(TOP_ENV) VIEWS=$(abspath $(@D)) $(PNR) -log $(@D)/abstract.log flow/eq_top/abstract.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(@D)/abstract.log; exit 1; }
+	$(GDS_PYTHON) scripts/abstract_obstructions.py $(@D)/eq_top.pins.lef $(TOP_FINAL)/eq_top.gds \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt $@
 
-top-views: $(TOP_VIEWS)/eq_top.lef $(TOP_VIEWS)/eq_top_TT.lib $(TOP_VIEWS)/eq_top_FF.lib
+# The top abstract against the routed top, its GDS, the final netlist and the bumps
+ABSTRACT_CHECK := $(BUILD)/abstract_check
+ABSTRACT_ARGS   = --def $(TOP_FINAL)/eq_top.def --gds $(TOP_FINAL)/eq_top.gds \
+  --netlist $(TOP_SIGNOFF)/layout/final.v --bumps signoff/eq_top.bumps.toml \
+  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+top-abstract-check: $(TOP_VIEWS)/eq_top.lef
+	$(GDS_PYTHON) scripts/check_abstract.py --lef $< $(ABSTRACT_ARGS)
+
+# Copies with a pin moved east, a pin dropped and an obstruction over core_clk.
+# Each must fail on its own fault, and the target then fails; it passes only
+# where a planted fault went unseen.
+top-abstract-check-bad: $(TOP_VIEWS)/eq_top.lef
+	@mkdir -p $(ABSTRACT_CHECK)
+	sed '/^  PIN adc_valid$$/,/^  END adc_valid$$/ s/RECT 0\.000 \([0-9.]*\) 0\.084 \([0-9.]*\) ;/RECT 378.780 \1 378.864 \2 ;/' \
+	  $< > $(ABSTRACT_CHECK)/moved_pin.lef
+	sed '/^  PIN reg_ack$$/,/^  END reg_ack$$/d' $< > $(ABSTRACT_CHECK)/dropped_pin.lef
+	sed 's/^    LAYER M4 ;$$/&\n      RECT 0.000 58.400 1.000 58.600 ;/' $< > $(ABSTRACT_CHECK)/buried_pin.lef
+	for case in moved_pin dropped_pin buried_pin; do \
+	  if cmp -s $< $(ABSTRACT_CHECK)/$$case.lef; then echo "$$case: copy not changed"; exit 0; fi; \
+	done
+	for case in "moved_pin:pin adc_valid: M4 shape" "dropped_pin:port reg_ack of the netlist" \
+	            "buried_pin:pin core_clk: buried under"; do \
+	  name=$${case%%:*}; log=$(ABSTRACT_CHECK)/$$name.log; \
+	  $(GDS_PYTHON) scripts/check_abstract.py --lef $(ABSTRACT_CHECK)/$$name.lef $(ABSTRACT_ARGS) > $$log; \
+	  if tail -1 $$log | grep -qx "ABSTRACT FAIL eq_top" && grep -qF "fault: $${case#*:}" $$log; then \
+	    echo "$$name: failed with $$(grep -c '^fault: ' $$log) faults"; \
+	  else echo "$$name: did not fail on its planted fault"; exit 0; fi; \
+	done; \
+	exit 1
+
+top-views: $(TOP_VIEWS)/eq_top.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/eq_top_$(corner).lib)
+
+# Each corner's view against the routed top, under one probe timed on both
+# sides, and the fast view's outputs to the decoder against flat timing
+TOP_VIEWS_CHECK := $(BUILD)/top_views_check
+TOP_VIEWS_ENV   := TILE_VIEWS=$(TILE_VIEWS) TOP_SIGNOFF=$(SIGNOFF_OUT)/eq_top TILE_SIGNOFF=$(SIGNOFF_OUT)/eq_tile
+
+top-views-check: top-views
+	@mkdir -p $(TOP_VIEWS_CHECK)
+	rm -f $(TOP_VIEWS_CHECK)/*.rpt
+	for corner in SS TT FF; do \
+	  lib=$(TOP_VIEWS)/eq_top_$$corner.lib; view=$(TOP_VIEWS_CHECK)/view.$$corner; routed=$(TOP_VIEWS_CHECK)/routed.$$corner; \
+	  $(PYTHON) scripts/check_views.py wrapper $$lib $$view.v || exit 1; \
+	  SIDE=view CORNER=$$corner VIEW_LIB=$$lib WRAPPER=$$view.v REPORT=$$view.rpt \
+	    $(STA) flow/eq_top/views_check.tcl > $$view.log 2>&1 || { tail -20 $$view.log; exit 1; }; \
+	  SIDE=routed CORNER=$$corner $(TOP_VIEWS_ENV) REPORT=$$routed.rpt \
+	    $(STA) flow/eq_top/views_check.tcl > $$routed.log 2>&1 || { tail -20 $$routed.log; exit 1; }; \
+	done
+	SIDE=flat CORNER=FF $(TOP_VIEWS_ENV) REPORT=$(TOP_VIEWS_CHECK)/flat.FF.rpt \
+	  $(STA) flow/eq_top/views_check.tcl > $(TOP_VIEWS_CHECK)/flat.FF.log 2>&1 || { tail -20 $(TOP_VIEWS_CHECK)/flat.FF.log; exit 1; }
+	$(PYTHON) scripts/check_views.py compare \
+	  $(foreach corner,SS TT FF,--corner $(corner) $(TOP_VIEWS)/eq_top_$(corner).lib $(TOP_VIEWS_CHECK)/view.$(corner).rpt $(TOP_VIEWS_CHECK)/routed.$(corner).rpt) \
+	  --flat FF $(TOP_VIEWS_CHECK)/view.FF.rpt $(TOP_VIEWS_CHECK)/flat.FF.rpt
+
+# A fast view with one early clock-to-output 10 ps late, and the slow view
+# offered as the fast one. Each must fail, and the target then fails; it
+# passes only where a planted fault went unseen.
+top-views-check-bad: top-views-check
+	$(PYTHON) scripts/check_views.py shift $(TOP_VIEWS)/eq_top_FF.lib "dec_hard[0]" 10 $(TOP_VIEWS_CHECK)/late_hold.lib
+	! cmp -s $(TOP_VIEWS)/eq_top_FF.lib $(TOP_VIEWS_CHECK)/late_hold.lib
+	cp $(TOP_VIEWS)/eq_top_SS.lib $(TOP_VIEWS_CHECK)/slow_as_fast.lib
+	for bad in late_hold slow_as_fast; do \
+	  name=$(TOP_VIEWS_CHECK)/$$bad; rm -f $$name.rpt; \
+	  $(PYTHON) scripts/check_views.py wrapper $$name.lib $$name.v || exit 0; \
+	  SIDE=view CORNER=FF VIEW_LIB=$$name.lib WRAPPER=$$name.v REPORT=$$name.rpt \
+	    $(STA) flow/eq_top/views_check.tcl > $$name.log 2>&1 || { tail -20 $$name.log; exit 0; }; \
+	  if $(PYTHON) scripts/check_views.py compare --corner FF $$name.lib $$name.rpt $(TOP_VIEWS_CHECK)/routed.FF.rpt \
+	    --flat FF $$name.rpt $(TOP_VIEWS_CHECK)/flat.FF.rpt > $$name.compare.log; then echo "$$bad: passed"; exit 0; fi; \
+	  tail -1 $$name.compare.log; \
+	done; \
+	exit 1
 
 # =============================================================================
 # Hand-off package
@@ -428,8 +508,6 @@ pictures:
 # =============================================================================
 # Checks
 # =============================================================================
-
-SIGNOFF_OUT := $(BUILD)/signoff
 
 bench:
 	signoff run signoff/eq_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eq_tile.bench

@@ -71,6 +71,12 @@ step_fails ir-maps-bad make ir-maps-bad
 # Hand-off package, and its constraints timed alone against the sign-off
 step handoff-sdc-check make handoff-sdc-check
 step_fails handoff-sdc-check-bad make handoff-sdc-check-bad
+
+# The top's abstract and timing views as chip integration reads them
+step top-abstract-check make top-abstract-check
+step_fails top-abstract-check-bad make top-abstract-check-bad
+step top-views-check make top-views-check
+step_fails top-views-check-bad make top-views-check-bad
 step handoff make handoff
 
 echo "$passed passed, $failed failed"

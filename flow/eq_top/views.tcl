@@ -28,9 +28,9 @@ set view_file [open $view_sdc w]
 puts $view_file $sdc_text
 close $view_file
 read_sdc $view_sdc
-read_spef $layout_dir/10_finish.spef
+
+# Each corner's own sign-off parasitics, which the routed top is timed with.
+# The flow's extraction grounds the coupling and sets no via resistance.
+read_spef $::env(SPEF)
 
 write_timing_model -library_name eq_top_$corner $view_dir/eq_top_$corner.lib
-if {$corner eq "SS"} {
-  write_abstract_lef $view_dir/eq_top.lef
-}
