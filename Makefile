@@ -23,7 +23,7 @@ SS_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123
              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-.PHONY: top-views-check top-views-check-bad top-abstract-check top-abstract-check-bad gate-toggle-rate gate-toggle-rate-bad handoff-sdc handoff-sdc-check handoff-sdc-check-bad ir-maps ir-maps-bad tile-bench tile-bench-bad cell-total-bad tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
+.PHONY: tile-views-compare tile-views-compare-bad package-read package-read-bad top-views-check top-views-check-bad drc-markers drc-markers-bad top-abstract-check top-abstract-check-bad gate-toggle-rate gate-toggle-rate-bad handoff-sdc handoff-sdc-check handoff-sdc-check-bad ir-maps ir-maps-bad tile-bench tile-bench-bad cell-total-bad tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -136,6 +136,25 @@ $(TILE_VIEWS)/eq_tile_%.lib: $(TILE_LAYOUT)/$(TILE_VIEW_STAGE).odb $(BUILD)/stam
 $(TILE_VIEWS)/eq_tile.lef: $(TILE_VIEWS)/eq_tile_SS.lib
 
 tile-views: $(TILE_VIEWS)/eq_tile.lef $(TILE_VIEWS)/eq_tile_TT.lib $(TILE_VIEWS)/eq_tile_FF.lib
+
+# The tile's views written again from the tile's sign-off parasitics, against
+# those that the top reads, which come from the flow's own extraction
+TILE_VIEWS_SIGNOFF := $(BUILD)/tile_views_signoff
+
+tile-views-compare: tile-views
+	@mkdir -p $(TILE_VIEWS_SIGNOFF)
+	for corner in SS TT FF; do \
+	  $(TILE_ENV) CORNER=$$corner VIEWS=$(abspath $(TILE_VIEWS_SIGNOFF)) STAGE=$(TILE_VIEW_STAGE) \
+	    SPEF=$(abspath $(SIGNOFF_OUT))/eq_tile/parasitics/$$corner.spef \
+	    $(PNR) -log $(TILE_VIEWS_SIGNOFF)/views_$$corner.log flow/eq_tile/views.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(TILE_VIEWS_SIGNOFF)/views_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/compare_views.py $(foreach corner,SS TT FF,$(TILE_VIEWS)/eq_tile_$(corner).lib $(TILE_VIEWS_SIGNOFF)/eq_tile_$(corner).lib)
+
+# The same against a copy of the fast view cut short; it must fail
+tile-views-compare-bad: tile-views-compare
+	head -n 2000 $(TILE_VIEWS_SIGNOFF)/eq_tile_FF.lib > $(TILE_VIEWS_SIGNOFF)/cut_short.lib
+	$(PYTHON) scripts/compare_views.py $(TILE_VIEWS)/eq_tile_FF.lib $(TILE_VIEWS_SIGNOFF)/cut_short.lib
 
 # =============================================================================
 # Top layout stages
@@ -301,9 +320,11 @@ top-views-check-bad: top-views-check
 
 # Each level's folder holds its GDS, abstract, timing views, the sign-off's
 # final netlist and parasitics, plain SDC of each mode, and the results of its
-# last whole sign-off run. Both whole runs must have finished.
+# last whole sign-off run; the top's also the tile's views, which its netlist
+# needs, and each a manifest of checksums. Both whole runs must have finished.
 HANDOFF     := $(BUILD)/handoff
 HANDOFF_RUN ?= $(SIGNOFF_OUT)
+HANDOFF_COMMIT := $(shell git describe --always --dirty --abbrev=7 2>/dev/null || echo unknown)
 
 handoff: top-final top-views tile-final tile-views handoff-sdc ir-maps
 	for level in eq_tile eq_top; do \
@@ -326,7 +347,56 @@ handoff: top-final top-views tile-final tile-views handoff-sdc ir-maps
 	cd scripts && $(PYTHON) scan_lengths.py --tile-def $(abspath $(TILE_FINAL)/eq_tile.def) \
 	  --top-def $(abspath $(TOP_FINAL)/eq_top.def) $(CELL_LEFS) --order $(abspath $(HANDOFF))/eq_top/scan_chains.txt > /dev/null
 	cp $(TOP_LAYOUT)/reports/tile_clock.rpt $(HANDOFF)/eq_top/results/
+	mkdir -p $(HANDOFF)/eq_top/eq_tile
+	cp $(TILE_VIEWS)/eq_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS)/eq_tile_$(corner).lib) $(HANDOFF)/eq_top/eq_tile/
+	for level in eq_tile eq_top; do \
+	  (cd $(HANDOFF)/$$level && rm -f MANIFEST && { echo "# $$level from commit $(HANDOFF_COMMIT)"; \
+	    find . -type f ! -name MANIFEST | sort | xargs sha256sum; } > MANIFEST); \
+	done
 	ls -R $(HANDOFF)
+
+# The top's package read alone in a scratch folder, as chip integration reads it
+PACKAGE_READ     := $(BUILD)/package_read
+PACKAGE_READ_RUN  = LAYOUT_TOOL="$(PNR)" TIMING_TOOL="$(STA)" PYTHON=$(GDS_PYTHON) FLOW_HOME=$(FLOW_HOME) scripts/read_package.sh
+
+package-read: handoff
+	$(PACKAGE_READ_RUN) $(HANDOFF)/eq_top
+
+# Copies of the package without one SPEF, with a pin label renamed in the GDS,
+# with an SDC port that the netlist lacks, without one net's parasitics and
+# with one file changed after the manifest. Each must fail for its own fault,
+# and the target then fails; it passes only where a planted fault went unseen.
+package-read-bad:
+	rm -rf $(PACKAGE_READ) && mkdir -p $(PACKAGE_READ)
+	for case in no_spef renamed_label unknown_port unannotated_net changed_file; do \
+	  cp -rs $(abspath $(HANDOFF))/eq_top $(PACKAGE_READ)/$$case; \
+	done
+	rm $(PACKAGE_READ)/no_spef/eq_top.FF.spef
+	rm $(PACKAGE_READ)/renamed_label/eq_top.gds
+	$(GDS_PYTHON) -c "import klayout.db as db; layout = db.Layout(); layout.read('$(HANDOFF)/eq_top/eq_top.gds'); \
+	  top = layout.cell('eq_top'); options = db.SaveLayoutOptions(); options.gds2_write_timestamps = False; \
+	  renamed = [setattr(shape, 'text_string', 'reg_ack_renamed') for shape in top.shapes(layout.layer(30, 2)).each() \
+	             if shape.is_text() and shape.text_string == 'reg_ack']; \
+	  assert len(renamed) == 1; layout.write('$(PACKAGE_READ)/renamed_label/eq_top.gds', options)"
+	rm $(PACKAGE_READ)/unknown_port/eq_top.func.sdc
+	sed 's/get_ports {adc_data\[0\]}/get_ports {adc_data_renamed[0]}/' $(HANDOFF)/eq_top/eq_top.func.sdc \
+	  > $(PACKAGE_READ)/unknown_port/eq_top.func.sdc
+	! cmp -s $(HANDOFF)/eq_top/eq_top.func.sdc $(PACKAGE_READ)/unknown_port/eq_top.func.sdc
+	rm $(PACKAGE_READ)/unannotated_net/eq_top.SS.spef
+	awk '/^\*D_NET/ && !skipped { skipping = 1 } !skipping { print } skipping && /^\*END/ { skipping = 0; skipped = 1 }' \
+	  $(HANDOFF)/eq_top/eq_top.SS.spef > $(PACKAGE_READ)/unannotated_net/eq_top.SS.spef
+	rm $(PACKAGE_READ)/changed_file/scan_chains.txt
+	sed '$$d' $(HANDOFF)/eq_top/scan_chains.txt > $(PACKAGE_READ)/changed_file/scan_chains.txt
+	for case in "no_spef:missing eq_top.FF.spef" "renamed_label:eq_top.gds: .* 1 unknown names, 1 pins unlabelled" \
+	            "unknown_port:timing.func.SS: .*adc_data_renamed" "unannotated_net:timing.func.SS: .* 1 of them with a load" \
+	            "changed_file:MANIFEST: .* 1 changed"; do \
+	  name=$${case%%:*}; log=$(PACKAGE_READ)/$$name.log; \
+	  $(PACKAGE_READ_RUN) $(PACKAGE_READ)/$$name > $$log 2>&1 && { echo "$$name: passed on a bad input"; exit 0; }; \
+	  grep "^FAIL" $$log; \
+	  grep -q "^FAIL $${case#*:}" $$log && tail -1 $$log | grep -q "^PACKAGE FAIL" \
+	    || { echo "$$name: did not fail for its planted fault"; exit 0; }; \
+	done; \
+	exit 1
 
 # Plain SDC of each level and mode, with the port delays resolved against the
 # routed design of the level's whole sign-off run
@@ -462,6 +532,29 @@ ir-maps-bad:
 	head -1 $(TILE_SIGNOFF)/ir/VDD.voltage.csv > $(IR_MAPS)/bad/ir/VDD.voltage.csv
 	cp $(TILE_SIGNOFF)/ir/VSS.voltage.csv $(IR_MAPS)/bad/ir/
 	$(PYTHON) scripts/ir_maps.py eq_tile --run $(IR_MAPS)/bad
+
+# Sign-off DRC markers of both levels by rule, window and place, a record of
+# what the merged GDS will show in chip integration's own DRC
+DRC_MARKERS := $(BUILD)/drc_markers
+TECH_LEF    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+drc-markers:
+	@mkdir -p $(DRC_MARKERS)
+	$(PYTHON) scripts/drc_markers.py --drc $(TILE_SIGNOFF)/drc --def $(TILE_SIGNOFF)/layout/final.def \
+	  --tech-lef $(TECH_LEF) $(CELL_LEFS) > $(DRC_MARKERS)/eq_tile.txt || { tail -1 $(DRC_MARKERS)/eq_tile.txt; exit 1; }
+	$(PYTHON) scripts/drc_markers.py --drc $(TOP_SIGNOFF)/drc --def $(TOP_SIGNOFF)/layout/final.def \
+	  --tile-def $(TILE_SIGNOFF)/layout/final.def --tech-lef $(TECH_LEF) $(CELL_LEFS) --lef $(TILE_VIEWS)/eq_tile.lef \
+	  > $(DRC_MARKERS)/eq_top.txt || { tail -1 $(DRC_MARKERS)/eq_top.txt; exit 1; }
+	tail -qn 1 $(DRC_MARKERS)/eq_tile.txt $(DRC_MARKERS)/eq_top.txt
+
+# The tile's drc folder with its violations file cut to 20,000 whole lines
+drc-markers-bad:
+	rm -rf $(DRC_MARKERS)/bad && mkdir -p $(DRC_MARKERS)/bad/drc
+	ln -s $(abspath $(TILE_SIGNOFF))/report.json $(DRC_MARKERS)/bad/report.json
+	ln -s $(abspath $(TILE_SIGNOFF))/drc/deck.drc $(abspath $(TILE_SIGNOFF))/drc/window* $(DRC_MARKERS)/bad/drc/
+	head -n 20000 $(TILE_SIGNOFF)/drc/violations.txt > $(DRC_MARKERS)/bad/drc/violations.txt
+	$(PYTHON) scripts/drc_markers.py --drc $(DRC_MARKERS)/bad/drc --def $(TILE_SIGNOFF)/layout/final.def \
+	  --tech-lef $(TECH_LEF) $(CELL_LEFS)
 
 # Placed cells of eight tiles and the top against the planned 114,000
 cell-total:

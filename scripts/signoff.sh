@@ -77,7 +77,15 @@ step top-abstract-check make top-abstract-check
 step_fails top-abstract-check-bad make top-abstract-check-bad
 step top-views-check make top-views-check
 step_fails top-views-check-bad make top-views-check-bad
+step tile-views-compare make tile-views-compare
+step_fails tile-views-compare-bad make tile-views-compare-bad
 step handoff make handoff
+step package-read make package-read
+step_fails package-read-bad make package-read-bad
+
+# Record of the sign-off DRC's unjudged markers
+step drc-markers make drc-markers
+step_fails drc-markers-bad make drc-markers-bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -34,8 +34,9 @@ puts $view_file $sdc_text
 close $view_file
 read_sdc $view_sdc
 
+# SPEF names other parasitics of the routed stage, for a comparison of views
 if {$routed} {
-  read_spef $out_dir/$stage.spef
+  read_spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$out_dir/$stage.spef"}]
 } else {
   source $platform/setRC.tcl
   set_wire_rc -signal -layers $rc_signal_layers

@@ -1,0 +1,899 @@
+#!/usr/bin/env python3
+# =============================================================================
+# drc_markers.py
+# Sign-off DRC markers by rule, window and place
+# =============================================================================
+
+# Usage: drc_markers.py --drc DIR --def FINAL.def --tech-lef TECH.lef --lef LEF... [--tile-def TILE.def]
+# DIR is one level's drc folder of a sign-off run, with the run's report.json
+# one folder above it.
+import argparse
+import json
+import os
+import re
+import sys
+import xml.etree.ElementTree as ElementTree
+
+import defread
+
+BUCKET_UM    = 2.0
+CLASSES      = ("power", "cell", "tile", "signal", "other")
+TILE_CLASSES = ("power", "cell", "signal", "other")
+SUPPLIES     = ("VDD", "VSS")
+MARKER_GRID  = 4000  # markers are kept in quarter nanometres, the GDS grid
+
+FRONT_END_LAYERS = {"WELL", "NWELL", "FIN", "GATE", "GCUT", "ACTIVE", "SDT", "NSELECT", "PSELECT",
+                    "SLVT", "LVT", "SRAM", "SRAMDRC", "LISD", "LIG"}
+CELL_LAYERS      = FRONT_END_LAYERS | {"M1", "V0"}
+ROUTING_LAYER    = re.compile(r"^[MV]\d$")
+ORIENTATIONS     = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
+WINDOW_FILE      = re.compile(r"^window(\d+)\.(lyrdb|gds)$")
+WIRING_STARTS    = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+
+
+class Failure(Exception):
+    pass
+
+
+# =============================================================================
+# Geometry
+# =============================================================================
+
+def orient(x, y, orientation):
+    """Point of a shape turned by a DEF orientation about its origin."""
+    return {"N": (x, y), "S": (-x, -y), "FN": (-x, y), "FS": (x, -y),
+            "E": (y, -x), "W": (-y, x), "FE": (y, x), "FW": (-y, -x)}[orientation]
+
+
+def turned(rect, orientation):
+    x1, y1 = orient(rect[0], rect[1], orientation)
+    x2, y2 = orient(rect[2], rect[3], orientation)
+    return (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+
+
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+class Index:
+    """Boxes in buckets of BUCKET_UM, by key (a layer name or a group)."""
+
+    def __init__(self, units):
+        self.size = round(BUCKET_UM * units)
+        self.buckets = {}
+
+    def add(self, key, rect, value):
+        size = self.size
+        for column in range(int(rect[0] // size), int(rect[2] // size) + 1):
+            for row in range(int(rect[1] // size), int(rect[3] // size) + 1):
+                self.buckets.setdefault((key, column, row), []).append((rect, value))
+
+    def find(self, key, rect):
+        size = self.size
+        for column in range(int(rect[0] // size), int(rect[2] // size) + 1):
+            for row in range(int(rect[1] // size), int(rect[3] // size) + 1):
+                for box, value in self.buckets.get((key, column, row), ()):
+                    if touches(box, rect):
+                        yield box, value
+
+
+# =============================================================================
+# LEF
+# =============================================================================
+
+def read_tech_lef(path, units):
+    """Default routing widths and the fixed vias of the technology LEF."""
+    widths = {}
+    vias = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    layer = None
+    via = None
+    via_layer = None
+    for line in lines:
+        words = line.split("#")[0].replace(";", " ; ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and via is None and len(words) >= 2 and words[-1] != ";":
+            layer = words[1]
+        elif words[0] == "END" and layer is not None and words[1:2] == [layer]:
+            layer = None
+        elif layer is not None and words[0] == "WIDTH" and len(words) == 3 and words[2] == ";":
+            widths.setdefault(layer, round(float(words[1]) * units))
+        elif words[0] == "VIA" and len(words) >= 2:
+            via = words[1]
+            vias[via] = []
+        elif via is not None and words[0] == "LAYER":
+            via_layer = words[1]
+        elif via is not None and words[0] == "RECT":
+            values = [round(float(word) * units) for word in words[1:5]]
+            vias[via].append((via_layer, tuple(values)))
+        elif via is not None and words[0] == "END" and words[1:2] == [via]:
+            if not vias[via]:
+                raise Failure(f"{path}: via {via} has no shapes")
+            via = None
+    if not widths or not vias:
+        raise Failure(f"{path}: no routing widths or no vias")
+    return widths, vias
+
+
+# =============================================================================
+# DEF
+# =============================================================================
+
+def cell_layers(paths):
+    """Layers that each macro of the LEFs draws on, in pins or obstructions."""
+    layers = {}
+    for path in paths:
+        with open(path) as handle:
+            name = None
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                    layers[name] = set()
+                elif name is not None and len(words) >= 2 and words[0] == "LAYER":
+                    layers[name].add(words[1].upper())
+    return layers
+
+
+def section(text, name, path):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}\b", text, re.S | re.M)
+    if match is None:
+        raise Failure(f"{path}: no {name} section")
+    return [statement.split() for statement in match.group(1).split(";") if statement.split()]
+
+
+def point(words, index, last):
+    """( x y [ext] ) at words[index]; returns the point, the extension and the next index."""
+    end = words.index(")", index)
+    values = words[index + 1:end]
+    if len(values) not in (2, 3):
+        raise Failure(f"point {' '.join(words[index:end + 1])}")
+    x = last[0] if values[0] == "*" else int(values[0])
+    y = last[1] if values[1] == "*" else int(values[1])
+    extension = int(values[2]) if len(values) == 3 else None
+    return (x, y), extension, end + 1
+
+
+class Layout:
+    """Shapes of one routed DEF: supply and signal wiring, cells and blocks."""
+
+    def __init__(self, path, tech_lef, lefs):
+        with open(path) as handle:
+            text = handle.read()
+        units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+        die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+        if units is None or die is None:
+            raise Failure(f"{path}: no UNITS or DIEAREA")
+        self.path = path
+        self.units = int(units.group(1))
+        self.die = tuple(int(value) for value in die.groups())
+        self.widths, self.vias = read_tech_lef(tech_lef, self.units)
+        self.via_cuts = {name: sum(1 for layer, _ in shapes if layer.startswith("V"))
+                         for name, shapes in self.vias.items()}
+        self.cuts = {}
+        self.arrays = {}
+        self.supply_vias = []
+        self.shapes = Index(self.units)
+        self.cells = Index(self.units)
+        self.blocks = []
+        self.rules = {}
+
+        macros = defread.lef_macros(lefs)
+        self.macro_layers = cell_layers(lefs)
+        if re.search(r"^VIAS\s+\d+", text, re.M):
+            for words in section(text, "VIAS", path):
+                self.read_via(words)
+        if re.search(r"^NONDEFAULTRULES\s+\d+", text, re.M):
+            for words in section(text, "NONDEFAULTRULES", path):
+                self.read_rule(words)
+        for words in section(text, "COMPONENTS", path):
+            self.read_component(words, macros)
+        for words in section(text, "PINS", path):
+            self.read_pin(words)
+        for words in section(text, "SPECIALNETS", path):
+            self.read_net(words, special=True)
+        for words in section(text, "NETS", path):
+            self.read_net(words, special=False)
+
+    # VIAS, generated from a rule or given as rectangles
+    def read_via(self, words):
+        if words[0] != "-":
+            raise Failure(f"{self.path}: via statement {' '.join(words[:4])}")
+        name = words[1]
+        fields = {}
+        shapes = []
+        index = 2
+        while index < len(words):
+            if words[index] != "+":
+                raise Failure(f"{self.path}: via {name} at {words[index]}")
+            key = words[index + 1]
+            end = index + 2
+            while end < len(words) and words[end] != "+":
+                end += 1
+            values = words[index + 2:end]
+            if key == "RECT":
+                numbers = [int(value) for value in values[1:] if value not in ("(", ")")]
+                shapes.append((values[0], tuple(numbers)))
+            elif key == "POLYGON":
+                numbers = [int(value) for value in values[1:] if value not in ("(", ")")]
+                shapes.append((values[0], (min(numbers[0::2]), min(numbers[1::2]),
+                                           max(numbers[0::2]), max(numbers[1::2]))))
+            else:
+                fields[key] = values
+            index = end
+        cuts = sum(1 for layer, _ in shapes if layer.startswith("V"))
+        if "CUTSIZE" in fields:
+            shapes = self.generated_via(name, fields)
+            rows, columns = (int(value) for value in fields.get("ROWCOL", ("1", "1")))
+            cuts = rows * columns
+        if not shapes:
+            raise Failure(f"{self.path}: via {name} has no shapes")
+        self.vias[name] = shapes
+        self.via_cuts[name] = cuts
+
+    def generated_via(self, name, fields):
+        try:
+            cut_x, cut_y = (int(value) for value in fields["CUTSIZE"])
+            bottom, cut, top = fields["LAYERS"]
+            space_x, space_y = (int(value) for value in fields["CUTSPACING"])
+            enclosure = [int(value) for value in fields["ENCLOSURE"]]
+            rows, columns = (int(value) for value in fields.get("ROWCOL", ("1", "1")))
+            origin_x, origin_y = (int(value) for value in fields.get("ORIGIN", ("0", "0")))
+            offset = [int(value) for value in fields.get("OFFSET", ("0", "0", "0", "0"))]
+        except (KeyError, ValueError) as error:
+            raise Failure(f"{self.path}: via {name}: {error}")
+        half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+        half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+        array = (origin_x - half_x, origin_y - half_y, origin_x + half_x, origin_y + half_y)
+        self.arrays[name] = (array[0], array[1], cut_x, cut_y, space_x, space_y, rows, columns)
+        shapes = [(cut, array)]
+        for layer, (grow_x, grow_y), (shift_x, shift_y) in ((bottom, enclosure[0:2], offset[0:2]),
+                                                           (top, enclosure[2:4], offset[2:4])):
+            shapes.append((layer, (array[0] - grow_x + shift_x, array[1] - grow_y + shift_y,
+                                   array[2] + grow_x + shift_x, array[3] + grow_y + shift_y)))
+        return shapes
+
+    def read_rule(self, words):
+        widths = {}
+        for index, word in enumerate(words):
+            if word == "LAYER" and words[index + 2] == "WIDTH":
+                widths[words[index + 1]] = int(words[index + 3])
+        self.rules[words[1]] = widths
+
+    def read_component(self, words, macros):
+        if words[0] != "-":
+            raise Failure(f"{self.path}: component statement {' '.join(words[:4])}")
+        name, master = words[1], words[2]
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER") and words[index + 1] == "(":
+                break
+        else:
+            return
+        if master not in macros:
+            raise Failure(f"{self.path}: no LEF gives the size of {master} ({name})")
+        x, y = int(words[index + 2]), int(words[index + 3])
+        orientation = words[index + 5]
+        width, height = (round(value * self.units) for value in macros[master]["size"])
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        outline = (x, y, x + width, y + height)
+        if macros[master]["class"].startswith("BLOCK"):
+            self.blocks.append((name.replace("\\", ""), outline, orientation))
+        else:
+            self.cells.add("cell", outline, master)
+
+    def kind(self, net, use):
+        return "power" if net in SUPPLIES or use in ("POWER", "GROUND") else "signal"
+
+    def read_pin(self, words):
+        if words[0] != "-":
+            raise Failure(f"{self.path}: pin statement {' '.join(words[:4])}")
+        net = words[words.index("NET") + 1] if "NET" in words else words[1]
+        use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+        kind = self.kind(net, use)
+        pending = []
+        for index, word in enumerate(words):
+            if word == "LAYER" and words[index - 1] == "+":
+                start = words.index("(", index)
+                numbers = [int(words[start + offset]) for offset in (1, 2, 5, 6)]
+                pending.append((words[index + 1], tuple(numbers)))
+            elif word == "POLYGON" and words[index - 1] == "+":
+                raise Failure(f"{self.path}: pin {words[1]} has a polygon")
+            elif word in ("PLACED", "FIXED", "COVER") and words[index + 1] == "(":
+                x, y, orientation = int(words[index + 2]), int(words[index + 3]), words[index + 5]
+                if orientation not in ORIENTATIONS:
+                    raise Failure(f"{self.path}: pin {words[1]} has orientation {orientation}")
+                for layer, rect in pending:
+                    box = turned(rect, orientation)
+                    self.shapes.add(layer, (x + box[0], y + box[1], x + box[2], y + box[3]), kind)
+                pending = []
+
+    # Wiring of one net, regular or special
+    def read_net(self, words, special):
+        if words[0] != "-":
+            raise Failure(f"{self.path}: net statement {' '.join(words[:4])}")
+        net = words[1]
+        use = "SIGNAL"
+        rule = {}
+        for index in range(len(words) - 2):
+            if words[index] == "+" and words[index + 1] == "USE":
+                use = words[index + 2]
+            elif words[index] == "+" and words[index + 1] == "NONDEFAULTRULE":
+                if words[index + 2] not in self.rules:
+                    raise Failure(f"{self.path}: net {net} names an unknown rule {words[index + 2]}")
+                rule = self.rules[words[index + 2]]
+        kind = self.kind(net, use)
+        index = 2
+        while index < len(words):
+            if words[index] != "+":
+                index += 1
+                continue
+            key = words[index + 1] if index + 1 < len(words) else ""
+            if key in WIRING_STARTS:
+                index = self.read_path(words, index + 2, special, kind, rule)
+            elif key == "SHIELD":
+                index = self.read_path(words, index + 3, special, kind, rule)
+            elif key == "RECT" and special:
+                numbers = [int(value) for value in words[index + 3:index + 11] if value not in ("(", ")")]
+                self.shapes.add(words[index + 2], tuple(numbers), kind)
+                index += 11
+            elif key in ("POLYGON", "VIA") and special:
+                raise Failure(f"{self.path}: net {net} has special {key} wiring, which is not read")
+            else:
+                index += 2
+
+    def read_path(self, words, index, special, kind, rule):
+        layer = words[index]
+        index += 1
+        width = None
+        if special:
+            width = int(words[index])
+            index += 1
+        last = None
+        last_extension = None
+        while index < len(words):
+            word = words[index]
+            if word == "NEW":
+                layer = words[index + 1]
+                index += 2
+                if special:
+                    width = int(words[index])
+                    index += 1
+                last = None
+                continue
+            if word == "+":
+                following = words[index + 1] if index + 1 < len(words) else ""
+                if following in ("SHAPE", "STYLE", "MASK"):
+                    index += 3
+                    continue
+                return index
+            if word == "(":
+                here, extension, index = point(words, index, last)
+                wire_width = width if special else rule.get(layer, self.widths.get(layer))
+                if wire_width is None:
+                    raise Failure(f"{self.path}: no width for layer {layer}")
+                if last is not None:
+                    self.add_wire(layer, last, here, wire_width, (last_extension, extension), kind)
+                last, last_extension = here, extension
+            elif word == "RECT":
+                if last is None or words[index + 1] != "(":
+                    raise Failure(f"{self.path}: RECT without a point in {' '.join(words[:2])}")
+                numbers = [int(value) for value in words[index + 2:index + 6]]
+                self.shapes.add(layer, (last[0] + numbers[0], last[1] + numbers[1],
+                                        last[0] + numbers[2], last[1] + numbers[3]), kind)
+                index += 7
+            elif word == "VIRTUAL":
+                last, _, index = point(words, index + 1, last)
+                last_extension = None
+            elif word == "TAPER":
+                index += 1
+            elif word in ("TAPERRULE", "STYLE", "MASK"):
+                index += 2
+            elif word in self.vias:
+                if last is None:
+                    raise Failure(f"{self.path}: via {word} without a point")
+                orientation = "N"
+                if index + 1 < len(words) and words[index + 1] in ORIENTATIONS:
+                    orientation = words[index + 1]
+                    index += 1
+                metals = []
+                cut_layer = [via_layer for via_layer, _ in self.vias[word] if via_layer.startswith("V")][0]
+                self.cuts[(cut_layer, kind)] = self.cuts.get((cut_layer, kind), 0) + self.via_cuts[word]
+                if kind == "power":
+                    self.supply_vias.append((cut_layer, word, last, orientation))
+                for via_layer, rect in self.vias[word]:
+                    box = turned(rect, orientation)
+                    self.shapes.add(via_layer, (last[0] + box[0], last[1] + box[1],
+                                                last[0] + box[2], last[1] + box[3]), kind)
+                    if via_layer.startswith("M") and via_layer not in metals:
+                        metals.append(via_layer)
+                # A path goes on in the via's other metal
+                others = [metal for metal in metals if metal != layer]
+                if len(others) == 1 and layer in metals:
+                    layer = others[0]
+                index += 1
+            else:
+                raise Failure(f"{self.path}: unknown word {word} in the wiring of {words[1]}")
+        return index
+
+    def add_wire(self, layer, start, end, width, extensions, kind):
+        if start[0] != end[0] and start[1] != end[1]:
+            raise Failure(f"{self.path}: diagonal wire on {layer} from {start} to {end}")
+        half = width / 2
+        start_extension, end_extension = (half if value is None else value for value in extensions)
+        along = 0 if start[1] == end[1] else 1
+        across = 1 - along
+        (low, low_extension), (high, high_extension) = sorted(
+            ((start, start_extension), (end, end_extension)), key=lambda pair: pair[0][along])
+        lower = [0, 0]
+        upper = [0, 0]
+        lower[along] = low[along] - low_extension
+        upper[along] = high[along] + high_extension
+        lower[across] = low[across] - half
+        upper[across] = low[across] + half
+        self.shapes.add(layer, (lower[0], lower[1], upper[0], upper[1]), kind)
+
+    def cut_boxes(self, name, at, orientation):
+        """Every cut of one placed via."""
+        if name in self.arrays:
+            left, bottom, cut_x, cut_y, space_x, space_y, rows, columns = self.arrays[name]
+            cuts = [(left + column * (cut_x + space_x), bottom + row * (cut_y + space_y),
+                     left + column * (cut_x + space_x) + cut_x, bottom + row * (cut_y + space_y) + cut_y)
+                    for row in range(rows) for column in range(columns)]
+        else:
+            cuts = [rect for layer, rect in self.vias[name] if layer.startswith("V")]
+        boxes = []
+        for rect in cuts:
+            box = turned(rect, orientation)
+            boxes.append((at[0] + box[0], at[1] + box[1], at[0] + box[2], at[1] + box[3]))
+        return boxes
+
+    # Place of one marker box, in layout units
+    def place(self, box, layers):
+        # Wiring is looked up on the rule's first layer alone, the one whose
+        # shapes the deck flags, so a tile's cut under a via landing of the
+        # top is not taken for the top's mesh.
+        routing = layers[:1] if ROUTING_LAYER.match(layers[0]) else []
+        for _, master in self.cells.find("cell", box):
+            if (CELL_LAYERS | self.macro_layers[master]) & set(layers):
+                return "cell"
+        kinds = {kind for layer in routing for _, kind in self.shapes.find(layer, box)}
+        if "power" in kinds:
+            return "power"
+        if "signal" in kinds:
+            return "signal"
+        for _, outline, _ in self.blocks:
+            if touches(outline, box):
+                return "tile"
+        return "other"
+
+
+# =============================================================================
+# Sign-off DRC output
+# =============================================================================
+
+def grid(value):
+    return int(round(float(value) * MARKER_GRID))
+
+
+def rule_name(name, description):
+    """Rule of a deck output or a report category, as violations.txt names it."""
+    name = name.strip()
+    if not name:
+        return description.split(" : ")[0].strip()
+    if " : " in name:
+        head = name.split(" : ")[0].strip()
+        half = len(head) // 2
+        return head[:half] if head[:half] == head[half:] else head
+    return name
+
+
+def read_report(drc):
+    path = os.path.join(os.path.dirname(os.path.abspath(drc)), "report.json")
+    with open(path) as handle:
+        try:
+            report = json.load(handle)
+        except json.JSONDecodeError as error:
+            raise Failure(f"{path}: {error}")
+    check = report.get("checks", {}).get("drc")
+    if not isinstance(check, dict) or check.get("status") not in ("pass", "fail"):
+        raise Failure(f"{path}: the drc check did not run")
+    figures = check.get("figures", {})
+    counts = {}
+    for name in ("drc_stock_markers", "drc_violations"):
+        value = figures.get(name, {}).get("value")
+        if not isinstance(value, int):
+            raise Failure(f"{path}: no figure {name}")
+        counts[name] = value
+    notes = check.get("notes", [])
+    windows = None
+    for note in notes:
+        match = re.search(r"ran on (\d+) of the die's (\d+) windows", note)
+        if match:
+            windows = (int(match.group(1)), int(match.group(2)))
+    if windows is None:
+        raise Failure(f"{path}: no note of the windows the deck ran on")
+    return {"version": report.get("version"), "name": report.get("name"), "notes": notes,
+            "counts": counts, "windows": windows}
+
+
+def read_markers(path):
+    markers = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            try:
+                if len(words) != 5:
+                    raise ValueError
+                box = tuple(grid(word) for word in words[1:])
+            except ValueError:
+                raise Failure(f"{path}:{number}: not a marker line: {line.rstrip()[:80]!r}")
+            if box[2] < box[0] or box[3] < box[1]:
+                raise Failure(f"{path}:{number}: box corners out of order")
+            markers.append((words[0], box))
+    return markers
+
+
+def category_rules(element, parent, rules):
+    for category in element.findall("category"):
+        name = category.findtext("name", default="")
+        description = category.findtext("description", default="")
+        full = f"{parent}.{name}" if parent else name
+        rules[full] = rule_name(name, description)
+        nested = category.find("categories")
+        if nested is not None:
+            category_rules(nested, full, rules)
+
+
+def read_window(path):
+    """Distinct (rule, box) markers of one window report, and their extents."""
+    try:
+        root = ElementTree.parse(path).getroot()
+    except ElementTree.ParseError as error:
+        raise Failure(f"{path}: {error}")
+    categories = root.find("categories")
+    items = root.find("items")
+    if categories is None or items is None:
+        raise Failure(f"{path}: no categories or items")
+    rules = {}
+    category_rules(categories, "", rules)
+    found = set()
+    extents = None
+    for item in items.findall("item"):
+        reference = (item.findtext("category") or "").strip()
+        if len(reference) >= 2 and reference[0] == reference[-1] == "'":
+            reference = reference[1:-1]
+        if reference not in rules:
+            raise Failure(f"{path}: item of an unknown category {reference[:60]!r}")
+        numbers = []
+        for value in item.iter("value"):
+            _, _, shape = (value.text or "").partition(":")
+            numbers += re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", shape)
+        if len(numbers) < 4 or len(numbers) % 2:
+            raise Failure(f"{path}: item of {reference[:40]!r} has no shape")
+        xs = [grid(value) for value in numbers[0::2]]
+        ys = [grid(value) for value in numbers[1::2]]
+        box = (min(xs), min(ys), max(xs), max(ys))
+        found.add((rules[reference], box))
+        extents = box if extents is None else (min(extents[0], box[0]), min(extents[1], box[1]),
+                                               max(extents[2], box[2]), max(extents[3], box[3]))
+    return found, extents
+
+
+def read_windows(drc):
+    numbers = {"lyrdb": set(), "gds": set()}
+    for name in os.listdir(drc):
+        match = WINDOW_FILE.match(name)
+        if match:
+            numbers[match.group(2)].add(int(match.group(1)))
+    count = len(numbers["lyrdb"])
+    if count == 0:
+        raise Failure(f"{drc}: no window reports")
+    if numbers["lyrdb"] != set(range(count)) or numbers["gds"] != numbers["lyrdb"]:
+        missing = sorted((set(range(count)) | numbers["gds"]) - numbers["lyrdb"])
+        raise Failure(f"{drc}: window reports missing for {missing[:10]}")
+    windows = {}
+    for number in range(count):
+        windows[number] = read_window(os.path.join(drc, f"window{number}.lyrdb"))
+    return windows
+
+
+def literals(arguments):
+    """Arguments of a Ruby call given as string literals; adjacent ones join."""
+    values = []
+    joined = False
+    current = None
+    for match in re.finditer(r'"((?:[^"\\]|\\.)*)"|\'((?:[^\'\\]|\\.)*)\'|(,)|(\S)', arguments):
+        literal, quoted, comma, other = match.groups()
+        if comma:
+            values.append(current)
+            current = None
+        elif other:
+            return None, False
+        else:
+            text = literal if literal is not None else quoted
+            if current is not None:
+                joined = True
+            current = text if current is None else current + text
+    values.append(current)
+    return values, joined
+
+
+def read_deck(path):
+    """Text and quirks of every rule output by the deck."""
+    rules = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        if line.lstrip().startswith("#") or ".output(" not in line:
+            continue
+        expression, _, rest = line.partition(".output(")
+        arguments = rest.rstrip()
+        if not arguments.endswith(")"):
+            raise Failure(f"{path}:{number}: output call not closed on its line")
+        values, joined = literals(arguments[:-1])
+        if not values or values[0] is None:
+            raise Failure(f"{path}:{number}: output without a rule name")
+        name = values[0]
+        description = values[1] if len(values) > 1 and values[1] is not None else ""
+        rule = rule_name(name, description)
+        quirks = []
+        if not name.strip():
+            quirks.append("blank name")
+        if joined:
+            quirks.append("name and text joined")
+            description = name[len(rule):]
+        head, separator, text = description.partition(" : ")
+        if not separator:
+            text = f"check {expression.strip()}"
+        elif head.strip() != rule:
+            text = description
+            quirks.append(f"text headed {head.strip()}")
+        entry = rules.setdefault(rule, {"texts": [], "quirks": [], "lines": []})
+        if text.strip() not in entry["texts"]:
+            entry["texts"].append(text.strip())
+        entry["quirks"] += [quirk for quirk in quirks if quirk not in entry["quirks"]]
+        entry["lines"].append(number)
+    if not rules:
+        raise Failure(f"{path}: no output calls")
+    return rules
+
+
+# =============================================================================
+# Report
+# =============================================================================
+
+def ranges(numbers):
+    numbers = sorted(numbers)
+    spans = []
+    for number in numbers:
+        if spans and number == spans[-1][1] + 1:
+            spans[-1][1] = number
+        else:
+            spans.append([number, number])
+    return ", ".join(str(low) if low == high else f"{low}-{high}" for low, high in spans)
+
+
+def to_layout(box, units):
+    return tuple(value * units / MARKER_GRID for value in box)
+
+
+def into_block(box, outline, orientation, width, height):
+    """Box of the top in the coordinates of a block placed at outline."""
+    inverse = {"E": "W", "W": "E"}.get(orientation, orientation)
+    corner = turned((0, 0, width, height), orientation)
+    shifted = (box[0] - outline[0] + corner[0], box[1] - outline[1] + corner[1],
+               box[2] - outline[0] + corner[0], box[3] - outline[1] + corner[1])
+    return turned(shifted, inverse)
+
+
+def rule_layers(rule):
+    layers = []
+    for word in rule.split("."):
+        if word.upper() in FRONT_END_LAYERS or ROUTING_LAYER.match(word.upper()):
+            layers.append(word.upper())
+        else:
+            break
+    if not layers:
+        raise Failure(f"rule {rule}: no layer in its name")
+    return layers
+
+
+def table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    lines = []
+    for row in [header] + rows:
+        cells = [value.ljust(width) if isinstance(value, str) else str(value).rjust(width)
+                 for value, width in zip(row, widths)]
+        lines.append("  ".join(cells).rstrip())
+    return lines
+
+
+def read_inputs(arguments):
+    report = read_report(arguments.drc)
+    markers = read_markers(os.path.join(arguments.drc, "violations.txt"))
+    windows = read_windows(arguments.drc)
+    deck = read_deck(os.path.join(arguments.drc, "deck.drc"))
+
+    # Sign-off outputs against each other
+    expected = report["counts"]["drc_stock_markers"] + report["counts"]["drc_violations"]
+    if len(markers) != expected:
+        raise Failure(f"violations.txt holds {len(markers)} markers, the report counts {expected}")
+    if report["windows"][0] != len(windows):
+        raise Failure(f"{len(windows)} window reports, the report notes {report['windows'][0]}")
+    seen_in = {}
+    for number, (found, _) in windows.items():
+        for key in found:
+            seen_in.setdefault(key, set()).add(number)
+    lost = [key for key in markers if key not in seen_in]
+    if lost:
+        raise Failure(f"{len(lost)} markers of violations.txt are in no window report, first {lost[0][0]} "
+                      f"at {[value / MARKER_GRID for value in lost[0][1]]}")
+    for rule in {rule for rule, _ in markers}:
+        if rule not in deck:
+            raise Failure(f"rule {rule} of violations.txt is not output by the deck")
+
+    layout = Layout(arguments.def_path, arguments.tech_lef, arguments.lef)
+    tile = None
+    if arguments.tile_def:
+        tile = Layout(arguments.tile_def, arguments.tech_lef, arguments.lef)
+        if not layout.blocks:
+            raise Failure(f"{arguments.def_path}: --tile-def given, but the layout places no block")
+    return report, markers, windows, seen_in, deck, layout, tile
+
+
+def classify(markers, layers, layout, tile):
+    counts = {}
+    inside = {}
+    for rule, box in markers:
+        top_box = to_layout(box, layout.units)
+        place = layout.place(top_box, layers[rule])
+        counts.setdefault(rule, dict.fromkeys(CLASSES, 0))[place] += 1
+        if place != "tile" or tile is None:
+            continue
+        name, outline, orientation = next(block for block in layout.blocks if touches(block[1], top_box))
+        scale = tile.units / layout.units
+        width, height = tile.die[2] - tile.die[0], tile.die[3] - tile.die[1]
+        local = into_block(tuple(value * scale for value in top_box), tuple(value * scale for value in outline),
+                           orientation, width, height)
+        local = (local[0] + tile.die[0], local[1] + tile.die[1], local[2] + tile.die[0], local[3] + tile.die[1])
+        inside.setdefault(rule, dict.fromkeys(TILE_CLASSES, 0))[tile.place(local, layers[rule])] += 1
+    return counts, inside
+
+
+def supply_cuts(markers, layers, layout):
+    """Cuts of every VDD and VSS via by cut layer, and how many carry a marker."""
+    marked = {}
+    for rule, box in markers:
+        marked.setdefault(layers[rule][0], set()).add(box)
+    rows = []
+    for cut_layer in sorted(layer for layer in marked if layer.startswith("V")):
+        cuts = flagged = 0
+        vias = {"all": 0, "some": 0, "none": 0}
+        for layer, name, at, orientation in layout.supply_vias:
+            if layer != cut_layer:
+                continue
+            boxes = layout.cut_boxes(name, at, orientation)
+            hits = sum(1 for box in boxes
+                       if tuple(round(value * MARKER_GRID / layout.units) for value in box) in marked[cut_layer])
+            cuts += len(boxes)
+            flagged += hits
+            vias["none" if hits == 0 else "all" if hits == len(boxes) else "some"] += 1
+        if cuts:
+            rows.append([cut_layer, cuts, flagged, vias["all"], vias["some"], vias["none"]])
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Sign-off DRC markers by rule, window and place")
+    parser.add_argument("--drc", required=True, help="drc folder of one level's sign-off run")
+    parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the same run")
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--lef", action="append", required=True, help="cell and block LEFs")
+    parser.add_argument("--tile-def", help="routed DEF of the tile, to class the markers inside it")
+    arguments = parser.parse_args()
+
+    try:
+        report, markers, windows, seen_in, deck, layout, tile = read_inputs(arguments)
+        totals = {}
+        for rule, _ in markers:
+            totals[rule] = totals.get(rule, 0) + 1
+        rules = sorted(totals, key=lambda rule: (-totals[rule], rule))
+        layers = {rule: rule_layers(rule) for rule in rules}
+        counts, inside = classify(markers, layers, layout, tile)
+        cut_rows = supply_cuts(markers, layers, layout)
+    except (OSError, Failure, defread.ParseError, ValueError, IndexError, KeyError) as error:
+        print(f"DRC MARKERS FAIL: {error}")
+        return 1
+
+    level = report["name"] or os.path.basename(os.path.dirname(os.path.abspath(arguments.drc)))
+    rule_windows = {rule: set() for rule in rules}
+    for key in markers:
+        rule_windows[key[0]] |= seen_in[key]
+    print(f"DRC markers of {level}, sign-off {report['version']} ({arguments.drc})")
+    for note in report["notes"]:
+        print(f"note: {note}")
+    print(f"violations.txt: {len(markers)} markers in {len(rules)} rules, the report counts "
+          f"{report['counts']['drc_stock_markers']} stock markers and {report['counts']['drc_violations']} violations")
+    listed = set(markers)
+    print(f"window reports: {len(windows)} read, {len(seen_in)} distinct markers, "
+          f"{len(listed & set(seen_in))} of them in violations.txt")
+    print("classes, tried in this order: cell (rule on M1, V0, a front-end layer or a layer of the cell's own LEF, "
+          "in a placed cell's outline), power (touches a VDD or VSS wire, via or pin on the rule's first layer), "
+          "signal (a regular net's), tile (in a block's outline), other")
+
+    # By rule
+    print()
+    rows = []
+    for rule in rules:
+        rows.append([rule, totals[rule], len(rule_windows[rule])] + [counts[rule][name] for name in CLASSES]
+                    + [" / ".join(deck[rule]["texts"])])
+    rows.append(["Total", len(markers), len(set().union(*rule_windows.values()))]
+                + [sum(counts[rule][name] for rule in rules) for name in CLASSES] + [""])
+    for line in table(["Rule", "Markers", "Windows"] + [name.capitalize() for name in CLASSES] + ["Text"], rows):
+        print(line)
+
+    if tile is not None:
+        print()
+        print(f"Markers of the tile class, on the tile's own layout ({arguments.tile_def})")
+        rows = [[rule, counts[rule]["tile"]] + [inside[rule][name] for name in TILE_CLASSES]
+                for rule in rules if counts[rule]["tile"]]
+        rows.append(["Total"] + [sum(row[index] for row in rows) for index in range(1, 2 + len(TILE_CLASSES))])
+        for line in table(["Rule", "In tiles"] + [name.capitalize() for name in TILE_CLASSES], rows):
+            print(line)
+
+    # Supply vias
+    print()
+    print(f"Via cuts of the whole layout by cut layer ({arguments.def_path})")
+    rows = [[layer, layout.cuts.get((layer, "power"), 0), layout.cuts.get((layer, "signal"), 0)]
+            for layer in sorted({layer for layer, _ in layout.cuts})]
+    for line in table(["Layer", "VDD and VSS", "Signal"], rows):
+        print(line)
+    print()
+    print("VDD and VSS vias of the whole layout, with the cuts that carry a marker of a rule on their layer")
+    for line in table(["Layer", "Cuts", "With a marker", "Vias, every cut", "Some cuts", "No cut"], cut_rows):
+        print(line)
+
+    # Window reports
+    print()
+    print("Distinct markers of the window reports that violations.txt does not list")
+    extra = {}
+    for rule, _ in set(seen_in) - listed:
+        extra[rule] = extra.get(rule, 0) + 1
+    for line in table(["Rule", "Markers"], [[rule, extra[rule]] for rule in sorted(extra)] or [["none", 0]]):
+        print(line)
+    print()
+    print("Windows, at the centre of their markers' extents")
+    rows = []
+    for number in sorted(windows):
+        extents = windows[number][1]
+        if extents is None:
+            rows.append([f"window{number}", "no markers", "-"])
+            continue
+        centre = ((extents[0] + extents[2]) / 2 / MARKER_GRID, (extents[1] + extents[3]) / 2 / MARKER_GRID)
+        spot = tuple(value * layout.units for value in centre)
+        blocks = [name for name, outline, _ in layout.blocks if touches(outline, spot + spot)]
+        rows.append([f"window{number}", f"{centre[0]:.1f}, {centre[1]:.1f}", blocks[0] if blocks else "-"])
+    for line in table(["Window", "Centre (um)", "Block"], rows):
+        print(line)
+    print()
+    print("Windows of each rule")
+    for rule in rules:
+        print(f"{rule}: {ranges(rule_windows[rule])}")
+
+    # Deck
+    print()
+    print("Deck lines and quirks of each rule")
+    for rule in rules:
+        quirks = "; ".join(deck[rule]["quirks"]) or "none"
+        print(f"{rule}: line {', '.join(str(line) for line in deck[rule]['lines'])}; {quirks}")
+
+    print()
+    print(f"DRC MARKERS {level}: {len(markers)} markers in {len(rules)} rules from {len(windows)} windows")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
