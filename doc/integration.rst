@@ -17,28 +17,50 @@ handoff`` builds the package from the committed files into
 sign-off run of each level has passed. None of these files is committed.
 
 Each level's folder holds the files in this table (``L`` is the level's
-name).
+name). The last column gives what each file was checked against, and by which
+command.
 
 =============================== ================================================ ===============================================
 File                            Content                                          Checked against
 =============================== ================================================ ===============================================
 ``L.gds``                       layout; the top's has the tile merged in         sign-off drc and lvs: the GDS equals the
                                                                                  routed database, the deck's rules, the metal
-                                                                                 traced to every pin
-``L.lef``                       abstract, one obstruction for each used layer    tile: the top's sign-off macros check (size,
-                                                                                 pins, obstructions, pins of Liberty and RTL);
-                                                                                 top: not checked
+                                                                                 traced to every pin; top: make package-read
+                                                                                 (one top cell, its size and pin labels against
+                                                                                 the abstract); the deck's unjudged markers are
+                                                                                 listed in ``runs/drc_markers.rst``
+``L.lef``                       abstract; the tile's has one obstruction for     tile: the top's sign-off macros check (size,
+                                each used layer, the top's covers M1 to M9       pins, obstructions, pins of Liberty and RTL);
+                                outside cut-outs round its pins                  top: make top-abstract-check (outline, every
+                                                                                 port by name, direction, edge and shape
+                                                                                 against the DEF and GDS, supply pins as the M9
+                                                                                 straps under every bump feed point, no buried
+                                                                                 pin) and make package-read
 ``L_SS.lib``, ``_TT``, ``_FF``  timing views, one corner a session, without      tile: the top's sign-off timing reads them, and
-                                the port driver                                  make flat-timing times the top with the tiles'
-                                                                                 netlists and parasitics; top: not checked
+                                the port driver; the top's from the sign-off's   make flat-timing times the top with the tiles'
+                                parasitics of each corner                        netlists and parasitics; top: make
+                                                                                 top-views-check (every arc against the routed
+                                                                                 top at each corner, the fast view's decision
+                                                                                 outputs against flat timing) and make
+                                                                                 package-read
 ``L.v``                         final netlist, as the sign-off wrote it          sign-off equiv and rtl (proved equal to the
-                                                                                 synthesized netlist and the RTL), gatesim
-``L.SS.spef``, ``TT``, ``FF``   parasitics, as the sign-off extracted them       sign-off parasitics (every loaded net)
+                                                                                 synthesized netlist and the RTL), gatesim;
+                                                                                 make gate-toggle-rate runs the workload on
+                                                                                 both final netlists; top: make package-read
+                                                                                 links it with the views
+``L.SS.spef``, ``TT``, ``FF``   parasitics, as the sign-off extracted them       sign-off parasitics (every loaded net); top:
+                                                                                 make package-read (every net annotated)
 ``L.func.sdc``, ``L.shift.sdc`` plain SDC of each mode, port delays against      make handoff-sdc-check: each worst setup and
                                 reference pins of the routed design              hold slack at SS and FF within 1 ps of the
-                                                                                 sign-off's, from these files alone
+                                                                                 sign-off's, from these files alone; top: make
+                                                                                 package-read (read without error, every
+                                                                                 endpoint constrained)
 ``scan_chains.txt``             chain ports, lengths, polarity, flop order       make scan-flush-tile and scan-flush-top shift
                                                                                  through every chain of the final netlists
+``eq_tile/`` (top only)         the tile's abstract and timing views, which      as the tile's own files; make package-read
+                                the top's netlist instantiates                   links the top's netlist with them
+``MANIFEST``                    SHA-256 of every file and the commit it was      written by make handoff; make package-read
+                                built from                                       compares every file with it
 ``results/signoff_report.json`` verdict, checks and figures of the last whole    the run itself
                                 sign-off run
 ``results/*.rpt``               worst setup and hold paths of each mode at SS    the run itself
@@ -51,10 +73,125 @@ The reasons for the timing exceptions are comments in the committed
 constraints (``constraints/L/MODE.sdc``). The plain SDC holds the same
 constraints without comments, because the timing tool writes it.
 
-The tile's timing views are written without the port driver, so that the
-top's constraints give the drive and the fast view holds the fast
-clock-to-output. The tile abstract has one obstruction for each layer that the
-tile uses, because the default bloat caps some of its M5 pins.
+The figures of this section come from the release run recorded in
+``runs/release.rst``.
+
+1.1 Abstract
+------------
+
+The top's abstract is written from the routed top. Its signal pins are the
+routed pins, with their names, directions and shapes, on the edges that the
+specification gives (section 6.2): the sample and clock inputs on the west
+edge in the spine, the decision outputs on the east edge, and the register
+and test ports on the south edge in the centre channel. Its supply pins VDD
+and VSS are the 63 M9 straps of each net, on which every bump feed point of
+``signoff/eq_top.bumps.toml`` lies. Obstructions cover the whole outline on
+M1 to M9. Each signal pin has a cut-out on its own layer, grown by the widest
+spacing that the technology LEF asks next to a wide shape (0.031 um on M1 to
+M3, 0.072 um on M4 to M7), and layout metal inside a cut-out stays covered.
+The cut layers have no obstruction, because the bumps need the layers above
+M9 open and the metal obstructions already rule out vias below it.
+
+The tile's abstract has one obstruction for each layer that the tile uses,
+because the default bloat caps some of its M5 pins. Only the top reads it.
+
+1.2 Timing views
+----------------
+
+Each view is written in a session of its own corner, from the routed top,
+that corner's sign-off parasitics and the tiles' views of the same corner,
+without the port driver. ``make top-views-check`` times each view in a
+one-instance wrapper and the routed top under the same probe (40 ps input
+slew, 5 fF load, zero port delays, the constraints' derate), and compares
+1,917 figures a corner. The bound is 2 ps for a slack, and 2 ps or 1% for a
+delay, whichever is larger. The worst differences are given in this table.
+
+========= ========== ========== ========== ==============================
+Figure    SS         TT         FF         Port at the worst
+========= ========== ========== ========== ==============================
+setup     +0.10 ps   +0.13 ps   +0.07 ps   adc_data, scan_in
+hold      -0.24 ps   -0.41 ps   -0.07 ps   test_mode, scan_en
+late      +0.86 ps   +0.90 ps   +0.66 ps   scan_out
+early     -0.34 ps   -0.36 ps   -0.18 ps   reg_rdata[15], scan_out[5]
+period    +0.27 ps   +1.65 ps   +1.26 ps   core_clk
+pin cap   0.000 fF   0.000 fF   0.000 fF
+========= ========== ========== ========== ==============================
+
+The fast view's decision outputs lie within 0.17 ps (earliest) and 0.54 ps
+(latest) of flat timing at FF, with the tiles' own netlists and parasitics,
+so the fast view holds the fast clock-to-output. Views written from the
+flow's own extraction, which grounds the coupling and sets no via
+resistance, were 12 to 17 ps off at every corner, and the views are no
+longer written from it.
+
+The views' setup and hold arcs include the constraints' derate of 0.95 early
+and 1.05 late on cell and net delays. Their clock-to-output and clock-latency
+arcs do not, so the chip's timing must apply the same derate to the cell
+delays of the ``eq_top`` instance, which leaves its check arcs as they are.
+The minimum pulse-width arcs are pessimistic by 28 to 62 ps, because the
+single arc at the clock pin cannot remove common clock-path pessimism. The
+reset ports' bounds (``set_max_delay -ignore_clock_latency``) cannot be held
+by a view. Their arcs are plain setup and hold checks against their clock.
+
+The tile's views are written from the flow's own extraction, because the
+top's layout reads them before the tile's sign-off has run. Against views
+written from the tile's sign-off parasitics, their arcs differ by up to
+2.5 ps at FF (hold checks, optimistic) and 15.6 ps at SS (setup checks,
+pessimistic). Flat timing of the top with the tiles' netlists and sign-off
+parasitics (``make flat-timing``) covers the difference.
+
+1.3 Reading the package alone
+-----------------------------
+
+``scripts/read_package.sh`` reads the top's package as chip integration will,
+from the package folder and the kit alone, in an empty scratch folder. The
+top's netlist cannot be linked without the tile's views, so the package holds
+``eq_tile.lef`` and the tile's three Liberty views in a sub-folder
+``eq_tile/``. ``make package-read`` reads ``build/handoff/eq_top/``. The
+script fails on a missing file, an error of a tool, a warning while a file of
+the package is read, and a report that it cannot parse. The files are read as
+given in this table.
+
+=============================== ================= ==============================================
+Files                           Read in           Required
+=============================== ================= ==============================================
+``eq_top.lef``, ``eq_tile.lef`` the layout tool   both macros read after the kit's LEFs; size,
+                                                  pins and obstruction layers are reported
+``eq_top_SS.lib``, TT, FF       the timing tool   exactly one cell ``eq_top``; area, pins, arcs
+                                                  and worst figures are reported
+``eq_top.v``, SDC, SPEF         the timing tool   link with the kit's and the tile's Liberty, no
+                                                  SDC or SPEF warning, no loaded net without
+                                                  parasitics, check_setup clean, slacks at least 0
+``eq_top.gds``                  KLayout           one top cell ``eq_top`` of the LEF's size,
+                                                  ``eq_tile`` placed as often as in the netlist,
+                                                  each pin label on its pin's LEF shape and layer
+``MANIFEST``                                      every file's SHA-256 as listed, no file absent
+                                                  or unlisted
+all views                                         signal pins equal in LEF, Liberty and netlist
+=============================== ================= ==============================================
+
+The worst slacks read from the package are given in this table. They equal
+the sign-off's.
+
+====== ================= =================
+Corner func setup, hold  shift setup, hold
+====== ================= =================
+SS     +52.1, +17.7 ps   +305.6, +17.7 ps
+TT     +292.5, +9.8 ps   +509.7, +9.8 ps
+FF     +336.2, +5.7 ps   +625.0, +5.7 ps
+====== ================= =================
+
+The SPEF has no parasitics for the 36 drivers without a load: the inputs
+reg_wdata[20] to reg_wdata[31], which have no timing arc because the design
+does not use them, the grad_valid and sym_valid outputs of tiles 1 to 7, and
+ten cell outputs left open. Only a driver with a load must therefore be
+annotated. ``scan_chains.txt`` and ``results/`` are checked against the
+manifest only.
+
+``make package-read-bad`` builds five broken copies of the package and sees
+each fail for its own fault: the FF SPEF missing, the label reg_ack renamed in
+the GDS, an SDC port that the netlist lacks, one loaded net taken out of the
+SS SPEF, and one file changed after the manifest was written.
 
 2 Supply
 ========
