@@ -340,7 +340,7 @@ handoff: top-final top-views tile-final tile-views handoff-sdc ir-maps
 	  for mode in func shift; do for corner in SS FF; do for check in setup hold; do \
 	    cp $$run/timing/$$mode/$$corner/$$check.rpt $$dir/results/$$check.$$mode.$$corner.rpt; \
 	  done; done; done; \
-	  cp runs/$${level}_ir_VDD.png runs/$${level}_ir_VSS.png $(IR_MAPS)/$$level.txt $$dir/results/; \
+	  cp $(IR_PICTURES)/$${level}_ir_VDD.png $(IR_PICTURES)/$${level}_ir_VSS.png $(IR_MAPS)/$$level.txt $$dir/results/; \
 	done
 	cd scripts && $(PYTHON) scan_lengths.py --tile-def $(abspath $(TILE_FINAL)/eq_tile.def) $(CELL_LEFS) \
 	  --order $(abspath $(HANDOFF))/eq_tile/scan_chains.txt > /dev/null
@@ -516,13 +516,17 @@ ir-total-bad:
 	sed 's/"text": "[0-9.]* % (at most/"text": "2.5 % (at most/' $(TOP_SIGNOFF)/report.json > $(BUILD)/bad_ir_report.json
 	$(PYTHON) scripts/ir_total.py $(TILE_SIGNOFF)/report.json $(BUILD)/bad_ir_report.json
 
-# Static drop maps of both levels and the ten worst places of each rail
-IR_MAPS := $(BUILD)/ir_maps
+# Static drop maps of both levels and the ten worst places of each rail. The
+# pictures go to the build, so that a run leaves the checkout as it was;
+# IR_PICTURES=runs renews those of the run records.
+IR_MAPS     := $(BUILD)/ir_maps
+IR_PICTURES ?= $(IR_MAPS)
 
 ir-maps:
 	@mkdir -p $(IR_MAPS)
-	$(PYTHON) scripts/ir_maps.py eq_tile --run $(TILE_SIGNOFF) --pictures runs/eq_tile_ir --table $(IR_MAPS)/eq_tile.txt
-	$(PYTHON) scripts/ir_maps.py eq_top --run $(TOP_SIGNOFF) --pictures runs/eq_top_ir --table $(IR_MAPS)/eq_top.txt
+	@mkdir -p $(IR_PICTURES)
+	$(PYTHON) scripts/ir_maps.py eq_tile --run $(TILE_SIGNOFF) --pictures $(IR_PICTURES)/eq_tile_ir --table $(IR_MAPS)/eq_tile.txt
+	$(PYTHON) scripts/ir_maps.py eq_top --run $(TOP_SIGNOFF) --pictures $(IR_PICTURES)/eq_top_ir --table $(IR_MAPS)/eq_top.txt
 
 # Failing case: a tile run whose VDD voltage file holds its header alone
 ir-maps-bad:
@@ -571,11 +575,15 @@ cell-total-bad:
 # of the floorplan report
 TILE_SLICES := $(shell sed -n 's/^slice [0-9]*: x \([0-9.]*\) to \([0-9.]*\) um.*/\1 \2/p' $(TILE_LAYOUT)/reports/1_floorplan.rpt 2>/dev/null | tr ' ' '\n' | sort -nu | paste -sd,)
 
+# Written to the build; TILE_MAPS_OUT=runs/eq_tile_map renews the record's maps
+TILE_MAPS_OUT ?= $(BUILD)/tile_maps/eq_tile_map
+
 tile-maps:
+	@mkdir -p $(dir $(TILE_MAPS_OUT))
 	test -n "$(TILE_SLICES)"
 	$(PYTHON) scripts/tile_maps.py --def $(TILE_SIGNOFF)/layout/final.def \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	  --voltage $(TILE_SIGNOFF)/ir/VDD.voltage.csv --slices $(TILE_SLICES) --out runs/eq_tile_map
+	  --voltage $(TILE_SIGNOFF)/ir/VDD.voltage.csv --slices $(TILE_SLICES) --out $(TILE_MAPS_OUT)
 
 # SLVT share of the final levels
 vt-mix-final:

@@ -7,10 +7,11 @@
 Run: tile density and drop maps
 =================================
 
-The maps below were made by ``make tile-maps`` from the tile's final DEF and
-the VDD voltages of the whole sign-off run of the tile (workload activity, TT).
-Each square is a 2 x 2 um bin, light for high. The pin edge is at the bottom,
-the keep-out at the top right.
+The maps below were made by ``make tile-maps`` (which now writes to the build
+unless ``TILE_MAPS_OUT=runs/eq_tile_map`` is given) from the tile's final DEF
+and the VDD voltages of the whole sign-off run of the tile (workload activity,
+TT). Each square is a 2 x 2 um bin, light for high. The pin edge is at the
+bottom, the keep-out at the top right.
 
 .. image:: eq_tile_map_density.png
 
