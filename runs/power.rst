@@ -52,8 +52,9 @@ core_clk edge. The register set is that of the RTL figure (specification,
 section 10.1), selected by the same table of register names, and the window
 is the one that the workload run prints.
 
-The figures of the release build of commit ``7902795`` are given in this
-table.
+The figures of the release run of commit ``df20657``, whose netlists are
+those of release 1.0, are given in this table. The whole-run row is the same
+counts judged over a copy of the log with the window set to 0 to 6,000 ns.
 
 =================================== ============ ========= =============== =========
 Run                                 Flop bits    Cycles    Bit toggles     Rate

@@ -1,7 +1,87 @@
 .. ============================================================================
 .. release.rst
-.. Release 1.0: whole rebuild and sign-off with the release bars
+.. Releases: whole rebuild and sign-off with the release bars
 .. ============================================================================
+
+======================================
+Run: release 1.0.1, clean checkout
+======================================
+
+``make signoff SIGNOFF_FLAGS=--release`` was run in a fresh clone of commit
+``df20657`` with an empty build folder, beside the specification's lock, on a
+machine of 15 cores and 48 GB with no other job running. It synthesized both
+levels, took them to GDS, ran the sign-off command (version 1.6d) at each
+level with ``--release``, then the project's own checks and ``make handoff``.
+It took 63 min 50 s. ``signoff/pending`` was empty. The routed layouts, GDS and
+netlists of both levels are byte for byte those of release 1.0.
+
+The steps and their results are given in this table. The steps new since
+release 1.0 are marked with an asterisk.
+
+======================== ======= ======== =================================================================
+Step                     Result  Time     Note
+======================== ======= ======== =================================================================
+layout                   pass    160 s    both levels from RTL to GDS, tile views between
+eq_tile                  pass    531 s    SIGNOFF PASS eq_tile, 28 passed, record within 2%
+eq_top                   pass    1,562 s  SIGNOFF PASS eq_top, 30 passed, record within 2%
+floorplan                pass    2 s      51.3% placed, 1:2, pins on the spine edge
+vt-mix                   pass    9 s      SLVT 15.6% tile, 16.0% top
+toggle-rate              pass    59 s     44.0% of datapath flops per cycle, RTL dump
+gate-toggle-rate*        pass    6 s      44.0% on the final netlists; 32.8% whole run in the sign-off's activity
+reset-check              pass    1 s      no output unknown after reset
+tile-testbench           pass    2 s      four runs on the tile's own ports
+scan-flush-tile          pass    3 s      4 chains
+scan-flush-top           pass    11 s     40 chains, 598 shift cycles
+flat-timing              pass    15 s     setup +51.8 ps, hold +5.4 ps, func and shift, SS and FF
+ir-total                 pass    0 s      0.847% at 1.25 times the virus power
+cell-total               pass    0 s      116,848 against 114,000 within 10%
+tile-maps                pass    3 s      density and drop maps of the tile
+ir-maps                  pass    20 s     drop maps of both levels
+handoff-sdc-check        pass    143 s    within 0.43 ps of the sign-off
+top-abstract-check*      pass    9 s      no fault; 63 M9 straps a rail, 180 feed points on them
+top-views-check*         pass    200 s    SS, TT, FF within 0.9 ps; FF outputs within 0.54 ps of flat
+tile-views-compare*      pass    8 s      up to 2.5 ps at FF, 15.6 ps at SS
+handoff                  pass    42 s     package of both levels, with manifests
+package-read*            pass    140 s    PACKAGE PASS, slacks equal the sign-off's
+drc-markers*             pass    50 s     22,347 and 160,092 markers by rule and place
+======================== ======= ======== =================================================================
+
+The fourteen failing-case steps (tile without the valid reset, broken scan
+chain, toggle rate over the reset on the RTL dump and on the gate-level run,
+hold miss in a flat report, drop sum over 3%, halved cell count, empty voltage
+file, late input delays in the hand-off SDC, three broken abstracts, two
+broken views, a view cut short, five broken packages and a cut DRC marker
+file) each failed as they must, every planted case for its own fault. The run
+ended with ``37 passed, 0 failed``.
+
+The verdict lines were these.
+
+.. code-block:: text
+
+   SIGNOFF PASS eq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  goals        1 of 1 items passed            (eq_tile: die_area_um2 3413, at most 3414)
+   PASS  goals        2 of 2 items passed            (eq_top: die_area_um2 47464, at most 47465;
+                                                      bench_symbols_per_cycle 48, at least 48)
+   PASS  levels       1 of 1 items passed            (eq_top: the tile's release run, same GDS and RTL)
+   FIGURE gate_toggle_rate 0.440
+   ABSTRACT PASS eq_top
+   VIEWS PASS eq_top
+   PACKAGE PASS build/handoff/eq_top
+   HANDOFF SDC PASS eq_tile
+   HANDOFF SDC PASS eq_top
+
+A first run of the same command on commit ``166e4bd`` passed every step as
+well (37 of 37, 63.8 minutes), but its ``tile-maps`` step rewrote two
+pictures of an older run record in ``runs/``, so the package's manifest named
+the commit as modified. Commit ``df20657`` writes those maps to the build, and
+the run above was made on it.
+
+What was not checked: the sign-off's DRC ran on a sample of windows (36 of
+45 of the tile, 99 of 494 of the top) and did not judge 22,347 and 160,092
+markers in rules that stock blocks also break (``drc_markers.rst``). LVS on
+ASAP7 traces metal and vias to the cells' pins and extracts no device. No
+router read the top's abstract.
 
 ====================================
 Run: release 1.0, clean checkout
@@ -11,7 +91,8 @@ Run: release 1.0, clean checkout
 ``7902795`` with an empty build folder, beside the specification's lock. It
 synthesized both levels, took them to GDS, ran the sign-off command at each
 level with ``--release``, then the project's own checks and ``make handoff``.
-It took 42 min 32 s. ``signoff/pending`` was empty.
+It took 42 min 32 s on a machine of 15 cores, whose other load was not
+recorded. ``signoff/pending`` was empty.
 
 The commands and their results are given in this table.
 

@@ -14,7 +14,8 @@ Area is the cell area of the level's own cells; the top's excludes the tiles.
 Runs 6 and 7 differ only in the tile abstract (``top_backend.rst``). Runs 14
 to 20 are runs of the sign-off's power, drop and slack checks alone on each
 step of the hot-spot clearing, with the WNS and hold of the sign-off and the
-flow's own cell area.
+flow's own cell area. Runs 24 and 25 are the checks of the top's abstract,
+views and package and the release 1.0.1 run, on the layout of run 23.
 
 ===== ============ ============== ========= ========= ======== ========== ===== ============ ============
 Run   Level        Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow   DRC   Area (um2)   Record
@@ -42,4 +43,6 @@ Run   Level        Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow   DRC   
 21    eq_tile      sign-off PASS  +31.9     0         +11.1 FF 0          0     1,583        ir_hot_spots.rst
 22    eq_top       sign-off PASS  +52.1     0         +5.7     0          0     2,127        ir_hot_spots.rst
 23    both         release PASS   +31.9     0         +5.7     0          0     (as 21, 22)  release.rst
+24    both         hand-off read  (as 23)   0         (as 23)  0          0     (as 21, 22)  handoff_checks.rst
+25    both         release PASS   +31.9     0         +5.7     0          0     (as 21, 22)  release.rst
 ===== ============ ============== ========= ========= ======== ========== ===== ============ ============
