@@ -10,18 +10,23 @@ Run: unjudged DRC markers of both levels
 1 The sign-off's DRC
 ====================
 
-The figures come from the sign-off runs of the release build of commit
-``7902795`` (sign-off 1.6d, which ``signoff --version`` also prints, SIGNOFF
-PASS at both levels). ``scripts/drc_markers.py`` (``make drc-markers``) read
-each level's drc folder and routed DEF, and the tile's routed DEF for the
-markers inside the tiles at the top. It took 52 s. Nothing of the sign-off was
-run again.
+The figures come from the sign-off runs of the release build of release
+1.0.1, commit ``df20657`` (sign-off 1.6d, SIGNOFF PASS at both levels), whose
+layouts are byte for byte those of release 1.0 (commit ``7902795``).
+``scripts/drc_markers.py`` read each level's drc folder and routed DEF, and at
+the top also the tile's routed DEF and drc folder, with the commands of ``make
+drc-markers``. It took about 10 s for the tile and 55 s for the top. Nothing
+of the sign-off was run again.
 
 The sign-off's DRC runs the kit's rules (258 of them) on a sample of windows
 cut from the level's GDS, and lists the markers it keeps in
-``violations.txt``. Markers in rules that stock blocks also break are counted
-but not judged. Both runs judged 0 violations, and neither routed database
-had a router violation. The notes of the drc check in each report were these.
+``violations.txt``. The die is divided into the fewest columns and rows of at
+most 10 um, which gives 9 by 5 cells of 9.180 x 8.262 um at the tile and 38 by
+13 cells of 9.970 x 9.637 um at the top. Each window's GDS holds its cell and a
+margin around it, and the deck runs on that GDS whole. Markers in rules that
+stock blocks also break are counted but not judged. Both runs judged 0
+violations, and neither routed database had a router violation. The notes of
+the drc check in each report were these.
 
 .. code-block:: text
 
@@ -139,12 +144,183 @@ M4.S.4              5      4     0      1     0
 Total          11,661  8,061 1,137  2,463     0
 ============ ======== ====== ===== ====== =====
 
-In a one-off probe outside the script, 10,191 of these 11,661 markers, moved
-into the tile's coordinates, equal a marker of the tile's own
-``violations.txt`` in rule and box, for tiles placed N and FS alike. The other
-1,470 were not traced.
+Section 4 traces these markers to the tile's own run.
 
-3 What chip integration will meet
+3 Window markers that violations.txt leaves out
+===============================================
+
+The window reports hold more distinct markers than ``violations.txt`` lists,
+965 more at the tile and 14,709 more at the top. Every one of them lies in the
+margin of the windows that found it. The script places each window report on
+the cell under the centre of its markers, and a marker is taken as in a
+window's cell when its box touches the cell, edges included. The result is
+given in this table.
+
+======= ============== ================= ======== ================= ============
+Level   Listed in      Touching the cell Left out Left out and      Margin that
+        violations.txt of a window that           touching such a   a window's
+                       found them                 cell              markers reach
+======= ============== ================= ======== ================= ============
+eq_tile         22,347            22,347      965                 0 0.873 um
+eq_top         160,092           160,092   14,709                 0 0.867 um
+======= ============== ================= ======== ================= ============
+
+So the file lists a marker exactly when it touches the cell of a window that
+reported it, and leaves out what a window found in its margin alone. This rule
+fits every marker of both levels. It was found by comparing positions, and the
+sign-off's own code was not read, so it is an observed rule and not a quoted
+one. Markers found by two windows where their margins overlap are listed once
+(4,374 at the tile and 20,340 at the top), so duplicates explain none of the
+left-out markers. Waived or unjudged rules explain none either, because every
+marker that touches its window's cell is listed, whatever its rule. In a
+one-off probe outside the script, the GDS of two tile windows (``window0`` and
+``window1``) held the wires and vias within 0.6 um of the cell and every
+standard cell that reaches into that margin, whole.
+
+The left-out markers are given by rule in this table. Run counts those that
+touch the cell of another window that was run, whose own report does not hold
+them. Outside counts those that touch only cells that no window ran. The
+classes are those of section 2, on the level's own layout. The last column
+tells whether ``violations.txt`` names the rule at all.
+
+============ ======= ======== ===== ======= ====== ===== ===== ====== ===== =====
+Rule         Level   Left out Run   Outside Power  Cell  Tile  Signal Other Named
+============ ======= ======== ===== ======= ====== ===== ===== ====== ===== =====
+V4.M5.AUX.2  eq_tile      298     0     298    298     0     0      0     0 yes
+V5.M6.AUX.2  eq_tile      163     0     163     27     0     0    136     0 yes
+V2.M3.AUX.2  eq_tile      162     0     162    162     0     0      0     0 yes
+GCUT.AUX.1   eq_tile      151   132      19      0   151     0      0     0 no
+M1.S.2       eq_tile       41     0      41      0    41     0      0     0 yes
+LIG.S.4-5    eq_tile       33     0      33      0    33     0      0     0 yes
+V6.M7.AUX.2  eq_tile       30     0      30     30     0     0      0     0 yes
+M4.S.5       eq_tile       28     2      26      1     0     0     27     0 yes
+GATE.S.1     eq_tile       18    18       0      0    18     0      0     0 no
+M5.S.5       eq_tile       14     8       6      0     0     0     14     0 yes
+M2.A.1       eq_tile        5     4       1      0     0     0      5     0 no
+LIG.LISD.S.7 eq_tile        4     0       4      0     4     0      0     0 yes
+M3.A.1       eq_tile        4     4       0      0     0     0      4     0 no
+M3.W.1       eq_tile        4     4       0      0     0     0      4     0 no
+M4.W.5       eq_tile        4     4       0      0     0     0      4     0 no
+M5.W.5       eq_tile        4     4       0      0     0     0      4     0 no
+V0.S.1       eq_tile        2     0       2      0     2     0      0     0 yes
+Total        eq_tile      965   180     785    518   249     0    198     0
+V7.M8.AUX.2  eq_top     7,985     0   7,985  7,985     0     0      0     0 yes
+V4.M5.AUX.2  eq_top     2,098     0   2,098  1,394     0   704      0     0 yes
+V5.M6.AUX.2  eq_top     1,559     0   1,559    166     0   606    787     0 yes
+V2.M3.AUX.2  eq_top     1,102     0   1,102    697     0   405      0     0 yes
+V6.M7.AUX.2  eq_top     1,085     0   1,085    214     0   871      0     0 yes
+M1.S.2       eq_top       201     0     201      0    64   137      0     0 yes
+M4.S.5       eq_top       189    44     145      0     0   113     76     0 yes
+LIG.S.4-5    eq_top       163     0     163      0    50   113      0     0 yes
+GATE.S.1     eq_top       108    92      16      0   108     0      0     0 no
+GCUT.AUX.1   eq_top        89    63      26      0    73    16      0     0 no
+M4.W.5       eq_top        60    38      22      0     0    20     40     0 no
+M5.S.5       eq_top        44     0      44      0     0    22     22     0 yes
+M5.W.5       eq_top         6     6       0      0     0     0      6     0 no
+V1.M2.EN.2   eq_top         6     4       2      0     0     0      6     0 no
+M2.A.1       eq_top         4     3       1      0     0     1      3     0 no
+M4.S.3       eq_top         4     0       4      1     0     3      0     0 yes
+M4.S.4       eq_top         2     0       2      1     0     1      0     0 yes
+V0.S.1       eq_top         2     0       2      0     0     2      0     0 yes
+Total        eq_top    14,709   252  14,457 10,458   295 3,014    942     0
+============ ======= ======== ===== ======= ====== ===== ===== ====== ===== =====
+
+The markers counted under Run (180 at the tile, 252 at the top) are most
+likely artefacts of the cut. The window whose cell holds them saw the same
+place with its full context and reported nothing there. They lie in the eight
+rules that ``violations.txt`` never names (GATE.S.1, GCUT.AUX.1, M2.A.1,
+M3.A.1, M3.W.1, M4.W.5, M5.W.5 and V1.M2.EN.2) and in M4.S.5 and M5.S.5, as a
+wire or a cell cut off at the margin's edge would give them. One example is an
+M4.W.5 marker at (72.809, 16.608) in the tile's ``window24``, whose GDS holds a
+lone M4 piece of 32 x 24 nm there without the wire it belongs to (read in the
+same probe).
+
+The markers counted under Outside (785 at the tile, 14,457 at the top) lie in
+cells that the sample left out, so no window judged their place, and the
+sample cannot tell whether each is real. Most are cuts of supply vias in the
+AUX.2 rules (518 at the tile and 10,458 at the top are of the power class),
+which carry these markers wherever a window covers them. The other level gives
+a cross-check for those inside tiles. At the top, 3,014 left-out markers are of
+the tile class, and 2,569 of them, moved into the tile, equal a marker of the
+tile's ``violations.txt``. Of the rest, 28 equal a marker that the tile's run
+also left out, 371 lie where no tile window was run, and 46 lie in a tile
+window's cell and are not in its report (GCUT.AUX.1, M2.A.1, M4.S.5 and
+M4.W.5, of the artefact kind above). At the tile, 136 of the 965 left-out
+markers equal a marker of the top's ``violations.txt`` in some tile.
+
+4 Tile markers against the tile's own run
+=========================================
+
+The top's 11,661 markers of the tile class were moved into each tile
+instance's coordinates, by its place and orientation, and compared in rule and
+box with the markers of the tile's sign-off run. Each was counted under the
+first of these causes that holds.
+
+=========== ===================================================================
+Cause       The marker, in the tile's coordinates
+=========== ===================================================================
+Traced      equals a marker of the tile's ``violations.txt``
+Left out    equals a marker that a tile window found in its margin only, which
+            the tile's ``violations.txt`` leaves out (section 3)
+Not sampled touches the cell of no tile window that was run, and no tile
+            window found it
+Not found   touches the cell of a tile window that was run, which did not
+            find it
+=========== ===================================================================
+
+The counts by rule are given in this table.
+
+============ ======== ====== ======== =========== =========
+Rule         In tiles Traced Left out Not sampled Not found
+============ ======== ====== ======== =========== =========
+V4.M5.AUX.2     3,630  3,111       56         463         0
+V5.M6.AUX.2     2,489  2,286       22         181         0
+V2.M3.AUX.2     1,786  1,530       27         229         0
+V6.M7.AUX.2     2,072  1,708       12         352         0
+M1.S.2            585    534       14          37         0
+LIG.S.4-5         536    488       15          33         0
+M4.S.5            405    381        4          20         0
+M5.S.5            128    124        0           4         0
+M4.S.3              9      9        0           0         0
+V0.S.1              8      7        0           1         0
+LIG.LISD.S.7        8      8        0           0         0
+M4.S.4              5      5        0           0         0
+Total          11,661 10,191      150       1,320         0
+============ ======== ====== ======== =========== =========
+
+Of the 11,661 markers, 1,470 are not traced, and they fall under two causes.
+1,320 lie where the tile's run has no window, because its sample holds 36 of
+the tile's 45 cells, so that run never looked there. 150 were found by a tile
+window in its margin alone, and they equal 136 distinct markers of the tile's
+window reports (some places repeat in two instances). None lies in a cell that
+the tile's run covered without finding it, so no marker of the tile class
+arises only where the top's wiring or power meets the tile's. The markers that
+do arise there are the top's own V7 cuts on the tile's M7 supply pins, which
+are of the power class (section 2) and are not counted here. Because no marker
+is Not found, none points to a fault of the mapping, and the tiles placed N
+and FS trace alike.
+
+The counts by tile instance are given in this table. No cause is Not found,
+and ``u_tile[4]`` holds no marker of the top's ``violations.txt``.
+
+=========== =========== ====== ======== ===========
+Instance    Orientation Traced Left out Not sampled
+=========== =========== ====== ======== ===========
+u_tile[0]   N            1,335       29         453
+u_tile[1]   FS           1,146        0           0
+u_tile[2]   N              995        0           0
+u_tile[3]   FS             101       16         118
+u_tile[5]   FS           1,651       39         487
+u_tile[6]   N            2,276       54         249
+u_tile[7]   FS           2,687       12          13
+=========== =========== ====== ======== ===========
+
+The causes are counted exactly. Whether the 1,320 markers that were not
+sampled at the tile are the tile's own is not proven, because the tile's run
+never looked at their places. They lie in the same rules and classes as the
+traced ones.
+
+5 What chip integration will meet
 =================================
 
 Chip integration will meet these rules in its own DRC of the merged GDS, and
@@ -198,31 +374,35 @@ text, with no description. The text of LIG.S.4-5 begins with LISD.S.4-5, and
 M4.S.4 has the text of M4.S.3. The table above gives the rule names as
 ``violations.txt`` gives them.
 
-4 Not looked at
+6 Not looked at
 ===============
 
 The record holds only what the sampled windows found. Nine of the tile's 45
 windows and 395 of the top's 494 were not run. The window files give no
-bounds, so each window was placed at the centre of its markers' extents. By
-that measure 87 of the top's 99 windows lie outside the tile outlines, mostly
-in the spine, and 12 over tiles, none of them over ``u_tile[3]`` or
-``u_tile[4]``. The tiles cover 57.5% of the top's die.
+bounds, so each window was placed on the cell under the centre of its markers'
+extents. By that measure 87 of the top's 99 windows lie outside the tile
+outlines, mostly in the spine, and 12 over tiles, none of them over
+``u_tile[3]`` or ``u_tile[4]``. The tiles cover 57.5% of the top's die. The
+left-out markers of section 3 are not in the tables of section 2.
 
-The window reports hold more distinct markers than ``violations.txt`` lists
-(23,312 against 22,347 at the tile and 174,801 against 160,092 at the top),
-also in rules that the file does not name at all (GATE.S.1, GCUT.AUX.1,
-M2.A.1, M3.A.1, M3.W.1, M4.W.5, M5.W.5 and V1.M2.EN.2). Why the sign-off left
-them out was not examined, and they are not in the tables.
-
-No DRC was run for this record, no GDS was read (the sign-off's gds checks
-found the GDS equal to the routed database at both levels), and no marker was
-judged a fault or not. The deck's rules themselves were not reviewed. Where
-the deck gives a rule no text, the script prints its check expression, which
-no rule here needed.
+No DRC was run for this record, and no marker was judged a fault or not. The
+sign-off's gds checks found the GDS equal to the routed database at both
+levels. The script reads no GDS, and the window GDS files were read only in
+the one-off probe of section 3, on three tile windows. The sign-off's code was
+not read, so the rule by which ``violations.txt`` keeps a marker is inferred
+from positions, and whether the eight rules that it never names are among
+those that stock blocks break is not known. The deck's rules themselves were
+not reviewed. Where the deck gives a rule no text, the script prints its check
+expression, which no rule here needed.
 
 ``make drc-markers-bad`` runs the script on the tile's drc folder with
 ``violations.txt`` cut to 20,000 whole lines, and it failed as it must (``DRC
 MARKERS FAIL: violations.txt holds 20000 markers, the report counts 22347``).
 Run once each outside make, a file cut inside a line, a missing file, a
 missing or cut window report, a DEF cut short, a DEF with an unknown via and a
-missing cell LEF each made it fail as well.
+missing cell LEF each made it fail as well. So did these inputs of the window
+accounts, each run once outside make: at the tile a report that notes 44
+windows, a window report that repeats another's (``window1 and window0 fall on
+the same cell``) and a window report with one marker added 3.3 um past its
+cell, and at the top a tile drc folder that does not exist and one whose
+``violations.txt`` is cut to 20,000 lines.

@@ -4,11 +4,14 @@
 # Sign-off DRC markers by rule, window and place
 # =============================================================================
 
-# Usage: drc_markers.py --drc DIR --def FINAL.def --tech-lef TECH.lef --lef LEF... [--tile-def TILE.def]
+# Usage: drc_markers.py --drc DIR --def FINAL.def --tech-lef TECH.lef --lef LEF...
+#                       [--tile-def TILE.def [--tile-drc TILE_DIR]]
 # DIR is one level's drc folder of a sign-off run, with the run's report.json
-# one folder above it.
+# one folder above it. TILE_DIR is the tile's, by default the drc folder beside
+# the folder of TILE.def.
 import argparse
 import json
+import math
 import os
 import re
 import sys
@@ -19,8 +22,12 @@ import defread
 BUCKET_UM    = 2.0
 CLASSES      = ("power", "cell", "tile", "signal", "other")
 TILE_CLASSES = ("power", "cell", "signal", "other")
+TRACE_CAUSES = ("traced", "left out", "not sampled", "not found")
 SUPPLIES     = ("VDD", "VSS")
 MARKER_GRID  = 4000  # markers are kept in quarter nanometres, the GDS grid
+WINDOW_UM    = 10.0
+REACH_UM     = 2.0   # farthest a window's marker may lie outside its cell
+NEAR         = 4     # 1 nm in the marker grid
 
 FRONT_END_LAYERS = {"WELL", "NWELL", "FIN", "GATE", "GCUT", "ACTIVE", "SDT", "NSELECT", "PSELECT",
                     "SLVT", "LVT", "SRAM", "SRAMDRC", "LISD", "LIG"}
@@ -662,6 +669,67 @@ def read_deck(path):
 
 
 # =============================================================================
+# Window grid
+# =============================================================================
+
+class Grid:
+    """Cells of at most WINDOW_UM over one die, and the cell of each window run."""
+
+    def __init__(self, layout, report, windows, name):
+        if MARKER_GRID % layout.units:
+            raise Failure(f"{layout.path}: {layout.units} units a micron do not divide the marker grid")
+        scale = MARKER_GRID // layout.units
+        self.origin = (layout.die[0] * scale, layout.die[1] * scale)
+        self.size = ((layout.die[2] - layout.die[0]) * scale, (layout.die[3] - layout.die[1]) * scale)
+        self.shape = tuple(math.ceil(size / (WINDOW_UM * MARKER_GRID)) for size in self.size)
+        if self.shape[0] * self.shape[1] != report["windows"][1]:
+            raise Failure(f"{name}: a grid of {self.shape[0]} x {self.shape[1]} windows of at most {WINDOW_UM} um, "
+                          f"the report notes {report['windows'][1]}")
+        self.cells = {}
+        self.reach = 0
+        owners = {}
+
+        # A window report also holds markers of a margin round its cell, so the
+        # window is put on the cell under the centre of its markers.
+        for number, (_, extents) in windows.items():
+            if extents is None:
+                raise Failure(f"{name}: window{number} has no markers to place it by")
+            cell = tuple((extents[axis] + extents[axis + 2] - 2 * self.origin[axis]) * self.shape[axis]
+                         // (2 * self.size[axis]) for axis in (0, 1))
+            if not all(0 <= cell[axis] < self.shape[axis] for axis in (0, 1)):
+                raise Failure(f"{name}: window{number} lies off the die")
+            if cell in owners:
+                raise Failure(f"{name}: window{number} and window{owners[cell]} fall on the same cell {cell}")
+            low, high = self.bounds(cell)
+            reach = max(max(low[axis] - extents[axis], extents[axis + 2] - high[axis]) for axis in (0, 1))
+            if reach > REACH_UM * MARKER_GRID:
+                raise Failure(f"{name}: markers of window{number} reach {reach / MARKER_GRID:.3f} um past its cell")
+            owners[cell] = number
+            self.cells[number] = cell
+            self.reach = max(self.reach, reach)
+        self.run = set(owners)
+
+    def bounds(self, cell):
+        low = tuple(self.origin[axis] + cell[axis] * self.size[axis] / self.shape[axis] for axis in (0, 1))
+        high = tuple(self.origin[axis] + (cell[axis] + 1) * self.size[axis] / self.shape[axis] for axis in (0, 1))
+        return low, high
+
+    def touched(self, box):
+        """Cells that a marker box touches, edges included, in whole numbers."""
+        spans = []
+        for axis in (0, 1):
+            count, size = self.shape[axis], self.size[axis]
+            low = (box[axis] - self.origin[axis]) * count
+            high = (box[axis + 2] - self.origin[axis]) * count
+            spans.append([index for index in range(max(0, low // size - 1), min(count - 1, high // size) + 1)
+                          if index * size <= high and low <= (index + 1) * size])
+        return {(column, row) for column in spans[0] for row in spans[1]}
+
+    def cell_size(self):
+        return tuple(self.size[axis] / self.shape[axis] / MARKER_GRID for axis in (0, 1))
+
+
+# =============================================================================
 # Report
 # =============================================================================
 
@@ -711,13 +779,11 @@ def table(header, rows):
     return lines
 
 
-def read_inputs(arguments):
-    report = read_report(arguments.drc)
-    markers = read_markers(os.path.join(arguments.drc, "violations.txt"))
-    windows = read_windows(arguments.drc)
-    deck = read_deck(os.path.join(arguments.drc, "deck.drc"))
-
-    # Sign-off outputs against each other
+def read_run(drc):
+    """Report, listed markers and window reports of one drc folder, held to each other."""
+    report = read_report(drc)
+    markers = read_markers(os.path.join(drc, "violations.txt"))
+    windows = read_windows(drc)
     expected = report["counts"]["drc_stock_markers"] + report["counts"]["drc_violations"]
     if len(markers) != expected:
         raise Failure(f"violations.txt holds {len(markers)} markers, the report counts {expected}")
@@ -731,26 +797,43 @@ def read_inputs(arguments):
     if lost:
         raise Failure(f"{len(lost)} markers of violations.txt are in no window report, first {lost[0][0]} "
                       f"at {[value / MARKER_GRID for value in lost[0][1]]}")
+    return report, markers, windows, seen_in
+
+
+def read_inputs(arguments):
+    report, markers, windows, seen_in = read_run(arguments.drc)
+    deck = read_deck(os.path.join(arguments.drc, "deck.drc"))
     for rule in {rule for rule, _ in markers}:
         if rule not in deck:
             raise Failure(f"rule {rule} of violations.txt is not output by the deck")
 
     layout = Layout(arguments.def_path, arguments.tech_lef, arguments.lef)
-    tile = None
+    grid = Grid(layout, report, windows, "window reports")
+    tile = tile_run = None
     if arguments.tile_def:
         tile = Layout(arguments.tile_def, arguments.tech_lef, arguments.lef)
         if not layout.blocks:
             raise Failure(f"{arguments.def_path}: --tile-def given, but the layout places no block")
-    return report, markers, windows, seen_in, deck, layout, tile
+        tile_drc = arguments.tile_drc or os.path.join(os.path.dirname(os.path.dirname(
+            os.path.abspath(arguments.tile_def))), "drc")
+        try:
+            tile_report, tile_markers, tile_windows, tile_seen = read_run(tile_drc)
+        except Failure as error:
+            raise Failure(f"tile {tile_drc}: {error}")
+        tile_run = (tile_markers, tile_seen, Grid(tile, tile_report, tile_windows, f"tile {tile_drc}"), tile_drc)
+    return report, markers, windows, seen_in, deck, layout, grid, tile, tile_run
 
 
 def classify(markers, layers, layout, tile):
     counts = {}
     inside = {}
+    in_blocks = []
     for rule, box in markers:
         top_box = to_layout(box, layout.units)
         place = layout.place(top_box, layers[rule])
         counts.setdefault(rule, dict.fromkeys(CLASSES, 0))[place] += 1
+        if place == "tile":
+            in_blocks.append((rule, box))
         if place != "tile" or tile is None:
             continue
         name, outline, orientation = next(block for block in layout.blocks if touches(block[1], top_box))
@@ -760,7 +843,7 @@ def classify(markers, layers, layout, tile):
                            orientation, width, height)
         local = (local[0] + tile.die[0], local[1] + tile.die[1], local[2] + tile.die[0], local[3] + tile.die[1])
         inside.setdefault(rule, dict.fromkeys(TILE_CLASSES, 0))[tile.place(local, layers[rule])] += 1
-    return counts, inside
+    return counts, inside, in_blocks
 
 
 def supply_cuts(markers, layers, layout):
@@ -786,6 +869,92 @@ def supply_cuts(markers, layers, layout):
     return rows
 
 
+# =============================================================================
+# Accounts of the window markers
+# =============================================================================
+
+def left_out(markers, seen_in, grid, layout, layers):
+    """Window markers that violations.txt leaves out, by rule, place and class."""
+    listed = set(markers)
+
+    def in_own_cell(key):
+        return any(grid.cells[number] in grid.touched(key[1]) for number in seen_in[key])
+
+    account = {"listed_in_cell": sum(1 for key in listed if in_own_cell(key)), "left_in_cell": 0,
+               "overlaps": sum(1 for key in listed if len(seen_in[key]) > 1), "rules": {}, "places": {}}
+    for key in seen_in:
+        if key in listed:
+            continue
+        rule, box = key
+        if in_own_cell(key):
+            account["left_in_cell"] += 1
+        if rule not in layers:
+            layers[rule] = rule_layers(rule)
+        where = "run" if grid.touched(box) & grid.run else "outside"
+        place = layout.place(to_layout(box, layout.units), layers[rule])
+        account["places"][key] = place
+        row = account["rules"].setdefault(rule, dict.fromkeys(("run", "outside") + CLASSES, 0))
+        row[where] += 1
+        row[place] += 1
+    return account
+
+
+class TileMap:
+    """Marker boxes of the top moved into the tile's own marker grid."""
+
+    def __init__(self, layout, tile):
+        for level in (layout, tile):
+            if MARKER_GRID % level.units:
+                raise Failure(f"{level.path}: {level.units} units a micron do not divide the marker grid")
+        self.scale = MARKER_GRID // layout.units
+        tile_scale = MARKER_GRID // tile.units
+        self.origin = (tile.die[0] * tile_scale, tile.die[1] * tile_scale)
+        self.width = (tile.die[2] - tile.die[0]) * tile_scale
+        self.height = (tile.die[3] - tile.die[1]) * tile_scale
+        self.blocks = [(name, tuple(value * self.scale for value in outline), orientation)
+                       for name, outline, orientation in layout.blocks]
+
+    def local(self, box):
+        """Block that holds the box and the box in the tile's coordinates, or None."""
+        blocks = [block for block in self.blocks if touches(block[1], box)]
+        if len(blocks) != 1:
+            return None
+        name, outline, orientation = blocks[0]
+        moved = into_block(box, outline, orientation, self.width, self.height)
+        return name, (moved[0] + self.origin[0], moved[1] + self.origin[1],
+                      moved[2] + self.origin[0], moved[3] + self.origin[1])
+
+
+def trace_tiles(in_blocks, tile_map, tile_run):
+    """Top markers of the tile class against the markers of the tile's own run."""
+    tile_markers, tile_seen, tile_grid, _ = tile_run
+    listed = set(tile_markers)
+    rules_seen = {}
+    for rule, box in tile_seen:
+        rules_seen.setdefault(rule, []).append(box)
+    account = {"rules": {}, "blocks": {}, "near": 0, "tile_left_seen": set()}
+    for rule, box in in_blocks:
+        found = tile_map.local(box)
+        if found is None:
+            raise Failure(f"marker of {rule} at {[value / MARKER_GRID for value in box]} lies in no single block")
+        name, local = found
+        key = (rule, local)
+        if key in listed:
+            cause = "traced"
+        elif key in tile_seen:
+            cause = "left out"
+            account["tile_left_seen"].add(key)
+        elif not tile_grid.touched(local) & tile_grid.run:
+            cause = "not sampled"
+        else:
+            cause = "not found"
+            if any(all(abs(a - b) <= NEAR for a, b in zip(other, local)) for other in rules_seen.get(rule, ())):
+                account["near"] += 1
+        account["rules"].setdefault(rule, dict.fromkeys(TRACE_CAUSES, 0))[cause] += 1
+        account["blocks"].setdefault(name, dict.fromkeys(TRACE_CAUSES, 0))[cause] += 1
+    return account
+
+
 def main():
     parser = argparse.ArgumentParser(description="Sign-off DRC markers by rule, window and place")
     parser.add_argument("--drc", required=True, help="drc folder of one level's sign-off run")
@@ -793,17 +962,26 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", action="append", required=True, help="cell and block LEFs")
     parser.add_argument("--tile-def", help="routed DEF of the tile, to class the markers inside it")
+    parser.add_argument("--tile-drc", help="drc folder of the tile's sign-off run, to trace the markers inside it "
+                                           "(default: the drc folder beside the folder of --tile-def)")
     arguments = parser.parse_args()
 
     try:
-        report, markers, windows, seen_in, deck, layout, tile = read_inputs(arguments)
+        report, markers, windows, seen_in, deck, layout, grid, tile, tile_run = read_inputs(arguments)
         totals = {}
         for rule, _ in markers:
             totals[rule] = totals.get(rule, 0) + 1
         rules = sorted(totals, key=lambda rule: (-totals[rule], rule))
         layers = {rule: rule_layers(rule) for rule in rules}
-        counts, inside = classify(markers, layers, layout, tile)
+        counts, inside, in_blocks = classify(markers, layers, layout, tile)
         cut_rows = supply_cuts(markers, layers, layout)
+        left = left_out(markers, seen_in, grid, layout, layers)
+        trace = left_trace = None
+        if tile_run is not None:
+            tile_map = TileMap(layout, tile)
+            trace = trace_tiles(in_blocks, tile_map, tile_run)
+            left_trace = trace_tiles([key for key, place in left["places"].items() if place == "tile"],
+                                     tile_map, tile_run)
     except (OSError, Failure, defread.ParseError, ValueError, IndexError, KeyError) as error:
         print(f"DRC MARKERS FAIL: {error}")
         return 1
@@ -844,6 +1022,28 @@ def main():
         for line in table(["Rule", "In tiles"] + [name.capitalize() for name in TILE_CLASSES], rows):
             print(line)
 
+    # Tile markers traced to the tile's run
+    if trace is not None:
+        print()
+        print(f"Markers of the tile class against the tile's own run ({tile_run[3]}): traced (equal in rule and box "
+              "to a marker of its violations.txt), left out (found by a tile window outside its cell), not sampled "
+              "(outside the cell of every tile window), not found (in a tile window's cell, found by none)")
+        header = [name.capitalize() for name in TRACE_CAUSES]
+        rows = [[rule, counts[rule]["tile"]] + [trace["rules"][rule][cause] for cause in TRACE_CAUSES]
+                for rule in rules if rule in trace["rules"]]
+        rows.append(["Total"] + [sum(row[index] for row in rows) for index in range(1, 2 + len(TRACE_CAUSES))])
+        for line in table(["Rule", "In tiles"] + header, rows):
+            print(line)
+        print()
+        orientations = {name: orientation for name, _, orientation in layout.blocks}
+        rows = [[name, orientations[name]] + [trace["blocks"][name][cause] for cause in TRACE_CAUSES]
+                for name in sorted(trace["blocks"])]
+        for line in table(["Block", "Orientation"] + header, rows):
+            print(line)
+        print(f"not found, yet within 1 nm of a tile marker of the same rule: {trace['near']}")
+        print(f"markers that the tile's run left out and that equal one of these: "
+              f"{len(trace['tile_left_seen'])} distinct")
+
     # Supply vias
     print()
     print(f"Via cuts of the whole layout by cut layer ({arguments.def_path})")
@@ -858,25 +1058,48 @@ def main():
 
     # Window reports
     print()
-    print("Distinct markers of the window reports that violations.txt does not list")
-    extra = {}
-    for rule, _ in set(seen_in) - listed:
-        extra[rule] = extra.get(rule, 0) + 1
-    for line in table(["Rule", "Markers"], [[rule, extra[rule]] for rule in sorted(extra)] or [["none", 0]]):
+    width, height = grid.cell_size()
+    print(f"window grid: {grid.shape[0]} x {grid.shape[1]} cells of {width:.3f} x {height:.3f} um, each window "
+          f"report on the cell under the centre of its markers, which reach at most {grid.reach / MARKER_GRID:.3f} um "
+          "past it")
+    print(f"violations.txt: {left['listed_in_cell']} of {len(listed)} markers touch the cell of a window that "
+          f"found them, edges included; {left['overlaps']} were found by two or more windows and are listed once")
+    left_total = len(set(seen_in) - listed)
+    print(f"left out: {left_total} distinct markers of the window reports, {left['left_in_cell']} of them touching "
+          "the cell of a window that found them")
+    if left_trace is not None:
+        causes = {cause: sum(row[cause] for row in left_trace["rules"].values()) for cause in TRACE_CAUSES}
+        print(f"left out and of the tile class: {sum(causes.values())}, against the tile's own run "
+              + ", ".join(f"{cause} {count}" for cause, count in causes.items()))
+        rows = [[rule] + [left_trace["rules"][rule][cause] for cause in TRACE_CAUSES]
+                for rule in sorted(left_trace["rules"])]
+        for line in table(["Rule"] + [name.capitalize() for name in TRACE_CAUSES], rows):
+            print(f"  {line}")
+    print()
+    print("Left-out markers by rule: run (touches the cell of a window that was run, which did not find it), "
+          "outside (touches only cells that no window ran), and by class")
+    rows = []
+    for rule in sorted(left["rules"], key=lambda rule: (-sum(left["rules"][rule][name] for name in CLASSES), rule)):
+        row = left["rules"][rule]
+        rows.append([rule, row["run"] + row["outside"], row["run"], row["outside"]] + [row[name] for name in CLASSES]
+                    + ["yes" if rule in totals else "no"])
+    if rows:
+        rows.append(["Total"] + [sum(row[index] for row in rows) for index in range(1, 4 + len(CLASSES))] + [""])
+    for line in table(["Rule", "Left out", "Run", "Outside"] + [name.capitalize() for name in CLASSES]
+                      + ["In violations.txt"], rows or [["none", 0, 0, 0] + [0] * len(CLASSES) + [""]]):
         print(line)
     print()
-    print("Windows, at the centre of their markers' extents")
+    print("Windows on their cells")
     rows = []
     for number in sorted(windows):
-        extents = windows[number][1]
-        if extents is None:
-            rows.append([f"window{number}", "no markers", "-"])
-            continue
-        centre = ((extents[0] + extents[2]) / 2 / MARKER_GRID, (extents[1] + extents[3]) / 2 / MARKER_GRID)
-        spot = tuple(value * layout.units for value in centre)
-        blocks = [name for name, outline, _ in layout.blocks if touches(outline, spot + spot)]
-        rows.append([f"window{number}", f"{centre[0]:.1f}, {centre[1]:.1f}", blocks[0] if blocks else "-"])
-    for line in table(["Window", "Centre (um)", "Block"], rows):
+        cell = grid.cells[number]
+        low, high = grid.bounds(cell)
+        centre = tuple((low[axis] + high[axis]) / 2 * layout.units / MARKER_GRID for axis in (0, 1))
+        blocks = [name for name, outline, _ in layout.blocks if touches(outline, centre + centre)]
+        rows.append([f"window{number}", f"{cell[0]}, {cell[1]}",
+                     f"{low[0] / MARKER_GRID:.3f} {low[1] / MARKER_GRID:.3f} {high[0] / MARKER_GRID:.3f} "
+                     f"{high[1] / MARKER_GRID:.3f}", blocks[0] if blocks else "-"])
+    for line in table(["Window", "Cell", "Cell outline (um)", "Block"], rows):
         print(line)
     print()
     print("Windows of each rule")

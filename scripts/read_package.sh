@@ -7,7 +7,8 @@
 # Usage: read_package.sh PACKAGE_DIR
 # Reads only the package and the kit under $FLOW_HOME/platforms/asap7. The
 # layout tool, timing tool and Python come from LAYOUT_TOOL, TIMING_TOOL and
-# PYTHON. READ_PACKAGE_KEEP=1 keeps the scratch folder with its logs.
+# PYTHON. READ_PACKAGE_KEEP=1 keeps the scratch folder with its logs. The tool
+# scripts written below source read_package.tcl from this script's folder.
 set -u
 
 if [ $# -ne 1 ]; then
@@ -22,6 +23,7 @@ fi
 package_arg=$1
 package=$(cd "$1" && pwd)
 
+common=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)/read_package.tcl
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 platform=$flow_home/platforms/asap7
 layout_tool=${LAYOUT_TOOL:-openroad -exit -no_init -no_splash -threads 4}
@@ -53,10 +55,10 @@ cd "$scratch" || exit 1
 # -----------------------------------------------------------------------------
 
 cat > lef.tcl <<'EOF'
-proc section {name} { puts "READPKG section $name" }
+source $::env(READPKG_COMMON)
 set platform $::env(READPKG_PLATFORM)
 
-if {[catch {
+read_package_report {
   section kit
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavour {L SL R} {
@@ -106,12 +108,7 @@ if {[catch {
       }
     }
   }
-} message]} {
-  puts "READPKG error $message"
-  exit 1
 }
-puts "READPKG done"
-exit 0
 EOF
 
 # -----------------------------------------------------------------------------
@@ -124,11 +121,11 @@ EOF
 # setup, hold or clock-to-output figure. The clocks are propagated over no
 # wire, because an ideal clock takes the view's clock tree path off each arc.
 cat > liberty.tcl <<'EOF'
-proc section {name} { puts "READPKG section $name" }
+source $::env(READPKG_COMMON)
 set corner $::env(READPKG_CORNER)
 set period 10000
 
-if {[catch {
+read_package_report {
   section liberty
   read_liberty package/eq_top_$corner.lib
   set_cmd_units -time ps -capacitance fF
@@ -264,12 +261,7 @@ if {[catch {
     }
   }
   puts "READPKG hold $worst $worst_port"
-} message]} {
-  puts "READPKG error $message"
-  exit 1
 }
-puts "READPKG done"
-exit 0
 EOF
 
 # -----------------------------------------------------------------------------
@@ -277,12 +269,12 @@ EOF
 # -----------------------------------------------------------------------------
 
 cat > timing.tcl <<'EOF'
-proc section {name} { puts "READPKG section $name" }
+source $::env(READPKG_COMMON)
 set corner $::env(READPKG_CORNER)
 set mode $::env(READPKG_MODE)
 set lib_dir $::env(READPKG_PLATFORM)/lib/NLDM
 
-if {[catch {
+read_package_report {
   section kit
   foreach vt {LVT SLVT RVT} {
     foreach group {SEQ_%s_%s_nldm_220123.lib INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
@@ -346,12 +338,7 @@ if {[catch {
 
   puts [format "READPKG slack setup %.3f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
   puts [format "READPKG slack hold %.3f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
-} message]} {
-  puts "READPKG error $message"
-  exit 1
 }
-puts "READPKG done"
-exit 0
 EOF
 
 # -----------------------------------------------------------------------------
@@ -366,6 +353,10 @@ run() {
 }
 
 missing=0
+if [ ! -s "$common" ]; then
+  echo "missing $common" >> missing.txt
+  missing=1
+fi
 for file in "$platform/lef/asap7_tech_1x_201209.lef" "$platform/KLayout/asap7.lyt" "$platform"/lef/asap7sc7p5t_28_{L,SL,R}_1x_220121a.lef; do
   if [ ! -s "$file" ]; then
     echo "missing kit file $file" >> missing.txt
@@ -383,6 +374,7 @@ for file in eq_top.gds eq_top.lef eq_top.v eq_top.func.sdc eq_top.shift.sdc \
 done
 
 export READPKG_PLATFORM=$platform
+export READPKG_COMMON=$common
 if [ $missing -eq 0 ]; then
   run lef "${layout_command[@]}" lef.tcl
   for corner in $corners; do
