@@ -23,7 +23,7 @@ SS_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123
              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-.PHONY: tile-views-compare tile-views-compare-bad package-read package-read-bad top-views-check top-views-check-bad drc-markers drc-markers-bad top-abstract-check top-abstract-check-bad gate-toggle-rate gate-toggle-rate-bad handoff-sdc handoff-sdc-check handoff-sdc-check-bad ir-maps ir-maps-bad tile-bench tile-bench-bad cell-total-bad tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
+.PHONY: hold-paths release-figures drc-markers-grid-bad extraction-correlation extraction-correlation-bad stage-correlation stage-correlation-bad wire-rc tile-views-compare tile-views-compare-bad package-read package-read-bad top-views-check top-views-check-bad drc-markers drc-markers-bad top-abstract-check top-abstract-check-bad gate-toggle-rate gate-toggle-rate-bad handoff-sdc handoff-sdc-check handoff-sdc-check-bad ir-maps ir-maps-bad tile-bench tile-bench-bad cell-total-bad tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -85,11 +85,13 @@ $(eval $(call stage,eq_tile,$(TILE_LAYOUT),6_legalize,flow/eq_tile/legalize.tcl,
 tile-place: $(TILE_LAYOUT)/6_legalize.odb
 
 # Clock tree, routing, ECO and fill. The route stage also writes the extracted
-# parasitics that the ECO repairs against.
+# parasitics that the ECO repairs against. Routed stages extract with the
+# sign-off's extractor and settings.
+EXTRACT_FLOW := flow/common/parasitics.tcl flow/common/extract.tcl
 $(eval $(call stage,eq_tile,$(TILE_LAYOUT),7_cts,flow/eq_tile/cts.tcl,$(TILE_LAYOUT)/6_legalize.odb,$(TILE_FLOW),$(TILE_ENV)))
-$(eval $(call stage,eq_tile,$(TILE_LAYOUT),8_route,flow/eq_tile/route.tcl,$(TILE_LAYOUT)/7_cts.odb,$(TILE_FLOW),$(TILE_ENV)))
+$(eval $(call stage,eq_tile,$(TILE_LAYOUT),8_route,flow/eq_tile/route.tcl,$(TILE_LAYOUT)/7_cts.odb,$(TILE_FLOW) $(EXTRACT_FLOW),$(TILE_ENV)))
 $(eval $(call stage,eq_tile,$(TILE_LAYOUT),9_eco,flow/eq_tile/eco.tcl,$(TILE_LAYOUT)/8_route.odb,$(TILE_FLOW),$(TILE_ENV)))
-$(eval $(call stage,eq_tile,$(TILE_LAYOUT),10_finish,flow/eq_tile/finish.tcl,$(TILE_LAYOUT)/9_eco.odb,$(TILE_FLOW),$(TILE_ENV)))
+$(eval $(call stage,eq_tile,$(TILE_LAYOUT),10_finish,flow/eq_tile/finish.tcl,$(TILE_LAYOUT)/9_eco.odb,$(TILE_FLOW) $(EXTRACT_FLOW),$(TILE_ENV)))
 
 # Final layout, netlist and GDS
 TILE_FINAL := $(BUILD)/eq_tile/final
@@ -138,8 +140,10 @@ $(TILE_VIEWS)/eq_tile.lef: $(TILE_VIEWS)/eq_tile_SS.lib
 tile-views: $(TILE_VIEWS)/eq_tile.lef $(TILE_VIEWS)/eq_tile_TT.lib $(TILE_VIEWS)/eq_tile_FF.lib
 
 # The tile's views written again from the tile's sign-off parasitics, against
-# those that the top reads, which come from the flow's own extraction
+# those that the top reads, which come from the flow's extraction. Every entry
+# must agree within 2 ps or 1%.
 TILE_VIEWS_SIGNOFF := $(BUILD)/tile_views_signoff
+VIEWS_BOUND        := 2,0.01
 
 tile-views-compare: tile-views
 	@mkdir -p $(TILE_VIEWS_SIGNOFF)
@@ -149,12 +153,13 @@ tile-views-compare: tile-views
 	    $(PNR) -log $(TILE_VIEWS_SIGNOFF)/views_$$corner.log flow/eq_tile/views.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(TILE_VIEWS_SIGNOFF)/views_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON) scripts/compare_views.py $(foreach corner,SS TT FF,$(TILE_VIEWS)/eq_tile_$(corner).lib $(TILE_VIEWS_SIGNOFF)/eq_tile_$(corner).lib)
+	$(PYTHON) scripts/compare_views.py --bound $(VIEWS_BOUND) \
+	  $(foreach corner,SS TT FF,$(TILE_VIEWS)/eq_tile_$(corner).lib $(TILE_VIEWS_SIGNOFF)/eq_tile_$(corner).lib)
 
 # The same against a copy of the fast view cut short; it must fail
 tile-views-compare-bad: tile-views-compare
 	head -n 2000 $(TILE_VIEWS_SIGNOFF)/eq_tile_FF.lib > $(TILE_VIEWS_SIGNOFF)/cut_short.lib
-	$(PYTHON) scripts/compare_views.py $(TILE_VIEWS)/eq_tile_FF.lib $(TILE_VIEWS_SIGNOFF)/cut_short.lib
+	$(PYTHON) scripts/compare_views.py --bound $(VIEWS_BOUND) $(TILE_VIEWS)/eq_tile_FF.lib $(TILE_VIEWS_SIGNOFF)/cut_short.lib
 
 # =============================================================================
 # Top layout stages
@@ -181,8 +186,8 @@ TOP_LATE_FLOW := $(TOP_FLOW) $(TILE_VIEWS)/eq_tile_FF.lib constraints/eq_top/shi
 
 $(eval $(call stage,eq_top,$(TOP_LAYOUT),7_cts,flow/eq_top/cts.tcl,$(TOP_LAYOUT)/6_legalize.odb,$(TOP_LATE_FLOW),$(TOP_ENV)))
 $(eval $(call stage,eq_top,$(TOP_LAYOUT),8_route,flow/eq_top/route.tcl,$(TOP_LAYOUT)/7_cts.odb,$(TOP_LATE_FLOW),$(TOP_ENV)))
-$(eval $(call stage,eq_top,$(TOP_LAYOUT),9_eco,flow/eq_top/eco.tcl,$(TOP_LAYOUT)/8_route.odb,$(TOP_LATE_FLOW),$(TOP_ENV)))
-$(eval $(call stage,eq_top,$(TOP_LAYOUT),10_finish,flow/eq_top/finish.tcl,$(TOP_LAYOUT)/9_eco.odb,$(TOP_LATE_FLOW),$(TOP_ENV)))
+$(eval $(call stage,eq_top,$(TOP_LAYOUT),9_eco,flow/eq_top/eco.tcl,$(TOP_LAYOUT)/8_route.odb,$(TOP_LATE_FLOW) $(EXTRACT_FLOW),$(TOP_ENV)))
+$(eval $(call stage,eq_top,$(TOP_LAYOUT),10_finish,flow/eq_top/finish.tcl,$(TOP_LAYOUT)/9_eco.odb,$(TOP_LATE_FLOW) $(EXTRACT_FLOW),$(TOP_ENV)))
 
 # Final layout, netlist and GDS, with the tile's layout merged in
 TOP_FINAL    := $(BUILD)/eq_top/final
@@ -502,6 +507,124 @@ flat-timing:
 	done; done
 	$(PYTHON) scripts/flat_summary.py $(FLAT)/func.SS.rpt $(FLAT)/func.FF.rpt $(FLAT)/shift.SS.rpt $(FLAT)/shift.FF.rpt
 
+# The flow's routed SPEF of each level against the sign-off's, net by net, then
+# the slack of the 1,000 worst endpoints timed under each, setup at SS and hold
+# at FF in both modes. The bounds are on the 95th percentile of each net's
+# difference in total capacitance, coupling and resistance, in percent.
+EXTRACT_CORR := $(BUILD)/extraction_correlation
+SPEF_BOUNDS  := 1,1,1
+SLACK_COUNT  := 1000
+CORR_SLACKS   = LEVEL=$$level MODE=$$mode CORNER=$$corner NETLIST=$(abspath $(SIGNOFF_OUT))/$$level/layout/final.v \
+                SDC=$(abspath constraints)/$$level/$$mode.sdc TILE_LIB=$(abspath $(TILE_VIEWS))/eq_tile_$$corner.lib \
+                $(STA) flow/correlation/slacks.tcl
+
+extraction-correlation:
+	@mkdir -p $(EXTRACT_CORR)
+	for level in eq_tile eq_top; do for mode in func shift; do for corner in SS FF; do \
+	  for run in signoff:$(abspath $(SIGNOFF_OUT))/$$level/parasitics/$$corner.spef flow:$(abspath $(BUILD))/$$level/layout/10_finish.spef; do \
+	    name=$(EXTRACT_CORR)/$$level.$$mode.$$corner.$${run%%:*}; rm -f $$name.rpt; \
+	    SPEF=$${run#*:} REPORT=$$name.rpt $(CORR_SLACKS) > $$name.log 2>&1 || { tail -20 $$name.log; exit 1; }; \
+	  done; \
+	done; done; done
+	status=0; for level in eq_tile eq_top; do \
+	  $(PYTHON) scripts/compare_spef.py $(SIGNOFF_OUT)/$$level/parasitics/SS.spef $(BUILD)/$$level/layout/10_finish.spef \
+	    --bounds $(SPEF_BOUNDS) || status=1; \
+	  for mode in func shift; do for corner in SS FF; do \
+	    name=$(EXTRACT_CORR)/$$level.$$mode.$$corner; \
+	    $(PYTHON) scripts/compare_slacks.py $$name.signoff.rpt $$name.flow.rpt --count $(SLACK_COUNT) || status=1; \
+	  done; done; \
+	done; exit $$status
+
+# The same comparisons with the SPEF that release 1.0.1's flow wrote, from the
+# layout tool's extractor on each level's finished layout. Each must fail on its
+# bounds, and the target then fails. Shift setup at SS is only printed, because
+# its slacks of over 1.7 ns give a 1% bound wider than that extractor's error.
+extraction-correlation-bad: extraction-correlation
+	for level in eq_tile eq_top; do \
+	  LEVEL=$$level ODB=$(abspath $(BUILD))/$$level/layout/10_finish.odb SPEF=$(abspath $(EXTRACT_CORR))/$$level.legacy.spef \
+	    TILE_VIEWS=$(abspath $(TILE_VIEWS)) $(PNR) -log $(EXTRACT_CORR)/$$level.legacy_extract.log \
+	    flow/correlation/legacy_extract.tcl > /dev/null 2>&1 || { tail -20 $(EXTRACT_CORR)/$$level.legacy_extract.log; exit 1; }; \
+	  for mode in func shift; do for corner in SS FF; do \
+	    name=$(EXTRACT_CORR)/$$level.$$mode.$$corner.legacy; rm -f $$name.rpt; \
+	    SPEF=$(abspath $(EXTRACT_CORR))/$$level.legacy.spef REPORT=$$name.rpt $(CORR_SLACKS) > $$name.log 2>&1 \
+	      || { tail -20 $$name.log; exit 1; }; \
+	  done; done; \
+	done
+	for level in eq_tile eq_top; do \
+	  log=$(EXTRACT_CORR)/$$level.legacy.spef.cmp; \
+	  $(PYTHON) scripts/compare_spef.py $(SIGNOFF_OUT)/$$level/parasitics/SS.spef $(EXTRACT_CORR)/$$level.legacy.spef \
+	    --bounds $(SPEF_BOUNDS) > $$log; code=$$?; cat $$log; \
+	  if [ $$code -eq 1 ] && grep -q '^SPEF FAIL' $$log; then echo "$$level legacy SPEF: failed its bounds"; \
+	  else echo "$$level legacy SPEF: did not fail on its bounds (exit $$code)"; exit 0; fi; \
+	  for case in func.SS func.FF shift.FF shift.SS; do \
+	    name=$(EXTRACT_CORR)/$$level.$$case; \
+	    $(PYTHON) scripts/compare_slacks.py $$name.signoff.rpt $$name.legacy.rpt --count $(SLACK_COUNT) > $$name.legacy.cmp; \
+	    code=$$?; cat $$name.legacy.cmp; \
+	    if [ $$code -eq 1 ] && tail -1 $$name.legacy.cmp | grep -qx 'SLACK FAIL'; then echo "$$level $$case legacy slacks: failed its bound"; \
+	    elif [ $$case = shift.SS ] && [ $$code -eq 0 ]; then echo "$$level $$case legacy slacks: within its bound, not judged"; \
+	    else echo "$$level $$case legacy slacks: did not fail on its bound (exit $$code)"; exit 0; fi; \
+	  done; \
+	done; \
+	exit 1
+
+# Slack at placement, after the clock tree and routed, on the same endpoints of
+# each level: setup at SS and hold at FF, estimates as the flow makes them and
+# the sign-off's parasitics once routed
+STAGE_CORR := $(BUILD)/stage_correlation
+
+stage-correlation:
+	@mkdir -p $(STAGE_CORR)
+	for level in eq_tile eq_top; do for corner in SS FF; do for stage in 6_legalize 7_cts 10_finish; do \
+	  name=$(STAGE_CORR)/$$level.$$stage.$$corner; rm -f $$name.rpt; \
+	  LEVEL=$$level STAGE=$$stage CORNER=$$corner STAGE_DIR=$(abspath $(BUILD))/$$level/layout \
+	    SPEF=$(abspath $(SIGNOFF_OUT))/$$level/parasitics/$$corner.spef TILE_LIB=$(abspath $(TILE_VIEWS))/eq_tile_$$corner.lib \
+	    REPORT=$(abspath $$name.rpt) $(PNR) -log $$name.log flow/correlation/stage_slacks.tcl > /dev/null 2>&1 \
+	    || { tail -20 $$name.log; exit 1; }; \
+	done; done; done
+	status=0; for level in eq_tile eq_top; do for corner in SS FF; do \
+	  $(PYTHON) scripts/stage_correlation.py $(foreach stage,6_legalize 7_cts 10_finish,$(STAGE_CORR)/$$level.$(stage).$$corner.rpt) || status=1; \
+	done; done; exit $$status
+
+# The tile's routed report with an unparsed line; it must fail
+stage-correlation-bad:
+	awk 'NR == 7 { print $$1 "  slack " $$2; next } { print }' $(STAGE_CORR)/eq_tile.10_finish.SS.rpt > $(STAGE_CORR)/unparsed.rpt
+	$(PYTHON) scripts/stage_correlation.py $(STAGE_CORR)/eq_tile.6_legalize.SS.rpt $(STAGE_CORR)/eq_tile.7_cts.SS.rpt $(STAGE_CORR)/unparsed.rpt
+
+# Signal and clock wire values that make the estimates of each routed level
+# sum to its sign-off parasitics, from three estimates: at the flow's values,
+# with the signal value doubled and with the clock layers' values doubled
+WIRE_RC := $(BUILD)/wire_rc
+
+wire-rc:
+	@mkdir -p $(WIRE_RC)
+	for level in eq_tile eq_top; do for run in base:1:1 signal2:2:1 clock2:1:2; do \
+	  name=$$(echo $$run | cut -d: -f1); signal=$$(echo $$run | cut -d: -f2); clock=$$(echo $$run | cut -d: -f3); \
+	  LEVEL=$$level STAGE=10_finish CORNER=SS STAGE_DIR=$(abspath $(BUILD))/$$level/layout TILE_LIB=$(abspath $(TILE_VIEWS))/eq_tile_SS.lib \
+	    SIGNAL_SCALE="$$signal $$signal" CLOCK_LAYER_SCALE="$$clock $$clock" ESTIMATE_SPEF=$(abspath $(WIRE_RC))/$$level.$$name.spef \
+	    CLOCK_NETS=$(abspath $(WIRE_RC))/$$level.clock_nets REPORT=/dev/null \
+	    $(PNR) -log $(WIRE_RC)/$$level.$$name.log flow/correlation/stage_slacks.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(WIRE_RC)/$$level.$$name.log; exit 1; }; \
+	done; done
+	for level in eq_tile:M4-M6 eq_top:M4-M7; do name=$${level%%:*}; \
+	  $(PYTHON) scripts/wire_rc.py --label $$name --signal @$(WIRE_RC)/$$name.base.signal --clock-layers $${level#*:} \
+	    --signoff $(SIGNOFF_OUT)/$$name/parasitics/SS.spef --setrc $(PLATFORM_DIR)/setRC.tcl --clock-nets $(WIRE_RC)/$$name.clock_nets \
+	    --base $(WIRE_RC)/$$name.base.spef --signal-doubled $(WIRE_RC)/$$name.signal2.spef --clock-doubled $(WIRE_RC)/$$name.clock2.spef || exit 1; \
+	done
+
+# Ten worst hold paths at FF in service, of the whole top and across the
+# tiles' edges, in flat timing
+hold-paths:
+	@mkdir -p $(FLAT)
+	MODE=func CORNER=FF TILE_SIGNOFF=$(abspath $(TILE_SIGNOFF)) TOP_SIGNOFF=$(abspath $(TOP_SIGNOFF)) \
+	  REPORT=$(abspath $(FLAT))/hold_paths.summary.rpt HOLD_PATHS=$(abspath $(FLAT))/hold_paths.rpt \
+	  $(STA) flow/flat/timing.tcl > $(FLAT)/hold_paths.log 2>&1 || { tail -20 $(FLAT)/hold_paths.log; exit 1; }
+	grep -c "slack (MET)" $(FLAT)/hold_paths.rpt
+
+# Main sign-off figures of an earlier build (OLD_BUILD, such as a release
+# build of release 1.0.1) against this one
+release-figures:
+	$(PYTHON) scripts/release_figures.py $(OLD_BUILD) $(BUILD) $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
 # Static drop of both levels added, at 1.25 times the virus power (at most 3%)
 ir-total:
 	$(PYTHON) scripts/ir_total.py $(TILE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
@@ -551,13 +674,24 @@ drc-markers:
 	  > $(DRC_MARKERS)/eq_top.txt || { tail -1 $(DRC_MARKERS)/eq_top.txt; exit 1; }
 	tail -qn 1 $(DRC_MARKERS)/eq_tile.txt $(DRC_MARKERS)/eq_top.txt
 
-# The tile's drc folder with its violations file cut to 20,000 whole lines
+# The tile's drc folder with its violations file cut to nine tenths of its lines
 drc-markers-bad:
 	rm -rf $(DRC_MARKERS)/bad && mkdir -p $(DRC_MARKERS)/bad/drc
 	ln -s $(abspath $(TILE_SIGNOFF))/report.json $(DRC_MARKERS)/bad/report.json
 	ln -s $(abspath $(TILE_SIGNOFF))/drc/deck.drc $(abspath $(TILE_SIGNOFF))/drc/window* $(DRC_MARKERS)/bad/drc/
-	head -n 20000 $(TILE_SIGNOFF)/drc/violations.txt > $(DRC_MARKERS)/bad/drc/violations.txt
+	head -n $$(( $$(wc -l < $(TILE_SIGNOFF)/drc/violations.txt) * 9 / 10 )) $(TILE_SIGNOFF)/drc/violations.txt \
+	  > $(DRC_MARKERS)/bad/drc/violations.txt
 	$(PYTHON) scripts/drc_markers.py --drc $(DRC_MARKERS)/bad/drc --def $(TILE_SIGNOFF)/layout/final.def \
+	  --tech-lef $(TECH_LEF) $(CELL_LEFS)
+
+# The tile's drc folder with a report that notes 44 windows, which no grid of
+# 10 um cells gives
+drc-markers-grid-bad:
+	rm -rf $(DRC_MARKERS)/grid_bad && mkdir -p $(DRC_MARKERS)/grid_bad/drc
+	sed "s/of the die's 45 windows/of the die's 44 windows/" $(TILE_SIGNOFF)/report.json > $(DRC_MARKERS)/grid_bad/report.json
+	! cmp -s $(TILE_SIGNOFF)/report.json $(DRC_MARKERS)/grid_bad/report.json
+	ln -s $(abspath $(TILE_SIGNOFF))/drc/* $(DRC_MARKERS)/grid_bad/drc/
+	$(PYTHON) scripts/drc_markers.py --drc $(DRC_MARKERS)/grid_bad/drc --def $(TILE_SIGNOFF)/layout/final.def \
 	  --tech-lef $(TECH_LEF) $(CELL_LEFS)
 
 # Placed cells of eight tiles and the top against the planned 114,000

@@ -36,9 +36,11 @@ File                            Content                                         
                                                                                  against the DEF and GDS, supply pins as the M9
                                                                                  straps under every bump feed point, no buried
                                                                                  pin) and make package-read
-``L_SS.lib``, ``_TT``, ``_FF``  timing views, one corner a session, without      tile: the top's sign-off timing reads them, and
-                                the port driver; the top's from the sign-off's   make flat-timing times the top with the tiles'
-                                parasitics of each corner                        netlists and parasitics; top: make
+``L_SS.lib``, ``_TT``, ``_FF``  timing views, one corner a session, without      tile: make tile-views-compare (every arc
+                                the port driver; the top's from the sign-off's   against views from the sign-off's SPEF, 2 ps
+                                parasitics of each corner                        or 1%), the top's sign-off timing reads them,
+                                                                                 and make flat-timing times the top with the
+                                                                                 tiles' netlists and parasitics; top: make
                                                                                  top-views-check (every arc against the routed
                                                                                  top at each corner, the fast view's decision
                                                                                  outputs against flat timing) and make
@@ -120,9 +122,9 @@ pin cap   0.000 fF   0.000 fF   0.000 fF
 The fast view's decision outputs lie within 0.17 ps (earliest) and 0.54 ps
 (latest) of flat timing at FF, with the tiles' own netlists and parasitics,
 so the fast view holds the fast clock-to-output. Views written from the
-flow's own extraction, which grounds the coupling and sets no via
-resistance, were 12 to 17 ps off at every corner, and the views are no
-longer written from it.
+layout tool's own extraction of release 1.0.1, which grounded most couplings
+and read short nets high, were 12 to 17 ps off at every corner. The flow now
+extracts as the sign-off does (``runs/correlation.rst``).
 
 The views' setup and hold arcs include the constraints' derate of 0.95 early
 and 1.05 late on cell and net delays. Their clock-to-output and clock-latency
@@ -133,12 +135,13 @@ single arc at the clock pin cannot remove common clock-path pessimism. The
 reset ports' bounds (``set_max_delay -ignore_clock_latency``) cannot be held
 by a view. Their arcs are plain setup and hold checks against their clock.
 
-The tile's views are written from the flow's own extraction, because the
-top's layout reads them before the tile's sign-off has run. Against views
-written from the tile's sign-off parasitics, their arcs differ by up to
-2.5 ps at FF (hold checks, optimistic) and 15.6 ps at SS (setup checks,
-pessimistic). Flat timing of the top with the tiles' netlists and sign-off
-parasitics (``make flat-timing``) covers the difference.
+The tile's views are written from the flow's extraction of the routed tile,
+because the top's layout reads them before the tile's sign-off has run. That
+extraction runs the sign-off's extractor with its settings, and its SPEF
+equals the tile's sign-off SPEF. Against views written from the sign-off's
+own parasitics, ``make tile-views-compare`` finds no arc that differs at SS,
+TT or FF, within a bound of 2 ps or 1%. At release 1.0.1 the arcs differed by
+up to 2.5 ps at FF (hold checks, optimistic) and 15.6 ps at SS.
 
 1.3 Reading the package alone
 -----------------------------

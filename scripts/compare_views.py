@@ -4,10 +4,11 @@
 # Arc tables of two timing views side by side
 # =============================================================================
 
-# Usage: compare_views.py REFERENCE.lib OTHER.lib [...]  (pairs)
+# Usage: compare_views.py [--bound PS,SHARE] REFERENCE.lib OTHER.lib [...]  (pairs)
 # Prints, for each pair, the largest difference OTHER minus REFERENCE of each
 # timing type and table, and the pin where it lies. A clock-tree arc has no
-# related pin.
+# related pin. With --bound, every entry must lie within PS or SHARE of the
+# reference entry, whichever is larger, and every table must be compared.
 import re
 import sys
 from collections import defaultdict
@@ -56,10 +57,20 @@ def arcs(path):
 
 
 def main():
-    if len(sys.argv) < 3 or len(sys.argv) % 2 != 1:
-        sys.exit("usage: compare_views.py REFERENCE.lib OTHER.lib [...]")
+    arguments = sys.argv[1:]
+    bound = None
+    if arguments[:1] == ["--bound"]:
+        try:
+            bound = tuple(float(value) for value in arguments[1].split(","))
+            if len(bound) != 2:
+                raise ValueError
+        except (IndexError, ValueError):
+            sys.exit("usage: --bound takes PS,SHARE")
+        arguments = arguments[2:]
+    if len(arguments) < 2 or len(arguments) % 2 != 0:
+        sys.exit("usage: compare_views.py [--bound PS,SHARE] REFERENCE.lib OTHER.lib [...]")
     failed = False
-    for reference_path, other_path in zip(sys.argv[1::2], sys.argv[2::2]):
+    for reference_path, other_path in zip(arguments[0::2], arguments[1::2]):
         try:
             reference, other = arcs(reference_path), arcs(other_path)
         except (OSError, ValueError) as error:
@@ -76,6 +87,7 @@ def main():
         # sizes, and their entries do not correspond
         shapes = sorted(key for key in reference if len(reference[key]) != len(other[key]))
         worst = defaultdict(lambda: (0.0, ""))
+        outside = []
         for key, values in reference.items():
             if key in shapes:
                 continue
@@ -83,10 +95,23 @@ def main():
             kind = (key[2], key[3])
             if abs(difference) > abs(worst[kind][0]):
                 worst[kind] = (difference, key[0])
+            if bound:
+                outside += [(b - a, key) for a, b in zip(values, other[key])
+                            if abs(b - a) > max(bound[0], bound[1] * abs(a))]
         print(f"{other_path} against {reference_path}: {len(reference) - len(shapes)} tables compared, "
               f"{len(shapes)} of other sizes not compared")
         for (kind, table), (difference, pin) in sorted(worst.items()):
             print(f"  {kind:20s} {table:18s} {difference:+8.2f} at {pin}")
+        if bound and shapes:
+            print(f"VIEWS COMPARE FAIL: {len(shapes)} tables of other sizes, first {shapes[0]}")
+            failed = True
+        if outside:
+            difference, key = max(outside, key=lambda item: abs(item[0]))
+            print(f"VIEWS COMPARE FAIL: {len(outside)} entries beyond {bound[0]:g} ps or {bound[1]:.0%}, "
+                  f"worst {difference:+.2f} in {key}")
+            failed = True
+    if bound and not failed:
+        print(f"VIEWS COMPARE PASS within {bound[0]:g} ps or {bound[1]:.0%}")
     return 1 if failed else 0
 
 

@@ -79,6 +79,14 @@ step top-views-check make top-views-check
 step_fails top-views-check-bad make top-views-check-bad
 step tile-views-compare make tile-views-compare
 step_fails tile-views-compare-bad make tile-views-compare-bad
+
+# The flow's extraction against the sign-off's, and estimates against routing
+step extraction-correlation make extraction-correlation
+step_fails extraction-correlation-bad make extraction-correlation-bad
+step stage-correlation make stage-correlation
+step_fails stage-correlation-bad make stage-correlation-bad
+step wire-rc make wire-rc
+
 step handoff make handoff
 step package-read make package-read
 step_fails package-read-bad make package-read-bad
@@ -86,6 +94,7 @@ step_fails package-read-bad make package-read-bad
 # Record of the sign-off DRC's unjudged markers
 step drc-markers make drc-markers
 step_fails drc-markers-bad make drc-markers-bad
+step_fails drc-markers-grid-bad make drc-markers-grid-bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -71,8 +71,6 @@ if {$failures > 0} {
 # Database, DEF and netlist
 # ------------------------------------------------------------------------------
 
-# Extraction rewrites the wires and drops the router's patches, so every
-# layout file is written ahead of it.
 write_db $out_dir/10_finish.odb
 write_def $out_dir/10_finish.def
 write_verilog $out_dir/10_finish.v
@@ -81,10 +79,8 @@ write_verilog $out_dir/10_finish.v
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/10_finish.spef
-read_spef $out_dir/10_finish.spef
+source [file join [file dirname [info script]] .. common parasitics.tcl]
+extract_routed $out_dir/10_finish.def $out_dir/10_finish.spef $lef_files
 
 set prefix $out_dir/reports/10_finish
 report_design_area > $prefix.area.rpt

@@ -26,7 +26,7 @@ set_dont_use $dont_use
 
 # Wire estimates by layer, the clock's on M5
 source $platform/setRC.tcl
-set_wire_rc -signal -layers $rc_signal_layers
+set_wire_rc -signal {*}$signal_wire_rc
 set_wire_rc -clock -layer $rc_clock_layer
 
 set block [ord::get_db_block]

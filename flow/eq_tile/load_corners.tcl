@@ -20,7 +20,7 @@ read_sdc $::env(SDC)
 set_dont_use $dont_use
 
 source $platform/setRC.tcl
-set_wire_rc -signal -layers $rc_signal_layers
+set_wire_rc -signal {*}$signal_wire_rc
 set_wire_rc -clock -layer $rc_clock_layer
 
 set block [ord::get_db_block]

@@ -68,8 +68,5 @@ write_def $out_dir/8_route.def
 # Parasitics for the ECO
 # ------------------------------------------------------------------------------
 
-# Extracted after the database is written, since extraction drops the
-# router's patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/8_route.spef
+source [file join [file dirname [info script]] .. common parasitics.tcl]
+extract_routed $out_dir/8_route.def $out_dir/8_route.spef $lef_files

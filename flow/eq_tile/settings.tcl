@@ -34,7 +34,12 @@ set dont_use              {*_ASAP7_75t_R DFFHQx4* DFFLQ* SDFL* ICGx*DC*}
 
 set signal_layers         M2-M6
 set clock_layers          M4-M6
-set rc_signal_layers      {M2 M3}
+# Signal wire estimates per um (kohm, fF), horizontal as M2 and vertical as
+# M3, set so that the estimates of the last routed tile sum to its sign-off
+# parasitics (runs/correlation.rst). The layer values alone read 8% over in
+# capacitance and 6% in resistance.
+set signal_wire_rc        {-h_resistance 0.043111 -h_capacitance 0.171200
+                           -v_resistance 0.033874 -v_capacitance 0.142825}
 set rc_clock_layer        M5
 
 # ------------------------------------------------------------------------------

@@ -39,7 +39,7 @@ if {$routed} {
   read_spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$out_dir/$stage.spef"}]
 } else {
   source $platform/setRC.tcl
-  set_wire_rc -signal -layers $rc_signal_layers
+  set_wire_rc -signal {*}$signal_wire_rc
   set_wire_rc -clock -layer $rc_clock_layer
   estimate_parasitics -placement
 }

@@ -32,6 +32,7 @@ lassign [tile_inputs] tile_lef tile_lib
 set sdc_file [top_sdc]
 read_sdc -mode flow $sdc_file
 source $platform_dir/setRC.tcl
+set_wire_rc -signal {*}$signal_wire_rc
 set_wire_rc -clock -layer $clock_rc_layer
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers

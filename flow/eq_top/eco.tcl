@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 
 set sdc_file [top_sdc]
 source $platform_dir/setRC.tcl
+set_wire_rc -signal {*}$signal_wire_rc
 set_wire_rc -clock -layer $clock_rc_layer
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -24,20 +25,19 @@ set ::clock_tree_built 1
 read_sdc -mode flow $sdc_file
 read_shift_mode
 
-proc extract {spef} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-}
+source $flow_dir/../common/parasitics.tcl
+lassign [tile_inputs] tile_lef
+set extract_lefs [concat [list $tech_lef] $cell_lefs [list $tile_lef]]
 
 # ------------------------------------------------------------------------------
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-extract $layout_dir/8_route.spef
+extract_routed $layout_dir/8_route.def $layout_dir/8_route.spef $extract_lefs
 lassign [corner_slacks] setup hold_slow hold_fast
-puts [format "extracted: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps at FF" $setup $hold_slow $hold_fast]
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "extracted: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps at FF, %d slew and load violations" \
+  $setup $hold_slow $hold_fast $limits]
 
 # ------------------------------------------------------------------------------
 # Repair and reroute
@@ -54,9 +54,13 @@ proc cell_states {} {
   return $states
 }
 
-if {$setup < $eco_setup_margin || min($hold_slow, $hold_fast) < $eco_hold_margin} {
+# Setup repair after the tree can take out the buffers that split a long
+# net, and estimates can miss the slew that its extracted wire gives. Design
+# repair here mends only what the extracted wires break.
+if {$setup < $eco_setup_margin || min($hold_slow, $hold_fast) < $eco_hold_margin || $limits > 0} {
   set before [cell_states]
   global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
@@ -97,5 +101,5 @@ write_db  $layout_dir/9_eco.odb
 write_def $layout_dir/9_eco.def
 if {$markers > 0} { error "$markers router violations left, see $report_dir/eco_drc_check.rpt" }
 
-extract $layout_dir/9_eco.spef
+extract_routed $layout_dir/9_eco.def $layout_dir/9_eco.spef $extract_lefs
 stage_summary 9_eco

@@ -14,6 +14,7 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set sdc_file [top_sdc]
 source $platform_dir/setRC.tcl
+set_wire_rc -signal {*}$signal_wire_rc
 set_wire_rc -clock -layer $clock_rc_layer
 set ::clock_tree_built 1
 read_sdc -mode flow $sdc_file
@@ -66,8 +67,6 @@ close $file
 # Results
 # ------------------------------------------------------------------------------
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
 write_db  $layout_dir/10_finish.odb
 write_def $layout_dir/10_finish.def
 if {[llength $failures] > 0} { error "final checks: [join $failures {; }]" }
@@ -79,9 +78,9 @@ write_verilog -remove_cells $physical $layout_dir/10_finish.v
 # Reports
 # ------------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/10_finish.spef
-read_spef $layout_dir/10_finish.spef
+source $flow_dir/../common/parasitics.tcl
+lassign [tile_inputs] tile_lef
+extract_routed $layout_dir/10_finish.def $layout_dir/10_finish.spef [concat [list $tech_lef] $cell_lefs [list $tile_lef]]
 
 stage_summary 10_finish
 
@@ -92,6 +91,8 @@ with_output_to_variable text { report_clock_skew -digits 1 }
 puts $file $text
 close $file
 report_check_types -max_slew -max_capacitance -violators > $report_dir/final_limits.rpt
+puts [format "limits: %d slew and %d load violations on extracted wires" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report_dir/final_setup.rpt
 report_checks -path_delay min -scenes FF -group_path_count 10 -format full_clock_expanded \

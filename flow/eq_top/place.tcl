@@ -19,6 +19,7 @@ foreach lib $cell_libs { read_liberty $lib }
 if {$tile_lib ne ""} { read_liberty $tile_lib }
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
+set_wire_rc -signal {*}$signal_wire_rc
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 

@@ -15,6 +15,7 @@ read_db $layout_dir/7_cts.odb
 
 set sdc_file [top_sdc]
 source $platform_dir/setRC.tcl
+set_wire_rc -signal {*}$signal_wire_rc
 set_wire_rc -clock -layer $clock_rc_layer
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers

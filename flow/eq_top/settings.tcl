@@ -113,6 +113,11 @@ set tap_cell                TAPCELL_ASAP7_75t_L
 set dont_use                {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
 set thread_count            4
 
+# Signal wire estimates per um (kohm, fF), set so that the estimates of the
+# last routed top sum to its sign-off parasitics (runs/correlation.rst). The
+# platform's value reads 20% over in resistance.
+set signal_wire_rc          {-resistance 0.026619 -capacitance 0.173591}
+
 # ------------------------------------------------------------------------------
 # Tile views
 # ------------------------------------------------------------------------------
@@ -320,9 +325,13 @@ set route_iterations        64
 # ECO on extracted wires
 # ------------------------------------------------------------------------------
 
-# Hold is kept 3 ps in hand against sign-off's own extraction
+# With the sign-off's parasitics in the flow, a margin of 3 ps left 4.3 ps of
+# hold at the sign-off and 3.1 ps in flat timing, whose register ports' input
+# delays refer to another register near the mean arrival. Hold is aimed 6 ps
+# past zero at FF.
 set eco_setup_margin        5
-set eco_hold_margin         3
+set eco_hold_margin         6
+set eco_slew_margin         5
 
 # ------------------------------------------------------------------------------
 # Finishing

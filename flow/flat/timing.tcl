@@ -47,3 +47,12 @@ with_output_to_variable annotation { report_parasitic_annotation -report_unannot
 set out [open $report a]
 puts $out $annotation
 close $out
+
+# Ten worst hold paths of the whole top, and ten that cross a tile's edge
+if {[info exists ::env(HOLD_PATHS)]} {
+  set tile_pins [get_pins -of_objects [get_cells u_tile*] -filter "direction != internal"]
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $::env(HOLD_PATHS)
+  report_checks -path_delay min -through $tile_pins -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $::env(HOLD_PATHS)
+}

@@ -29,24 +29,8 @@ if {$level eq "eq_top"} {
 read_verilog $signoff_dir/layout/final.v
 link_design $level
 
-# A name in the SDC that matches nothing only warns, and its constraint is
-# lost without showing in the slacks. The finders refuse it while the SDC is read.
-set finders {get_ports get_pins get_clocks get_cells get_nets}
-foreach finder $finders {
-  rename $finder lenient_$finder
-  proc $finder {args} [format {
-    set found [uplevel 1 [linsert $args 0 lenient_%1$s]]
-    if {![llength $found]} {
-      error "%1$s [join $args] matches nothing"
-    }
-    return $found
-  } $finder]
-}
-read_sdc $sdc_file
-foreach finder $finders {
-  rename $finder {}
-  rename lenient_$finder $finder
-}
+source [file join [file dirname [file normalize [info script]]] .. common strict_sdc.tcl]
+read_sdc_strict $sdc_file
 read_spef $signoff_dir/parasitics/$corner.spef
 
 # ------------------------------------------------------------------------------
