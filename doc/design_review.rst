@@ -93,8 +93,8 @@ R7    first block taken at the 41st edge after core_rst_n rises              ben
 R8    each reset alone in mid-transfer; crossings check passes               bench, test=core_reset,
                                                                              test=reg_reset
 R9    no output unknown from the end of reset; fails without the reset       make reset-check
-R10   0.847% for both levels at 1.25 times the virus power (limit 3%)        runs/ir_hot_spots.rst
-R11   51.3% placed, 1:2                                                      runs/placement.rst
+R10   0.902% for both levels at 1.25 times the virus power (limit 3%)        runs/release.rst
+R11   50.7% placed, 1:2                                                      runs/release.rst
 R12   keep-out slice no denser than the others; no hot spot at the corner;   runs/tile_maps.rst,
       the drop lay at clock leaves along the pin edge, cleared there         runs/ir_hot_spots.rst
 S1    all-+127 virus 8% above the mixed taps; it drives the drop analysis    runs/power.rst

@@ -111,11 +111,11 @@ delay, whichever is larger. The worst differences are given in this table.
 ========= ========== ========== ========== ==============================
 Figure    SS         TT         FF         Port at the worst
 ========= ========== ========== ========== ==============================
-setup     +0.10 ps   +0.13 ps   +0.07 ps   adc_data, scan_in
-hold      -0.24 ps   -0.41 ps   -0.07 ps   test_mode, scan_en
-late      +0.86 ps   +0.90 ps   +0.66 ps   scan_out
-early     -0.34 ps   -0.36 ps   -0.18 ps   reg_rdata[15], scan_out[5]
-period    +0.27 ps   +1.65 ps   +1.26 ps   core_clk
+setup     +0.16 ps   +0.13 ps   +0.09 ps   scan_in[33], scan_en
+hold      -0.50 ps   -1.07 ps   -0.21 ps   test_mode
+late      +0.93 ps   +0.89 ps   +0.64 ps   scan_out
+early     -0.48 ps   -0.39 ps   -0.30 ps   scan_out
+period    +1.62 ps   +0.30 ps   +0.32 ps   core_clk
 pin cap   0.000 fF   0.000 fF   0.000 fF
 ========= ========== ========== ========== ==============================
 
@@ -130,7 +130,7 @@ The views' setup and hold arcs include the constraints' derate of 0.95 early
 and 1.05 late on cell and net delays. Their clock-to-output and clock-latency
 arcs do not, so the chip's timing must apply the same derate to the cell
 delays of the ``eq_top`` instance, which leaves its check arcs as they are.
-The minimum pulse-width arcs are pessimistic by 28 to 62 ps, because the
+The minimum pulse-width arcs are pessimistic by 28 to 44 ps, because the
 single arc at the clock pin cannot remove common clock-path pessimism. The
 reset ports' bounds (``set_max_delay -ignore_clock_latency``) cannot be held
 by a view. Their arcs are plain setup and hold checks against their clock.
@@ -173,21 +173,24 @@ Files                           Read in           Required
 all views                                         signal pins equal in LEF, Liberty and netlist
 =============================== ================= ==============================================
 
-The worst slacks read from the package are given in this table. They equal
-the sign-off's.
+The worst slacks of the service mode read from the package are given in
+this table, beside the sign-off's. The package is timed with the hand-off
+SDC, so its figures differ from the sign-off's as those of
+``make handoff-sdc-check`` do, by up to 0.8 ps at TT, which that check does
+not cover.
 
-====== ================= =================
-Corner func setup, hold  shift setup, hold
-====== ================= =================
-SS     +52.1, +17.7 ps   +305.6, +17.7 ps
-TT     +292.5, +9.8 ps   +509.7, +9.8 ps
-FF     +336.2, +5.7 ps   +625.0, +5.7 ps
-====== ================= =================
+====== ========================= =========================
+Corner Package, setup, hold      Sign-off, setup, hold
+====== ========================= =========================
+SS     +90.3, +16.6 ps           +90.3, +16.7 ps
+TT     +318.7, +13.5 ps          +319.4, +14.3 ps
+FF     +361.9, +7.8 ps           +361.7, +7.7 ps
+====== ========================= =========================
 
-The SPEF has no parasitics for the 36 drivers without a load: the inputs
+The SPEF has no parasitics for the 34 drivers without a load: the inputs
 reg_wdata[20] to reg_wdata[31], which have no timing arc because the design
 does not use them, the grad_valid and sym_valid outputs of tiles 1 to 7, and
-ten cell outputs left open. Only a driver with a load must therefore be
+cell outputs left open. Only a driver with a load must therefore be
 annotated. ``scan_chains.txt`` and ``results/`` are checked against the
 manifest only.
 
@@ -207,18 +210,18 @@ gives the feed points that the drop analysis used. It is generated from the
 grid stage's DEF by ``scripts/bumps.py``.
 
 The static drop at the power-virus power is shared between the levels as
-given in this table, with the figures of the last whole sign-off runs
-(``runs/ir_hot_spots.rst``).
+given in this table, with the figures of the release 1.1 run
+(``runs/release.rst``).
 
 =========== ================================ =========== =================
 Level       Path                             Limit       Measured
 =========== ================================ =========== =================
-eq_top      bumps to the tile pins and cells 1.8%        0.525% VDD, 0.300% VSS
-eq_tile     tile pins to cells               0.6%        0.153% VDD, 0.169% VSS
-both        at 1.25 times the virus power    3%          0.847%
+eq_top      bumps to the tile pins and cells 1.8%        0.560% VDD, 0.300% VSS
+eq_tile     tile pins to cells               0.6%        0.162% VDD, 0.152% VSS
+both        at 1.25 times the virus power    3%          0.902%
 =========== ================================ =========== =================
 
-The virus draws 58.5 mW at TT in the whole design. A chip grid that feeds
+The virus draws 58.4 mW at TT in the whole design. A chip grid that feeds
 the bumps must keep its own drop within what these figures leave of 3%.
 
 3 Clocks

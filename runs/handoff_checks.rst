@@ -7,23 +7,26 @@
 Run: the top's abstract, views and package read
 ===============================================
 
-The top's abstract and timing views had not been checked at release 1.0, and
-they are the first files that chip integration reads. The checks below ran in
-the release run of commit ``df20657`` (``runs/release.rst``), on its routed
+The top's abstract and timing views are the first files that chip
+integration reads. They had not been checked at release 1.0, and the checks
+below were added for release 1.0.1. The figures come from the release run of
+release 1.1, commit ``4b69163`` (``runs/release.rst``), on its routed
 databases and whole sign-off runs.
 
 1 Abstract
 ==========
 
 The abstract of release 1.0 was written by the layout tool's own abstract
-command, with the block's wires bloated as obstructions. The new check failed
-it with 1,428 faults. It had no ORIGIN, it carried implant and Vt layers, it
-left M1 open outside the top's own wires, so that the cells' M1 was not
-covered, and it buried pins under obstructions on M3 and M9.
+command, with the block's wires bloated as obstructions. When the check was
+written for release 1.0.1, it failed that abstract with 1,428 faults. It had
+no ORIGIN, it carried implant and Vt layers, it left M1 open outside the top's
+own wires, so that the cells' M1 was not covered, and it buried pins under
+obstructions on M3 and M9.
 
-The abstract is now written by ``flow/eq_top/abstract.tcl`` and
-``scripts/abstract_obstructions.py``. ``make top-abstract-check`` reads it
-with the routed DEF, the GDS, the final netlist and the bump feed points.
+Since release 1.0.1 the abstract is written by ``flow/eq_top/abstract.tcl``
+and ``scripts/abstract_obstructions.py``. ``make top-abstract-check`` reads it
+with the routed DEF, the GDS, the final netlist and the bump feed points. It
+printed these lines for release 1.1.
 
 .. code-block:: text
 
@@ -32,51 +35,60 @@ with the routed DEF, the GDS, the final netlist and the bump feed points.
    supply VDD: 63 M9 straps, 180 feed points, 0 off
    supply VSS: 63 M9 straps, 180 feed points, 0 off
    pins: 643 signal, 2 supply; GDS 769 pin boxes, 645 labels
-   M3: 22 obstructions, 15 cut-outs, clearance 0.031 um
-   M4: 135 obstructions, 50 cut-outs, clearance 0.072 um
+   M3: 23 obstructions, 15 cut-outs, clearance 0.031 um
+   M4: 132 obstructions, 50 cut-outs, clearance 0.072 um
    M5: 17 obstructions, 15 cut-outs, clearance 0.072 um
    M6: 74 obstructions, 71 cut-outs, clearance 0.072 um
    ABSTRACT PASS eq_top
 
-A copy with adc_valid moved to the east edge, one without reg_ack and one
-with an obstruction over core_clk failed with 6, 5 and 7 faults, each naming
-the planted one. No router was run against the abstract, so pin access from
-the die edge rests on the technology LEF's spacing, which sets the cut-outs.
+M1, M2 and M7 have one obstruction each and no cut-out. A copy with adc_valid
+moved to the east edge, one without reg_ack and one with an obstruction over
+core_clk failed with 6, 5 and 7 faults, each naming the planted one. No router
+was run against the abstract, so pin access from the die edge rests on the
+technology LEF's spacing, which sets the cut-outs.
 
 2 Timing views
 ==============
 
 ``make top-views-check`` times each view in a one-instance wrapper and the
-routed top under one probe, and compares 1,917 figures a corner. The release
-1.0 views, written from the flow's own extraction, failed it by up to 17 ps.
-The flow's SPEF grounds all coupling, sets no via resistance and holds 6.4%
-more capacitance than the sign-off's, whose three corner files are
-byte-identical (one rules file). The views are now written from the sign-off's
-parasitics of each corner. The worst differences, view minus routed top, are
+routed top under one probe, and compares 1,917 figures a corner. The views
+of release 1.0 were written from the flow's own extraction, and at release
+1.0.1 they failed this check by up to 17 ps. That extraction was the layout
+tool's own, which grounded most couplings and read short nets high
+(``runs/correlation.rst``). Since release 1.0.1 the views are written from
+the sign-off's parasitics of each corner, whose three files are
+byte-identical (one rules file). Since release 1.1 the flow's own SPEF equals
+the sign-off's as well. The worst differences, view minus routed top, are
 given in this table.
 
 ========= ===================== ======================
-Figure    Release 1.0 views     Views of this run
+Figure    Release 1.0 views     Release 1.1 views
           SS / TT / FF (ps)     SS / TT / FF (ps)
 ========= ===================== ======================
-setup     -16.3 / -13.7 / -12.3 +0.10 / +0.13 / +0.07
-hold      +16.9 / +14.4 / +13.0 -0.24 / -0.41 / -0.07
-late      -12.3 / -11.9 / -11.8 +0.86 / +0.90 / +0.66
-early     -11.4 / -10.9 / -10.7 -0.34 / -0.36 / -0.18
+setup     -16.3 / -13.7 / -12.3 +0.16 / +0.13 / +0.09
+hold      +16.9 / +14.4 / +13.0 -0.50 / -1.07 / -0.21
+late      -12.3 / -11.9 / -11.8 +0.93 / +0.89 / +0.64
+early     -11.4 / -10.9 / -10.7 -0.48 / -0.39 / -0.30
 pin cap   +0.58 fF at every     0.000 fF
           corner
 ========= ===================== ======================
 
-At FF the earliest arrival of every decision output lies within 0.17 ps of
-flat timing with the tiles' netlists and parasitics, against 6.0 ps before.
-The pulse-width arcs are left with a one-sided bound, because the single arc
-at the clock pin gives 28 to 62 ps less slack than the routed top, which
-removes common clock-path pessimism. A fast view with one clock-to-output
-table 10 ps late failed, and so did the slow view offered as the fast one.
+The minimum period differs by at most 1.62 ps (SS), within its bound of
+8.74 ps. The largest slack difference is the hold figure at TT (-1.07 ps at
+test_mode), against a bound of 2 ps. At FF the earliest arrival of every
+decision output lies within 0.17 ps of flat timing with the tiles' netlists
+and parasitics, and the latest within 0.54 ps, against 6.0 ps for the views of
+release 1.0. The pulse-width arcs are left with a one-sided bound, because the
+single arc at the clock pin gives 27.5 to 43.9 ps less slack than the routed
+top, which removes common clock-path pessimism. A fast view with one
+clock-to-output table 10 ps late failed, and so did the slow view offered as
+the fast one.
 
-The tile's views, which the top's layout and sign-off read, are still written
-from the flow's own extraction. ``make tile-views-compare`` wrote them again
-from the tile's sign-off parasitics for comparison.
+The tile's views, which the top's layout and sign-off read, are written from
+the flow's extraction of the routed tile. ``make tile-views-compare`` wrote
+them again from the tile's sign-off parasitics for comparison. At release
+1.0.1 the flow's extraction was the layout tool's own, and the largest
+differences were those of this table.
 
 ========================== ========= ========= =========
 Largest difference (ps)    SS        TT        FF
@@ -87,11 +99,11 @@ clock to output            -4.6      -3.0      -2.1
 minimum period             -9.8      -4.6      -3.6
 ========================== ========= ========= =========
 
-The top reads hold at FF up to 2.5 ps optimistic at the tile's inputs and
-2.1 ps at its outputs. Flat timing with both levels' netlists and sign-off
-parasitics found +5.4 ps of hold, against the top's +5.7 ps, so no miss is
-hidden. Writing the tile's views from its sign-off parasitics would make the
-top's layout wait for the tile's sign-off, and was not done.
+So the top read hold at FF up to 2.5 ps optimistic at the tile's inputs and
+2.1 ps at its outputs. In release 1.1 the flow's extraction equals the
+sign-off's, and the comparison found no difference in any of the 1,248
+tables of each corner (0.00 ps for every kind of arc at SS, TT and FF). A
+fast view cut short failed it, as it must.
 
 3 Package read alone
 ====================
@@ -103,26 +115,64 @@ top's layout wait for the tile's sign-off, and was not done.
 
    ok   eq_top.lef: BLOCK 378.864 x 125.280 um, origin 0 0, 645 pins
    ok   eq_tile.lef: BLOCK 82.620 x 41.310 um, origin 0 0, 314 pins
-   ok   eq_top_SS.lib: area 14790.8 um2, 645 pins (ground 1, input 377, output 266, power 1)
-   ok   timing.func.SS: 36 drivers unannotated, 0 of them with a load, 0 partially annotated
+   ok   eq_top_SS.lib: area 14658.2 um2, 645 pins (ground 1, input 377, output 266, power 1)
+   ok   timing.func.SS: 34 drivers unannotated, 0 of them with a load, 0 partially annotated
    ok   timing.func.SS: check_setup clean
-   ok   timing.func.SS: worst setup slack +52.1 ps, hold +17.7 ps
-   ok   timing.func.FF: worst setup slack +336.2 ps, hold +5.7 ps
+   ok   timing.func.SS: worst setup slack +90.3 ps, hold +16.6 ps
+   ok   timing.func.FF: worst setup slack +361.9 ps, hold +7.8 ps
    ok   pins: 643 signal pins agree by name and direction in LEF, Liberty and netlist, supply pins VDD VSS in LEF and Liberty
-   ok   eq_top.gds: eq_tile placed 8 times (netlist 8), 372 cells, 0 empty
+   ok   eq_top.gds: eq_tile placed 8 times (netlist 8), 374 cells, 0 empty
    ok   eq_top.gds: 645 labels for 645 LEF pins, 0 unknown names, 0 pins unlabelled, 0 off the pin's LEF shape
-   ok   MANIFEST: eq_top from commit df20657, 29 files, 0 changed, 0 absent, 0 unlisted []
+   ok   MANIFEST: eq_top from commit 4b69163, 29 files, 0 changed, 0 absent, 0 unlisted []
    ok   results/signoff_report.json: verdict PASS for eq_top
    PACKAGE PASS build/handoff/eq_top
 
+The worst slacks read from the package and those of the top's sign-off are
+given in this table. The package is timed with the hand-off SDC, so its
+figures differ from the sign-off's as those of section 4 do.
+
+====== ========================= =========================
+Corner Package, func setup, hold Sign-off, func setup, hold
+====== ========================= =========================
+SS     +90.3, +16.6 ps           +90.3, +16.7 ps
+TT     +318.7, +13.5 ps          +319.4, +14.3 ps
+FF     +361.9, +7.8 ps           +361.7, +7.7 ps
+====== ========================= =========================
+
 Copies without the FF SPEF, with the label reg_ack renamed, with an SDC port
 that the netlist lacks, without one loaded net's parasitics and with a file
-changed after the manifest each failed for their own fault. The 36
-unannotated drivers have no load (doc/integration.rst, section 1.3).
+changed after the manifest each failed for their own fault. The 34
+unannotated drivers have no load. Release 1.0.1 had 36, and which two of
+them the new layout loses was not looked at.
 
-4 Not checked
+4 Hand-off SDC
+==============
+
+``make handoff-sdc-check`` times each level in both modes at SS and FF in
+OpenSTA, with the plain SDC of the hand-off, the final netlist and the
+sign-off's SPEF, and holds each worst setup and hold slack within 1 ps of the
+sign-off's. The largest differences, hand-off minus sign-off, are given in
+this table.
+
+======= ===================== ===================== ===================
+Level   Setup, SS / FF (ps)   Hold, SS / FF (ps)    Result
+======= ===================== ===================== ===================
+eq_tile -0.247 / -0.005       -0.158 / -0.036       HANDOFF SDC PASS
+eq_top  +0.000 / +0.151       -0.083 / +0.102       HANDOFF SDC PASS
+======= ===================== ===================== ===================
+
+The tile's setup figure at SS is that of the shift mode. At release 1.0.1 the
+largest difference was 0.43 ps. A copy of the tile's service SDC with every
+maximum input delay 50 ps later failed, as it must, at -47.3 ps (SS) and
+-50.0 ps (FF) of setup.
+
+5 Not checked
 =============
 
 The abstract was not read by a router. The views were probed at one input
 slew and one load, so other table entries were not compared. The package
 script checks ``scan_chains.txt`` and ``results/`` against the manifest only.
+The hand-off SDC check compares SS and FF only. At TT the package reads the
+service mode's worst setup 0.7 ps and its worst hold 0.8 ps under the
+sign-off's, within the check's bound of 1 ps but compared by no check, and
+the cause was not traced.

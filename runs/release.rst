@@ -3,6 +3,98 @@
 .. Releases: whole rebuild and sign-off with the release bars
 .. ============================================================================
 
+====================================
+Run: release 1.1, clean checkout
+====================================
+
+``make signoff SIGNOFF_FLAGS=--release`` was run in a fresh clone of commit
+``4b69163`` with an empty build folder, beside the specification's lock, on a
+machine of 15 cores and 48 GB. CI (``.ci/run``) ran on another clone of the
+same commit during the run's first 16 minutes, and nothing else ran. It
+synthesized both levels, took them to GDS, ran the sign-off command (version
+1.6d) at each level with ``--release``, then the project's own checks and
+``make handoff``. It took 77 min 33 s. ``signoff/pending`` was empty. The
+routed layouts, GDS and netlists of both levels are byte for byte those of
+the runs in ``correlation.rst``. The package's manifest names commit
+``4b69163`` with no change.
+
+The steps and their results are given in this table. The steps new since
+release 1.0.1 are marked with an asterisk.
+
+========================== ======= ======== =================================================================
+Step                       Result  Time     Note
+========================== ======= ======== =================================================================
+layout                     pass    202 s    both levels from RTL to GDS, tile views between
+eq_tile                    pass    556 s    SIGNOFF PASS eq_tile, 28 passed, record within 2%
+eq_top                     pass    1,635 s  SIGNOFF PASS eq_top, 30 passed, record within 2%
+floorplan                  pass    2 s      50.7% placed, 1:2, pins on the spine edge
+vt-mix                     pass    9 s      SLVT 25.5% tile, 7.2% top
+toggle-rate                pass    61 s     44.0% of datapath flops per cycle, RTL dump
+gate-toggle-rate           pass    6 s      44.0% on the final netlists; 32.8% whole run in the sign-off's activity
+reset-check                pass    1 s      no output unknown after reset
+tile-testbench             pass    2 s      four runs on the tile's own ports
+scan-flush-tile            pass    3 s      4 chains
+scan-flush-top             pass    11 s     40 chains
+flat-timing                pass    18 s     setup +41.2 ps, hold +6.3 ps, func and shift, SS and FF
+ir-total                   pass    1 s      0.902% at 1.25 times the virus power
+cell-total                 pass    0 s      114,090 against 114,000 within 10%
+tile-maps                  pass    3 s      density and drop maps of the tile
+ir-maps                    pass    23 s     drop maps of both levels
+handoff-sdc-check          pass    145 s    within 0.25 ps of the sign-off
+top-abstract-check         pass    10 s     no fault
+top-views-check            pass    234 s    SS, TT, FF within 1.1 ps (1.6 ps on the minimum period)
+tile-views-compare         pass    8 s      no difference at SS, TT and FF, bound 2 ps or 1%
+extraction-correlation*    pass    285 s    SPEF equal at both levels; 1,000 worst endpoints, 0.000 ps
+stage-correlation*         pass    12 s     slack at placement and after the tree against routed slack
+wire-rc*                   pass    12 s     signal estimates within 2% of the routed sums
+handoff                    pass    30 s     package of both levels, with manifests
+package-read               pass    122 s    PACKAGE PASS, slacks equal the sign-off's
+drc-markers                pass    73 s     21,900 and 160,378 markers by rule and place
+========================== ======= ======== =================================================================
+
+The seventeen failing-case steps each failed as they must, every planted case
+for its own fault. Those of release 1.0.1 were run again. The new ones feed
+the correlation the SPEF of the layout tool's own extractor (the SPEF bounds
+and seven of eight slack cases fail; the tile's shift setup is printed only),
+give the stage comparison an unparsed line, and give the DRC record a window
+count that no grid gives. The tile's views are now also bounded, and their
+cut copy fails. The run ended with ``43 passed, 0 failed``.
+
+The verdict lines were these.
+
+.. code-block:: text
+
+   SIGNOFF PASS eq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       19 of 19 items passed           (eq_tile)
+   PASS  record       20 of 20 items passed           (eq_top)
+   PASS  levels       1 of 1 items passed             (eq_top: the tile's release run, same GDS and RTL)
+   FLAT TIMING PASS
+   IR TOTAL PASS: 0.902% at most, limit 3.0%
+   VIEWS COMPARE PASS within 2 ps or 1%
+   SPEF PASS                                          (eq_tile, eq_top)
+   SLACK PASS                                         (8 of 8 cases)
+   ABSTRACT PASS eq_top
+   VIEWS PASS eq_top
+   PACKAGE PASS build/handoff/eq_top
+   HANDOFF SDC PASS eq_tile
+   HANDOFF SDC PASS eq_top
+
+CI passed on the same commit in 15 min 51 s (18 steps).
+
+The layout pictures ``eq_tile_10_finish.png`` and ``eq_top_10_finish.png``
+(``make pictures PICTURE_STAGE=10_finish``) and the drop maps
+``release_1.1_eq_tile_ir_VDD.png``, ``_VSS``, ``release_1.1_eq_top_ir_VDD.png``
+and ``_VSS`` (``make ir-maps``, copied from the build) show these layouts.
+The worst drop of the top lies at its clock root on the west edge (0.560%,
+3.92 mV), 40 um from the nearest bump feed point, as at release 1.0.1.
+
+What was not checked: the sign-off's DRC ran on a sample of windows (36 of
+45 of the tile, 99 of 494 of the top) and did not judge 21,900 and 160,378
+markers in rules that stock blocks also break (``drc_markers.rst``). LVS on
+ASAP7 traces metal and vias to the cells' pins and extracts no device. No
+router read the top's abstract.
+
 ======================================
 Run: release 1.0.1, clean checkout
 ======================================

@@ -15,7 +15,10 @@ Runs 6 and 7 differ only in the tile abstract (``top_backend.rst``). Runs 14
 to 20 are runs of the sign-off's power, drop and slack checks alone on each
 step of the hot-spot clearing, with the WNS and hold of the sign-off and the
 flow's own cell area. Runs 24 and 25 are the checks of the top's abstract,
-views and package and the release 1.0.1 run, on the layout of run 23.
+views and package and the release 1.0.1 run, on the layout of run 23. Runs 26
+to 29 are those of the flow with the sign-off's extraction and the new wire
+estimates: run 27 with the top's ECO hold margin at 3 ps, run 28 at 6 ps, and
+the release 1.1 run on the layouts of runs 26 and 28.
 
 ===== ============ ============== ========= ========= ======== ========== ===== ============ ============
 Run   Level        Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow   DRC   Area (um2)   Record
@@ -45,4 +48,8 @@ Run   Level        Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow   DRC   
 23    both         release PASS   +31.9     0         +5.7     0          0     (as 21, 22)  release.rst
 24    both         hand-off read  (as 23)   0         (as 23)  0          0     (as 21, 22)  handoff_checks.rst
 25    both         release PASS   +31.9     0         +5.7     0          0     (as 21, 22)  release.rst
+26    eq_tile      sign-off PASS  +41.1     0         +9.8 FF  0          0     1,564        correlation.rst
+27    eq_top       sign-off PASS  +90.2     0         +4.3     0          0     2,137        correlation.rst
+28    eq_top       sign-off PASS  +90.3     0         +7.7     0          0     2,146        correlation.rst
+29    both         release PASS   +41.1     0         +7.7     0          0     (as 26, 28)  release.rst
 ===== ============ ============== ========= ========= ======== ========== ===== ============ ============
