@@ -66,7 +66,9 @@ that SPEF for repair, reports and views. No figure was scaled to fit.
 The sign-off's SPEF of the same layout then equals the flow's, but for the
 date line, at both levels. ``make extraction-correlation`` gives a sum ratio
 of 1.0000 and 0.00% at the median, the 95th percentile and the worst, for all
-three figures. Two differences lie in the sign-off's own extraction and are
+three figures. The check bounds the 95th percentile of each figure at 1%,
+which the old extractor's resistance alone (2.7% at the top) breaks. Two
+differences lie in the sign-off's own extraction and are
 recorded, not fixed. The sign-off gives M8, M9 and V9, which the kit leaves
 without resistance, the values of the layers below (0.401 ohm a square, 6.3
 ohm a cut), where the flow leaves them unset. No signal net of either level
