@@ -45,14 +45,14 @@ eq_top   resistance   0.989      -1.4%      2.8%       -7.0%
 The causes lie in the extractor itself, not in the rules it was given. The
 layout tool's extractor is an engine of its own. It keeps a coupling only
 above its own threshold and counts the rest to ground, so that most nets of
-the tile show no coupling at all. It reads the capacitance of short nets
-high: the nets under 0.1 fF carry the largest excess, up to 2.3 times the
-sign-off's figure. It has no cut resistance from the kit's technology LEF
-and guesses it from the cut sizes, which leaves the resistance 1 to 2% low.
+the tile show no coupling at all. It reads every net's capacitance high,
+and the excess falls with the net's size: at the tile the median is +30% on
+the 1,968 nets under 0.05 fF and +8.5% on the 1,592 nets over 1 fF. Its
+resistance reads 1 to 2% low; the cause inside the tool was not traced.
 Every option of its ``extract_parasitics`` and every engine version was run
 on the routed tile (``tools/README.rst``, section 3). None closed the
-capacitance by more than three points, and taking the cut resistance from
-the platform's estimate script cut the resistance to half or less.
+capacitance by more than three points, and taking the resistance from the
+platform's estimate script or from the LEF took 70% or more off it.
 
 Every routed stage of both levels (the route stage, the top's ECO and the
 finish stage) now writes its DEF and has OpenROAD's extractor write the SPEF
@@ -68,8 +68,8 @@ date line, at both levels. ``make extraction-correlation`` gives a sum ratio
 of 1.0000 and 0.00% at the median, the 95th percentile and the worst, for all
 three figures. The check bounds the 95th percentile of each figure at 1%,
 which the old extractor's resistance alone (2.7% at the top) breaks. Two
-differences lie in the sign-off's own extraction and are
-recorded, not fixed. The sign-off gives M8, M9 and V9, which the kit leaves
+differences lie in the sign-off's own extraction and are recorded, not
+fixed. The sign-off gives M8, M9 and V9, which the kit leaves
 without resistance, the values of the layers below (0.401 ohm a square, 6.3
 ohm a cut), where the flow leaves them unset. No signal net of either level
 reaches M8, so the SPEF files are the same. The kit has one rules file, so
@@ -85,8 +85,8 @@ each mode, setup at SS and hold at FF. It fails on a net with a load that the
 SPEF leaves out, and on an SDC name that matches nothing.
 ``scripts/compare_slacks.py`` takes the 1,000 worst endpoints under the
 sign-off's SPEF and bounds each endpoint's slack difference by 1 ps or 1% of
-its slack, whichever is larger. The bound is that of the specification's
-request. At release 1.0.1 the flow's SPEF broke it at most endpoints, as this
+its slack, whichever is larger, the bound that release 1.1 was asked to
+meet. At release 1.0.1 the flow's SPEF broke it at most endpoints, as this
 table gives (flow minus sign-off, 1,000 worst endpoints).
 
 ======= =========== ========== ========== ========== ============= =======
@@ -158,9 +158,9 @@ by the layers they will be routed on, whatever ``set_wire_rc -clock`` says
 (its message EST-0326), so that setting does nothing, and scaling the clock
 layers' values to the routed sums (resistance times 3.1 and 2.8,
 capacitance times 0.78 and 0.69) made the tree stage's hold forecast worse
-at both levels. The routed clock nets carry more resistance than the
-estimates because their cuts and detours count, which a value per um does not
-model. The clock tree's own timing is taken from the built tree in any case.
+at both levels. The routed clock nets most likely carry more resistance
+than the estimates through their cuts and detours, which a value per um does
+not model. The clock tree's own timing is taken from the built tree in any case.
 
 3.2 Slack at each stage
 -----------------------
@@ -251,13 +251,16 @@ with the extraction. With the new extraction and the old values, the flow's
 own final reports read +34.8 ps at the tile and +47.6 ps at the top; with
 both, +41.1 and +88.8 ps. The top's worst path runs from the step-size
 register to the tap update (``u_reg_block.step[0]`` to
-``u_tap_update.g_tap[0].value[12]``), across the spine. With 20% too much
-wire resistance in the estimates, the repair before routing spent buffers
-and sizes on wire delay that routing did not give. The tile's worst path
+``u_tap_update.g_tap[0].value[12]``), across the spine. The likely cause is
+that, with 20% too much wire resistance in the estimates, the repair before
+routing spent buffers and sizes on wire delay that routing did not give. The tile's worst path
 moved from an input port into the window to a tap register feeding the FFE's
 partial sums in a slice.
-The tile and the top each place fewer cells, 246 and 790, for the same
-reason.
+The tile and the top each place fewer cells, 246 and 790, most likely for
+the same reason. The tile's SLVT share rose from 15.6% to 25.5% (limit 32%):
+the tree stage's sizing, which trades speed for area where slack allows,
+ended at 36 ps of estimated slack against 46 ps before and kept more SLVT
+cells. The top's fell from 16.0% to 7.2%.
 
 Hold at the tile's FF corner lost 1.3 ps and now lands on the flow's own
 margin of 10 ps (sign-off 9.8 ps), because the ECO repairs on the sign-off's
@@ -294,9 +297,8 @@ of the top into the tap registers of the tiles (``u_tap_broadcast`` to
 clocked 45 ps after the top's launch register, but the tile inputs on these
 paths carry hold buffers that the tile's own flow put in for its zero
 minimum input delay (27 ps on the worst), so the edge has over 30 ps of hold
-in hand. The
-tile's own worst hold at FF, +9.8 ps from an input port into the window, is
-set by the tile's margin of 10 ps.
+in hand. The tile's own worst hold at FF, +9.8 ps from an input port into the
+window, is set by the tile's margin of 10 ps.
 
 6 Not checked
 =============
