@@ -14,7 +14,7 @@ out=$(realpath -m "$3")
 stages=$(realpath "$4")
 clocks=$5
 blackbox=${6:-}
-design=designs/$top.json
+design=${DESIGN:-designs/$top.json}
 lib_dir=$PLATFORM_DIR/lib/NLDM
 
 rm -rf "$out"

@@ -53,6 +53,10 @@ set rtl_options [list -top $top]
 foreach module $blackboxes {
   lappend rtl_options -blackbox $module
 }
+# Modules kept whole, such as a unit that an ECO adds to a routed design
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP)
+}
 read_rtl {*}$rtl_options {*}$files
 
 # -----------------------------------------------------------------------------

@@ -33,7 +33,8 @@ PROVE = tools/equiv.sh
 # Four-state simulation of the testbench, with the clock-gate cell model; the
 # second form takes its file list from what follows
 SIMULATE_BENCH_FILES = poppy sim tb/cells/icg_model.sv --top eq_tb --seed 1 --threads 4
-SIMULATE_BENCH = $(SIMULATE_BENCH_FILES) -f tb/eq_tb.f
+BENCH_LIST ?= tb/eq_tb.f
+SIMULATE_BENCH = $(SIMULATE_BENCH_FILES) -f $(BENCH_LIST)
 
 # The same with a dump of every signal to the file that follows
 SIMULATE_DUMP = $(SIMULATE_BENCH) -vcd
@@ -49,3 +50,6 @@ SIMULATE_SCAN = poppy sim --top scan_flush_tb --seed 1 --threads 4
 
 # Netlist simulation of the testbench with the toggle probe as a second root
 SIMULATE_GATE_BENCH = poppy sim --top eq_tb --top gate_toggle_probe --seed 1 --threads 4
+
+# Four-state simulation of the link-quality monitor's unit testbench, files and plusargs follow
+SIMULATE_MONITOR_BENCH = poppy sim tb/cells/icg_model.sv --top eq_quality_monitor_tb --seed 1 --threads 4
