@@ -11,7 +11,7 @@ import re
 import sys
 
 TOLERANCE_PS = 1.0
-CORNERS      = ("SS", "FF")
+CORNERS      = ("SS", "TT", "FF")
 CHECKS       = ("setup", "hold")
 
 HEAD   = re.compile(r"level (\w+) mode (\w+) corner (\w+)")
@@ -73,7 +73,7 @@ def main():
     if not figures:
         failures.append(f"no setup or hold figure at {' or '.join(CORNERS)} in {sys.argv[1]}")
     modes = {mode for mode, _, _ in figures} | {mode for mode, _, _ in measured}
-    wanted = {(mode, "SS", "setup") for mode in modes} | {(mode, "FF", "hold") for mode in modes}
+    wanted = {(mode, corner, check) for mode in modes for corner in CORNERS for check in CHECKS}
     for key in sorted(set(figures) | set(measured) | wanted):
         mode, corner, check = key
         label = f"{level} {mode} {corner} {check}"

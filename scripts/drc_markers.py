@@ -8,7 +8,8 @@
 #                       [--tile-def TILE.def [--tile-drc TILE_DIR]]
 # DIR is one level's drc folder of a sign-off run, with the run's report.json
 # one folder above it. TILE_DIR is the tile's, by default the drc folder beside
-# the folder of TILE.def.
+# the folder of TILE.def. A window report without markers counts zero when the
+# report is whole, and is placed by its GDS clip, so it needs klayout.db.
 import argparse
 import json
 import math
@@ -16,6 +17,8 @@ import os
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
+
+import klayout.db as db
 
 import defread
 
@@ -522,8 +525,13 @@ def read_report(drc):
             windows = (int(match.group(1)), int(match.group(2)))
     if windows is None:
         raise Failure(f"{path}: no note of the windows the deck ran on")
+    rules_run = None
+    for item in check.get("items", []):
+        match = re.search(r"\bran (\d+) rules\b", str(item.get("text", "")))
+        if item.get("name") == "deck" and match:
+            rules_run = int(match.group(1))
     return {"version": report.get("version"), "name": report.get("name"), "notes": notes,
-            "counts": counts, "windows": windows}
+            "counts": counts, "windows": windows, "rules_run": rules_run}
 
 
 def read_markers(path):
@@ -555,11 +563,13 @@ def category_rules(element, parent, rules):
 
 
 def read_window(path):
-    """Distinct (rule, box) markers of one window report, and their extents."""
+    """Distinct (rule, box) markers of one window report, their extents and its categories."""
     try:
         root = ElementTree.parse(path).getroot()
     except ElementTree.ParseError as error:
         raise Failure(f"{path}: {error}")
+    if root.tag != "report-database":
+        raise Failure(f"{path}: a {root.tag} file, not a marker database")
     categories = root.find("categories")
     items = root.find("items")
     if categories is None or items is None:
@@ -586,10 +596,42 @@ def read_window(path):
         found.add((rules[reference], box))
         extents = box if extents is None else (min(extents[0], box[0]), min(extents[1], box[1]),
                                                max(extents[2], box[2]), max(extents[3], box[3]))
-    return found, extents
+    if extents is None and len(items):
+        raise Failure(f"{path}: {len(items)} elements in items, none of them a marker")
+    return found, extents, {"top": (root.findtext("top-cell") or "").strip(), "categories": len(rules)}
 
 
-def read_windows(drc):
+def clip_centres(path):
+    """Centres of the shapes of a flat window clip, doubled, in the marker grid."""
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise Failure(f"{path}: {str(error).splitlines()[0]}")
+    tops = layout.top_cells()
+    if len(tops) != 1 or layout.cells() != 1:
+        raise Failure(f"{path}: {len(tops)} top cells and {layout.cells()} cells, not one flat clip")
+    scale = layout.dbu * MARKER_GRID
+    if abs(scale - round(scale)) > 1e-9:
+        raise Failure(f"{path}: database unit {layout.dbu} um is not a whole number of marker grid steps")
+    scale = round(scale)
+    centres = []
+    for index in layout.layer_indexes():
+        for shape in tops[0].shapes(index).each():
+            box = shape.bbox()
+            centres.append(((box.left + box.right) * scale, (box.bottom + box.top) * scale))
+    if not centres:
+        raise Failure(f"{path}: no shapes")
+    return centres
+
+
+def finished(path):
+    with open(path) as handle:
+        return "DECK FINISHED" in (line.strip() for line in handle)
+
+
+def read_windows(drc, report):
+    """Window reports by number; a report without markers is placed by its GDS clip."""
     numbers = {"lyrdb": set(), "gds": set()}
     for name in os.listdir(drc):
         match = WINDOW_FILE.match(name)
@@ -603,7 +645,24 @@ def read_windows(drc):
         raise Failure(f"{drc}: window reports missing for {missing[:10]}")
     windows = {}
     for number in range(count):
-        windows[number] = read_window(os.path.join(drc, f"window{number}.lyrdb"))
+        name = os.path.join(drc, f"window{number}")
+        found, extents, head = read_window(name + ".lyrdb")
+        clip = None
+        if extents is None:
+            # An empty marker list is taken as a clean window only when the
+            # report is whole: it names the level, holds a category for each
+            # rule that the sign-off says ran, and the deck printed its last line.
+            if head["top"] != report["name"]:
+                raise Failure(f"{name}.lyrdb: no markers, and top cell {head['top']!r}, not {report['name']!r}")
+            if report["rules_run"] is None:
+                raise Failure(f"{name}.lyrdb: no markers, and the report does not say how many rules ran")
+            if head["categories"] != report["rules_run"]:
+                raise Failure(f"{name}.lyrdb: no markers, and {head['categories']} categories where "
+                              f"{report['rules_run']} rules ran")
+            if not finished(name + ".log"):
+                raise Failure(f"{name}.log: no markers, and the deck did not print DECK FINISHED")
+            clip = clip_centres(name + ".gds")
+        windows[number] = (found, extents, clip)
     return windows
 
 
@@ -687,27 +746,51 @@ class Grid:
                           f"the report notes {report['windows'][1]}")
         self.cells = {}
         self.reach = 0
+        self.clipped = []
         owners = {}
 
         # A window report also holds markers of a margin round its cell, so the
         # window is put on the cell under the centre of its markers.
-        for number, (_, extents) in windows.items():
+        for number, (_, extents, clip) in windows.items():
             if extents is None:
-                raise Failure(f"{name}: window{number} has no markers to place it by")
-            cell = tuple((extents[axis] + extents[axis + 2] - 2 * self.origin[axis]) * self.shape[axis]
-                         // (2 * self.size[axis]) for axis in (0, 1))
+                cell = self.clip_cell(clip, f"{name}: window{number}")
+                self.clipped.append(number)
+            else:
+                cell = self.cell_at((extents[0] + extents[2], extents[1] + extents[3]))
             if not all(0 <= cell[axis] < self.shape[axis] for axis in (0, 1)):
                 raise Failure(f"{name}: window{number} lies off the die")
             if cell in owners:
                 raise Failure(f"{name}: window{number} and window{owners[cell]} fall on the same cell {cell}")
-            low, high = self.bounds(cell)
-            reach = max(max(low[axis] - extents[axis], extents[axis + 2] - high[axis]) for axis in (0, 1))
-            if reach > REACH_UM * MARKER_GRID:
-                raise Failure(f"{name}: markers of window{number} reach {reach / MARKER_GRID:.3f} um past its cell")
+            if extents is not None:
+                low, high = self.bounds(cell)
+                reach = max(max(low[axis] - extents[axis], extents[axis + 2] - high[axis]) for axis in (0, 1))
+                if reach > REACH_UM * MARKER_GRID:
+                    raise Failure(f"{name}: markers of window{number} reach {reach / MARKER_GRID:.3f} um "
+                                  "past its cell")
+                self.reach = max(self.reach, reach)
             owners[cell] = number
             self.cells[number] = cell
-            self.reach = max(self.reach, reach)
         self.run = set(owners)
+
+    def cell_at(self, doubled):
+        """Cell under a point given at twice its coordinates."""
+        return tuple((doubled[axis] - 2 * self.origin[axis]) * self.shape[axis] // (2 * self.size[axis])
+                     for axis in (0, 1))
+
+    def clip_cell(self, centres, label):
+        # A clip keeps whole shapes that touch its area, and a few lie well
+        # outside it, so the cell that holds most shape centres is taken rather
+        # than the clip's extent. In the sign-off runs of release 1.1 every
+        # window held at least 60% of them on the cell of its markers.
+        counts = {}
+        for point in centres:
+            cell = self.cell_at(point)
+            counts[cell] = counts.get(cell, 0) + 1
+        cell = max(counts, key=lambda key: (counts[key], key))
+        if 2 * counts[cell] <= len(centres):
+            raise Failure(f"{label} has no markers, and no cell holds most of its clip's shapes "
+                          f"(at most {counts[cell] / len(centres):.0%})")
+        return cell
 
     def bounds(self, cell):
         low = tuple(self.origin[axis] + cell[axis] * self.size[axis] / self.shape[axis] for axis in (0, 1))
@@ -783,14 +866,14 @@ def read_run(drc):
     """Report, listed markers and window reports of one drc folder, held to each other."""
     report = read_report(drc)
     markers = read_markers(os.path.join(drc, "violations.txt"))
-    windows = read_windows(drc)
+    windows = read_windows(drc, report)
     expected = report["counts"]["drc_stock_markers"] + report["counts"]["drc_violations"]
     if len(markers) != expected:
         raise Failure(f"violations.txt holds {len(markers)} markers, the report counts {expected}")
     if report["windows"][0] != len(windows):
         raise Failure(f"{len(windows)} window reports, the report notes {report['windows'][0]}")
     seen_in = {}
-    for number, (found, _) in windows.items():
+    for number, (found, _, _) in windows.items():
         for key in found:
             seen_in.setdefault(key, set()).add(number)
     lost = [key for key in markers if key not in seen_in]
@@ -1062,6 +1145,9 @@ def main():
     print(f"window grid: {grid.shape[0]} x {grid.shape[1]} cells of {width:.3f} x {height:.3f} um, each window "
           f"report on the cell under the centre of its markers, which reach at most {grid.reach / MARKER_GRID:.3f} um "
           "past it")
+    if grid.clipped:
+        print(f"windows without markers, each placed by the shapes of its GDS clip: "
+              f"{', '.join(f'window{number}' for number in sorted(grid.clipped))}")
     print(f"violations.txt: {left['listed_in_cell']} of {len(listed)} markers touch the cell of a window that "
           f"found them, edges included; {left['overlaps']} were found by two or more windows and are listed once")
     left_total = len(set(seen_in) - listed)
