@@ -23,7 +23,7 @@ SS_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123
              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-.PHONY: hold-paths release-figures drc-markers-grid-bad extraction-correlation extraction-correlation-bad stage-correlation stage-correlation-bad wire-rc tile-views-compare tile-views-compare-bad package-read package-read-bad top-views-check top-views-check-bad drc-markers drc-markers-bad top-abstract-check top-abstract-check-bad gate-toggle-rate gate-toggle-rate-bad handoff-sdc handoff-sdc-check handoff-sdc-check-bad ir-maps ir-maps-bad tile-bench tile-bench-bad cell-total-bad tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
+.PHONY: drc-markers-empty drc-markers-missing-bad drc-markers-cut-bad drc-markers-text-bad handoff-sdc-check-tt-bad hold-paths release-figures drc-markers-grid-bad extraction-correlation extraction-correlation-bad stage-correlation stage-correlation-bad wire-rc tile-views-compare tile-views-compare-bad package-read package-read-bad top-views-check top-views-check-bad drc-markers drc-markers-bad top-abstract-check top-abstract-check-bad gate-toggle-rate gate-toggle-rate-bad handoff-sdc handoff-sdc-check handoff-sdc-check-bad ir-maps ir-maps-bad tile-bench tile-bench-bad cell-total-bad tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -228,27 +228,53 @@ top-bumps: signoff/eq_top.bumps.toml
 top-backend: top-final
 	signoff run signoff/eq_top.toml --only timing,layout --out $(SIGNOFF_OUT)/top_backend -j 8
 
+# =============================================================================
+# The released top
+# =============================================================================
+
+# Views, hand-off package and the checks of the top's whole sign-off run are
+# made for the top that the release hands off: the ECO'd top of release 1.2.
+# RELEASE_TOP=eq_top makes them for the frozen top of release 1.1.
+RELEASE_TOP ?= eq_top_eco
+ifeq ($(RELEASE_TOP),eq_top_eco)
+REL_LAYOUT := $(BUILD)/eq_top_eco/layout
+REL_STAGE  := 7_finish
+REL_FINAL  := $(BUILD)/eq_top_eco/final
+REL_SOURCE := $(BUILD)/eco/src
+REL_BENCH  := $(BUILD)/eco/bench.f
+else ifeq ($(RELEASE_TOP),eq_top)
+REL_LAYOUT := $(TOP_LAYOUT)
+REL_STAGE  := 10_finish
+REL_FINAL  := $(TOP_FINAL)
+REL_SOURCE := .
+REL_BENCH  := tb/eq_tb.f
+else
+$(error RELEASE_TOP is eq_top_eco or eq_top, not $(RELEASE_TOP))
+endif
+REL_DB      := $(REL_LAYOUT)/$(REL_STAGE).odb
+TOP_SIGNOFF := $(SIGNOFF_OUT)/$(RELEASE_TOP)
+
 # Top views, one corner a session, each from its corner's parasitics of the
 # top's whole sign-off run
-TOP_VIEWS := $(BUILD)/eq_top/views
+TOP_VIEWS := $(BUILD)/$(RELEASE_TOP)/views
 
-$(TOP_VIEWS)/eq_top_%.lib: $(TOP_LAYOUT)/10_finish.odb flow/eq_top/views.tcl $(SIGNOFF_OUT)/eq_top/report.json
+$(TOP_VIEWS)/eq_top_%.lib: $(REL_DB) flow/eq_top/views.tcl $(TOP_SIGNOFF)/report.json
 	@mkdir -p $(@D)
-	$(TOP_ENV) CORNER=$* VIEWS=$(abspath $(TOP_VIEWS)) SPEF=$(abspath $(SIGNOFF_OUT)/eq_top/parasitics/$*.spef) \
+	$(TOP_ENV) FINAL_DB=$(abspath $(REL_DB)) CORNER=$* VIEWS=$(abspath $(TOP_VIEWS)) SPEF=$(abspath $(TOP_SIGNOFF)/parasitics/$*.spef) \
 	  $(PNR) -log $(@D)/views_$*.log flow/eq_top/views.tcl > /dev/null 2>&1 || { tail -30 $(@D)/views_$*.log; exit 1; }
 
 # Top abstract: pins and supply straps from the routed top, obstructions cut
 # out round the pins and over the layout's own metal
-$(TOP_VIEWS)/eq_top.lef: $(TOP_LAYOUT)/10_finish.odb $(TOP_FINAL)/eq_top.gds flow/eq_top/abstract.tcl scripts/abstract_obstructions.py
+$(TOP_VIEWS)/eq_top.lef: $(REL_DB) $(REL_FINAL)/eq_top.gds flow/eq_top/abstract.tcl scripts/abstract_obstructions.py
 	@mkdir -p $(@D)
-	$(TOP_ENV) VIEWS=$(abspath $(@D)) $(PNR) -log $(@D)/abstract.log flow/eq_top/abstract.tcl > /dev/null 2>&1 \
+	$(TOP_ENV) FINAL_DB=$(abspath $(REL_DB)) VIEWS=$(abspath $(@D)) $(PNR) -log $(@D)/abstract.log flow/eq_top/abstract.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(@D)/abstract.log; exit 1; }
-	$(GDS_PYTHON) scripts/abstract_obstructions.py $(@D)/eq_top.pins.lef $(TOP_FINAL)/eq_top.gds \
+	$(GDS_PYTHON) scripts/abstract_obstructions.py $(@D)/eq_top.pins.lef $(REL_FINAL)/eq_top.gds \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt $@
 
 # The top abstract against the routed top, its GDS, the final netlist and the bumps
 ABSTRACT_CHECK := $(BUILD)/abstract_check
-ABSTRACT_ARGS   = --def $(TOP_FINAL)/eq_top.def --gds $(TOP_FINAL)/eq_top.gds \
+ABSTRACT_ARGS   = --def $(REL_FINAL)/eq_top.def --gds $(REL_FINAL)/eq_top.gds \
   --netlist $(TOP_SIGNOFF)/layout/final.v --bumps signoff/eq_top.bumps.toml \
   --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt
 
@@ -282,7 +308,7 @@ top-views: $(TOP_VIEWS)/eq_top.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/eq_top
 # Each corner's view against the routed top, under one probe timed on both
 # sides, and the fast view's outputs to the decoder against flat timing
 TOP_VIEWS_CHECK := $(BUILD)/top_views_check
-TOP_VIEWS_ENV   := TILE_VIEWS=$(TILE_VIEWS) TOP_SIGNOFF=$(SIGNOFF_OUT)/eq_top TILE_SIGNOFF=$(SIGNOFF_OUT)/eq_tile
+TOP_VIEWS_ENV   := TILE_VIEWS=$(TILE_VIEWS) TOP_SIGNOFF=$(TOP_SIGNOFF) TILE_SIGNOFF=$(SIGNOFF_OUT)/eq_tile
 
 top-views-check: top-views
 	@mkdir -p $(TOP_VIEWS_CHECK)
@@ -320,6 +346,188 @@ top-views-check-bad: top-views-check
 	exit 1
 
 # =============================================================================
+# Release 1.2: the link-quality monitor as an ECO on the routed top
+# =============================================================================
+
+# The frozen design's RTL, model and testbench with the ECO's patches applied,
+# in a copy that is made anew when a source or a patch changes
+ECO_SRC     := $(BUILD)/eco/src
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/testbench.patch eco/monitor_bench.patch
+ECO_RTL     := $(shell $(PYTHON) scripts/design_files.py designs/eq_top_eco.json files)
+
+$(BUILD)/stamps/eco-src: FORCE
+	@$(STAMP) $@ $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.f)
+
+$(ECO_SRC)/applied: $(BUILD)/stamps/eco-src
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s < $$patch || exit 1; done
+	touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+# Synthesis of the patched RTL, the new unit kept whole so that its cells can
+# be taken over into the routed top
+ECO_SYNTH := $(BUILD)/eco/synth/eq_top.v
+
+$(BUILD)/stamps/eco-synth: FORCE
+	@$(STAMP) $@ $(ECO_PATCHES) $(TOP_RTL) tools/synth.tcl constraints/eq_top/flow.sdc
+
+$(ECO_SYNTH): $(ECO_SRC)/applied $(BUILD)/stamps/eco-synth
+	@mkdir -p $(@D)
+	printf '%s\n' $(ECO_RTL) > $(@D)/files.f
+	SYNTH_KEEP=eq_quality_monitor $(SYNTHESIZE) eq_top $(@D) constraints/eq_top/flow.sdc $(@D)/files.f "eq_tile" "" \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -A4 "^=== eq_quality_monitor ===" $(@D)/cells.rpt | tail -1
+
+# Start: the routed top of the frozen design, against release 1.1's hand-off
+# manifests
+ECO_LAYOUT := $(BUILD)/eq_top_eco/layout
+ECO_START  := $(TOP_LAYOUT)/10_finish.odb
+
+eco-start: top-final tile-final tile-views
+	$(PYTHON) scripts/release_match.py --manifest eco/release_1.1/eq_top.MANIFEST \
+	  eq_top.gds=$(TOP_FINAL)/eq_top.gds \
+	  --manifest eco/release_1.1/eq_tile.MANIFEST eq_tile.gds=$(TILE_FINAL)/eq_tile.gds eq_tile.lef=$(TILE_VIEWS)/eq_tile.lef \
+	  $(foreach corner,SS TT FF,eq_tile_$(corner).lib=$(TILE_VIEWS)/eq_tile_$(corner).lib) \
+	  --record $(ECO_START) --record $(TOP_LAYOUT)/10_finish.def
+
+# The top's GDS offered as the tile's; it must fail
+eco-start-bad: top-final
+	$(PYTHON) scripts/release_match.py --manifest eco/release_1.1/eq_tile.MANIFEST eq_tile.gds=$(TOP_FINAL)/eq_top.gds
+
+# Database edits: the unit's cells, the new registers and the written patch
+ECO_LEFS := $(foreach lef,$(foreach vt,L SL R,asap7sc7p5t_28_$(vt)_1x_220121a),--lef $(PLATFORM_DIR)/lef/$(lef).lef) \
+            --lef $(TILE_VIEWS)/eq_tile.lef
+
+$(BUILD)/eq_top_eco/edits.tcl: $(ECO_SYNTH) $(ECO_START) eco/read_patch.v scripts/eco_netlist.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_netlist.py --start $(TOP_LAYOUT)/10_finish.v --synth $(ECO_SYNTH) --patch eco/read_patch.v \
+	  $(ECO_LEFS) --tcl $@ --cells $(@D)/new_cells.txt
+
+ECO_FLOW := flow/eq_top_eco/settings.tcl flow/eq_top/settings.tcl constraints/eq_top/flow.sdc constraints/eq_top/shift.sdc \
+            $(TILE_VIEWS)/eq_tile.lef $(TILE_VIEWS)/eq_tile_SS.lib $(TILE_VIEWS)/eq_tile_FF.lib
+ECO_ENV  := OUT=$(abspath $(ECO_LAYOUT)) START_DB=$(abspath $(ECO_START)) EDITS=$(abspath $(BUILD)/eq_top_eco/edits.tcl) \
+            TILE_LEF=$(abspath $(TILE_VIEWS)/eq_tile.lef) TILE_LIB=$(abspath $(TILE_VIEWS)/eq_tile_SS.lib)
+
+$(eval $(call stage,eq_top_eco,$(ECO_LAYOUT),1_netlist,flow/eq_top_eco/netlist.tcl,$(ECO_START) $(BUILD)/eq_top_eco/edits.tcl,$(ECO_FLOW),$(ECO_ENV)))
+
+# The ECO netlist proved equal to the patched RTL before any layout step, scan
+# held off; placement waits for the proof
+ECO_EQUIV := $(BUILD)/equiv/eq_top_eco
+
+$(ECO_EQUIV)/proved: $(ECO_LAYOUT)/1_netlist.odb
+	DESIGN=designs/eq_top_eco.json $(PROVE) eq_top $(ECO_LAYOUT)/1_netlist.v $(ECO_EQUIV) $(BUILD)/eco/synth/stages "core_clk, reg_clk" eq_tile
+	touch $@
+
+eco-equiv: $(ECO_EQUIV)/proved
+
+# The same with the patch's bits 9 and 10 swapped at the read hold; it must fail
+eco-equiv-bad: $(ECO_LAYOUT)/1_netlist.odb
+	@mkdir -p $(BUILD)/eq_top_eco/bad
+	sed -e 's/\.Y(new_data\[9\])/.Y(new_data_swap)/' -e 's/\.Y(new_data\[10\])/.Y(new_data[9])/' \
+	    -e 's/\.Y(new_data_swap)/.Y(new_data[10])/' eco/read_patch.v > $(BUILD)/eq_top_eco/bad/read_patch.v
+	! cmp -s eco/read_patch.v $(BUILD)/eq_top_eco/bad/read_patch.v
+	$(PYTHON) scripts/eco_netlist.py --start $(TOP_LAYOUT)/10_finish.v --synth $(ECO_SYNTH) \
+	  --patch $(BUILD)/eq_top_eco/bad/read_patch.v $(ECO_LEFS) --tcl $(BUILD)/eq_top_eco/bad/edits.tcl \
+	  --cells $(BUILD)/eq_top_eco/bad/new_cells.txt
+	$(ECO_ENV) OUT=$(abspath $(BUILD)/eq_top_eco/bad) EDITS=$(abspath $(BUILD)/eq_top_eco/bad/edits.tcl) \
+	  $(PNR) -log $(BUILD)/eq_top_eco/bad/1_netlist.log flow/eq_top_eco/netlist.tcl > /dev/null 2>&1
+	DESIGN=designs/eq_top_eco.json $(PROVE) eq_top $(BUILD)/eq_top_eco/bad/1_netlist.v $(ECO_EQUIV)_bad \
+	  $(BUILD)/eco/synth/stages "core_clk, reg_clk" eq_tile
+
+$(eval $(call stage,eq_top_eco,$(ECO_LAYOUT),2_place,flow/eq_top_eco/place.tcl,$(ECO_LAYOUT)/1_netlist.odb $(ECO_EQUIV)/proved,$(ECO_FLOW),$(ECO_ENV)))
+$(eval $(call stage,eq_top_eco,$(ECO_LAYOUT),3_scan,flow/eq_top_eco/scan.tcl,$(ECO_LAYOUT)/2_place.odb,$(ECO_FLOW),$(ECO_ENV)))
+$(eval $(call stage,eq_top_eco,$(ECO_LAYOUT),4_clock,flow/eq_top_eco/clock.tcl,$(ECO_LAYOUT)/3_scan.odb,$(ECO_FLOW),$(ECO_ENV)))
+$(eval $(call stage,eq_top_eco,$(ECO_LAYOUT),5_route,flow/eq_top_eco/route.tcl,$(ECO_LAYOUT)/4_clock.odb,$(ECO_FLOW),$(ECO_ENV)))
+$(eval $(call stage,eq_top_eco,$(ECO_LAYOUT),6_repair,flow/eq_top_eco/repair.tcl,$(ECO_LAYOUT)/5_route.odb,$(ECO_FLOW) $(EXTRACT_FLOW),$(ECO_ENV)))
+$(eval $(call stage,eq_top_eco,$(ECO_LAYOUT),7_finish,flow/eq_top_eco/finish.tcl,$(ECO_LAYOUT)/6_repair.odb,$(ECO_FLOW) $(EXTRACT_FLOW),$(ECO_ENV)))
+
+# Final layout, netlist and GDS of the ECO'd top
+ECO_FINAL := $(BUILD)/eq_top_eco/final
+
+$(ECO_FINAL)/eq_top.def: $(ECO_LAYOUT)/7_finish.odb
+	@mkdir -p $(@D)
+	cp $(ECO_LAYOUT)/7_finish.def $@
+
+$(ECO_FINAL)/eq_top.v: $(ECO_LAYOUT)/7_finish.odb
+	@mkdir -p $(@D)
+	cp $(ECO_LAYOUT)/7_finish.v $@
+
+$(ECO_FINAL)/eq_top.gds: $(ECO_FINAL)/eq_top.def $(TILE_FINAL)/eq_tile.gds $(BUILD)/stamps/eq_top-gds
+	$(GDS_PYTHON) flow/eq_top/gds.py --def $< $(TOP_GDS_ARGS) --out $@ > $(@D)/gds.log 2>&1 \
+	  || { grep -v "^Warning" $(@D)/gds.log | tail -20; exit 1; }
+
+# Picture of the ECO'd top with its new cells marked, and of its east end; to
+# the build, or ECO_PICTURE=runs/release_1.2_eq_top_eco.png for the record
+ECO_PICTURE ?= $(BUILD)/eq_top_eco/eq_top_eco.png
+
+eco-picture: $(ECO_FINAL)/eq_top.def
+	$(GDS_PYTHON) scripts/eco_picture.py --def $< --start-cells $(ECO_LAYOUT)/start_cells.txt \
+	  $(foreach vt,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --lef $(TILE_VIEWS)/eq_tile.lef \
+	  --out $(ECO_PICTURE) --window 300,40,378.864,86
+
+.PHONY: eco-picture tile-unchanged eco-start-bad eco-paths eco-bench-e1-bad eco-bench-e3-bad eco-src eco-synth eco-start eco-equiv eco-equiv-bad eco-final monitor-bench monitor-bench-bad
+eco-synth: $(ECO_SYNTH)
+eco-final: $(ECO_FINAL)/eq_top.def $(ECO_FINAL)/eq_top.v $(ECO_FINAL)/eq_top.gds
+
+# The ECO's top bench on copies of the patched RTL with each fault of the
+# review: without the core reset in the enable of the LOWCONF and WINDOWS gate
+# (E1), and with the block beside a MONITOR write still counted (E3). The
+# monitor run must fail on its own compares; the good run is the sign-off's.
+ECO_BENCH := $(BUILD)/eco/bench
+ECO_FAULT_e1 := 's/window_end | clear | ~rst_n;/window_end | clear;/'
+ECO_FAULT_e3 := 's/stage_valid <= sym_valid & ~clear;/stage_valid <= sym_valid;/'
+
+eco-bench-e1-bad eco-bench-e3-bad: eco-bench-%-bad: $(BUILD)/eco/bench.f
+	@mkdir -p $(ECO_BENCH)/$*
+	sed $(ECO_FAULT_$*) $(ECO_SRC)/rtl/eq_quality_monitor.sv > $(ECO_BENCH)/$*/eq_quality_monitor.sv
+	! cmp -s $(ECO_SRC)/rtl/eq_quality_monitor.sv $(ECO_BENCH)/$*/eq_quality_monitor.sv
+	sed 's#^.*/eq_quality_monitor.sv$$#$(ECO_BENCH)/$*/eq_quality_monitor.sv#' $< > $(ECO_BENCH)/$*/bad.f
+	! cmp -s $< $(ECO_BENCH)/$*/bad.f
+	$(SIMULATE_BENCH_FILES) -f $(ECO_BENCH)/$*/bad.f +test=monitor +period_ns=0.9645 > $(ECO_BENCH)/$*/bad.log 2>&1; \
+	  grep -m 3 "^BENCH FAIL [0-9]" $(ECO_BENCH)/$*/bad.log; ! grep -q "^BENCH FAIL monitor:" $(ECO_BENCH)/$*/bad.log
+
+# Unit testbench of the link-quality monitor on the patched RTL, every run
+MONITOR_BENCH := $(BUILD)/eco/monitor_bench
+MONITOR_TB    := $(ECO_SRC)/tb/eq_quality_monitor_tb.sv
+MONITOR_FILES := eq_pkg.sv eq_clock_gate.sv eq_quality_monitor.sv
+MONITOR_RUNS  := read_map write_clear core_reset largest_every largest_random windows_wrap
+
+monitor-bench: $(ECO_SRC)/applied
+	@mkdir -p $(MONITOR_BENCH)
+	for run in $(MONITOR_RUNS); do \
+	  log=$(MONITOR_BENCH)/$$run.log; started=$$(date +%s); \
+	  $(SIMULATE_MONITOR_BENCH) $(addprefix $(ECO_SRC)/rtl/,$(MONITOR_FILES)) $(MONITOR_TB) +test=$$run > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  echo "$$run: $$(tail -1 $$log) in $$(( $$(date +%s) - started )) s"; test "$$(tail -1 $$log)" = "BENCH PASS" || exit 1; \
+	done
+
+# Copies of the patched RTL with a 28-bit count and with the window mask one
+# bit short. Each must fail on its own fault in the largest window, and the
+# target then fails; it passes only where a planted fault went unseen.
+monitor-bench-bad: $(ECO_SRC)/applied
+	for case in count_28 mask_short; do \
+	  rm -rf $(MONITOR_BENCH)/$$case && mkdir -p $(MONITOR_BENCH)/$$case || exit 0; \
+	  cp $(addprefix $(ECO_SRC)/rtl/,$(MONITOR_FILES)) $(MONITOR_BENCH)/$$case/ || exit 0; \
+	done
+	sed -i 's/COUNT_W        = 29;/COUNT_W        = 28;/' $(MONITOR_BENCH)/count_28/eq_pkg.sv
+	sed -i "s/k < WINDOW_MIN_LOG + 32'(code)/k < BLOCKS_W - 1 \&\& &/" $(MONITOR_BENCH)/mask_short/eq_quality_monitor.sv
+	! cmp -s $(ECO_SRC)/rtl/eq_pkg.sv $(MONITOR_BENCH)/count_28/eq_pkg.sv
+	! cmp -s $(ECO_SRC)/rtl/eq_quality_monitor.sv $(MONITOR_BENCH)/mask_short/eq_quality_monitor.sv
+	for case in "count_28:after 2^23 blocks: LOWCONF 134217728" \
+	            "mask_short:read at 0x07 gave 0x00000001, expected 0x00000000"; do \
+	  name=$${case%%:*}; log=$(MONITOR_BENCH)/$$name.log; \
+	  if $(SIMULATE_MONITOR_BENCH) $(addprefix $(MONITOR_BENCH)/$$name/,$(MONITOR_FILES)) $(MONITOR_TB) \
+	    +test=largest_every > $$log 2>&1; then echo "$$name: the run ended without an error"; exit 0; fi; \
+	  if grep -q "^BENCH FAIL largest_every:" $$log && grep -qF "$${case#*:}" $$log; then \
+	    echo "$$name: failed with $$(grep -c '^BENCH FAIL [0-9]' $$log) failing lines, the first:"; \
+	    grep -m 1 '^BENCH FAIL [0-9]' $$log; \
+	  else echo "$$name: did not fail on its planted fault"; exit 0; fi; \
+	done; \
+	exit 1
+
+# =============================================================================
 # Hand-off package
 # =============================================================================
 
@@ -331,13 +539,14 @@ HANDOFF     := $(BUILD)/handoff
 HANDOFF_RUN ?= $(SIGNOFF_OUT)
 HANDOFF_COMMIT := $(shell git describe --always --dirty --abbrev=7 2>/dev/null || echo unknown)
 
-handoff: top-final top-views tile-final tile-views handoff-sdc ir-maps
-	for level in eq_tile eq_top; do \
-	  dir=$(HANDOFF)/$$level; run=$(HANDOFF_RUN)/$$level; mkdir -p $$dir/results; \
+handoff: $(REL_FINAL)/eq_top.gds top-views tile-final tile-views handoff-sdc ir-maps
+	for spec in eq_tile:eq_tile:$(TILE_FINAL):$(TILE_VIEWS) eq_top:$(RELEASE_TOP):$(REL_FINAL):$(TOP_VIEWS); do \
+	  level=$$(echo $$spec | cut -d: -f1); run=$(HANDOFF_RUN)/$$(echo $$spec | cut -d: -f2); \
+	  final=$$(echo $$spec | cut -d: -f3); views=$$(echo $$spec | cut -d: -f4); dir=$(HANDOFF)/$$level; mkdir -p $$dir/results; \
 	  grep -q '"verdict": "PASS"' $$run/report.json || { echo "$$run: no whole sign-off pass"; exit 1; }; \
-	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/views/$$level.lef $$dir/; \
+	  cp $$final/$$level.gds $$views/$$level.lef $$dir/; \
 	  for corner in SS TT FF; do \
-	    cp $(BUILD)/$$level/views/$${level}_$$corner.lib $$dir/; \
+	    cp $$views/$${level}_$$corner.lib $$dir/; \
 	    cp $$run/parasitics/$$corner.spef $$dir/$$level.$$corner.spef; \
 	  done; \
 	  cp $$run/layout/final.v $$dir/$$level.v; \
@@ -350,7 +559,7 @@ handoff: top-final top-views tile-final tile-views handoff-sdc ir-maps
 	cd scripts && $(PYTHON) scan_lengths.py --tile-def $(abspath $(TILE_FINAL)/eq_tile.def) $(CELL_LEFS) \
 	  --order $(abspath $(HANDOFF))/eq_tile/scan_chains.txt > /dev/null
 	cd scripts && $(PYTHON) scan_lengths.py --tile-def $(abspath $(TILE_FINAL)/eq_tile.def) \
-	  --top-def $(abspath $(TOP_FINAL)/eq_top.def) $(CELL_LEFS) --order $(abspath $(HANDOFF))/eq_top/scan_chains.txt > /dev/null
+	  --top-def $(abspath $(REL_FINAL)/eq_top.def) $(CELL_LEFS) --order $(abspath $(HANDOFF))/eq_top/scan_chains.txt > /dev/null
 	cp $(TOP_LAYOUT)/reports/tile_clock.rpt $(HANDOFF)/eq_top/results/
 	mkdir -p $(HANDOFF)/eq_top/eq_tile
 	cp $(TILE_VIEWS)/eq_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS)/eq_tile_$(corner).lib) $(HANDOFF)/eq_top/eq_tile/
@@ -359,6 +568,13 @@ handoff: top-final top-views tile-final tile-views handoff-sdc ir-maps
 	    find . -type f ! -name MANIFEST | sort | xargs sha256sum; } > MANIFEST); \
 	done
 	ls -R $(HANDOFF)
+
+# The tile's GDS, final netlist and views in the hand-off package against
+# release 1.1's manifest: the ECO leaves the tile as it was. Its SPEF carries
+# the date of extraction, so it is not compared.
+tile-unchanged: handoff
+	$(PYTHON) scripts/release_match.py --manifest eco/release_1.1/eq_tile.MANIFEST \
+	  $(foreach file,eq_tile.gds eq_tile.lef eq_tile.v $(foreach corner,SS TT FF,eq_tile_$(corner).lib),$(file)=$(HANDOFF)/eq_tile/$(file))
 
 # The top's package read alone in a scratch folder, as chip integration reads it
 PACKAGE_READ     := $(BUILD)/package_read
@@ -409,27 +625,28 @@ HANDOFF_SDC := $(BUILD)/handoff_sdc
 
 handoff-sdc:
 	@mkdir -p $(HANDOFF_SDC)
-	for level in eq_tile eq_top; do for mode in func shift; do \
+	for spec in eq_tile:eq_tile eq_top:$(RELEASE_TOP); do for mode in func shift; do \
+	  level=$${spec%%:*}; run=$(HANDOFF_RUN)/$${spec#*:}; \
 	  mkdir -p $(HANDOFF)/$$level; sdc=$(HANDOFF)/$$level/$$level.$$mode.sdc; log=$(HANDOFF_SDC)/write.$$level.$$mode.log; rm -f $$sdc; \
-	  LEVEL=$$level MODE=$$mode SIGNOFF=$(HANDOFF_RUN)/$$level TILE_VIEWS=$(TILE_VIEWS) SDC_OUT=$$sdc \
+	  LEVEL=$$level MODE=$$mode SIGNOFF=$$run TILE_VIEWS=$(TILE_VIEWS) SDC_OUT=$$sdc \
 	    $(PNR) -log $$log flow/handoff/write_sdc.tcl > /dev/null 2>&1 || { tail -20 $$log; exit 1; }; \
 	  test -s $$sdc || exit 1; \
 	  if grep -nE "^\s*source|/opt/signoff|at_mean_arrival" $$sdc; then echo "$$sdc is not plain SDC"; exit 1; fi; \
 	done; done
 
-# Each level and mode timed at SS and FF from the hand-off files alone, within
-# 1 ps of the sign-off's worst slacks
-HANDOFF_SDC_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(HANDOFF_SDC)/$(1).$(mode).$(corner).rpt))
+# Each level and mode timed at SS, TT and FF from the hand-off files alone,
+# within 1 ps of the sign-off's worst slacks
+HANDOFF_SDC_REPORTS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(HANDOFF_SDC)/$(1).$(mode).$(corner).rpt))
 
 handoff-sdc-check: handoff-sdc
-	for level in eq_tile eq_top; do for mode in func shift; do for corner in SS FF; do \
-	  name=$(HANDOFF_SDC)/$$level.$$mode.$$corner; rm -f $$name.rpt; \
-	  LEVEL=$$level MODE=$$mode CORNER=$$corner SIGNOFF=$(HANDOFF_RUN)/$$level TILE_VIEWS=$(TILE_VIEWS) \
+	for spec in eq_tile:eq_tile eq_top:$(RELEASE_TOP); do for mode in func shift; do for corner in SS TT FF; do \
+	  level=$${spec%%:*}; name=$(HANDOFF_SDC)/$$level.$$mode.$$corner; rm -f $$name.rpt; \
+	  LEVEL=$$level MODE=$$mode CORNER=$$corner SIGNOFF=$(HANDOFF_RUN)/$${spec#*:} TILE_VIEWS=$(TILE_VIEWS) \
 	    SDC_FILE=$(HANDOFF)/$$level/$$level.$$mode.sdc REPORT=$$name.rpt $(STA) flow/handoff/check_sdc.tcl > $$name.log 2>&1 \
 	    || { tail -20 $$name.log; exit 1; }; \
 	done; done; done
 	$(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF_RUN)/eq_tile/report.json $(call HANDOFF_SDC_REPORTS,eq_tile); \
-	  tile=$$?; $(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF_RUN)/eq_top/report.json $(call HANDOFF_SDC_REPORTS,eq_top) \
+	  tile=$$?; $(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF_RUN)/$(RELEASE_TOP)/report.json $(call HANDOFF_SDC_REPORTS,eq_top) \
 	  && test $$tile -eq 0
 
 # The same check on a copy of the tile's service SDC with every maximum input
@@ -437,15 +654,24 @@ handoff-sdc-check: handoff-sdc
 handoff-sdc-check-bad: handoff-sdc-check
 	awk '$$1 == "set_input_delay" && / -max / { $$2 += 50 } { print }' $(HANDOFF)/eq_tile/eq_tile.func.sdc > $(HANDOFF_SDC)/late_inputs.sdc
 	! cmp -s $(HANDOFF)/eq_tile/eq_tile.func.sdc $(HANDOFF_SDC)/late_inputs.sdc
-	for corner in SS FF; do \
+	for corner in SS TT FF; do \
 	  name=$(HANDOFF_SDC)/late_inputs.$$corner; rm -f $$name.rpt; \
 	  LEVEL=eq_tile MODE=func CORNER=$$corner SIGNOFF=$(HANDOFF_RUN)/eq_tile \
 	    SDC_FILE=$(HANDOFF_SDC)/late_inputs.sdc REPORT=$$name.rpt $(STA) flow/handoff/check_sdc.tcl > $$name.log 2>&1 \
 	    || { tail -20 $$name.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF_RUN)/eq_tile/report.json \
-	  $(HANDOFF_SDC)/late_inputs.SS.rpt $(HANDOFF_SDC)/late_inputs.FF.rpt \
-	  $(HANDOFF_SDC)/eq_tile.shift.SS.rpt $(HANDOFF_SDC)/eq_tile.shift.FF.rpt
+	  $(foreach corner,SS TT FF,$(HANDOFF_SDC)/late_inputs.$(corner).rpt $(HANDOFF_SDC)/eq_tile.shift.$(corner).rpt)
+
+# The top's good reports against a copy of its sign-off report without the TT
+# figures, which the check needs
+handoff-sdc-check-tt-bad: handoff-sdc-check
+	rm -f $(HANDOFF_SDC)/no_tt_report.json
+	$(PYTHON) -c "import json, sys; report = json.load(open(sys.argv[1])); figures = report['figures']; \
+	  report['figures'] = {name: value for name, value in figures.items() if '_TT_' not in name}; \
+	  json.dump(report, open(sys.argv[2], 'w')) if len(report['figures']) < len(figures) \
+	  else sys.exit('no TT figure to take out')" $(HANDOFF_RUN)/$(RELEASE_TOP)/report.json $(HANDOFF_SDC)/no_tt_report.json
+	$(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF_SDC)/no_tt_report.json $(call HANDOFF_SDC_REPORTS,eq_top)
 
 # =============================================================================
 # Scan shift simulation of the final netlists
@@ -476,17 +702,17 @@ scan-flush-tile-bad: $(SCAN)/cells.v $(SCAN)/tile_stubs.v $(SCAN)/tile.plusargs
 	$(SIMULATE_SCAN) $(SCAN)/cells.v $(SCAN)/tile_stubs.v $(SCAN)/tile_broken.v tests/scan_flush_tb.sv \
 	  $$(cat $(SCAN)/tile.plusargs) > $(SCAN)/tile_broken.log 2>&1; tail -3 $(SCAN)/tile_broken.log; grep -q "SCAN FLUSH PASS" $(SCAN)/tile_broken.log
 
-$(SCAN)/top_stubs.v: $(SCAN)/cells.v $(TILE_FINAL)/eq_tile.v $(BUILD)/eq_top/final/eq_top.v
+$(SCAN)/top_stubs.v: $(SCAN)/cells.v $(TILE_FINAL)/eq_tile.v $(REL_FINAL)/eq_top.v
 	$(PYTHON) scripts/cell_stubs.py $^ > $@
 
-$(SCAN)/top.plusargs: $(TILE_FINAL)/eq_tile.def $(BUILD)/eq_top/final/eq_top.def
+$(SCAN)/top.plusargs: $(TILE_FINAL)/eq_tile.def $(REL_FINAL)/eq_top.def
 	@mkdir -p $(@D)
 	cd scripts && $(PYTHON) scan_lengths.py --tile-def $(abspath $(TILE_FINAL)/eq_tile.def) \
-	  --top-def $(abspath $(BUILD)/eq_top/final/eq_top.def) $(CELL_LEFS) > $(abspath $@)
+	  --top-def $(abspath $(REL_FINAL)/eq_top.def) $(CELL_LEFS) > $(abspath $@)
 
 scan-flush-top: $(SCAN)/cells.v $(SCAN)/top_stubs.v $(SCAN)/top.plusargs
 	$(SIMULATE_SCAN) +define+TOP_LEVEL $(SCAN)/cells.v $(SCAN)/top_stubs.v $(TILE_FINAL)/eq_tile.v \
-	  $(BUILD)/eq_top/final/eq_top.v tests/scan_flush_tb.sv $$(cat $(SCAN)/top.plusargs) > $(SCAN)/top.log 2>&1; \
+	  $(REL_FINAL)/eq_top.v tests/scan_flush_tb.sv $$(cat $(SCAN)/top.plusargs) > $(SCAN)/top.log 2>&1; \
 	  tail -3 $(SCAN)/top.log; grep -q "SCAN FLUSH PASS" $(SCAN)/top.log
 
 # =============================================================================
@@ -494,7 +720,6 @@ scan-flush-top: $(SCAN)/cells.v $(SCAN)/top_stubs.v $(SCAN)/top.plusargs
 # =============================================================================
 
 TILE_SIGNOFF := $(BUILD)/signoff/eq_tile
-TOP_SIGNOFF  := $(BUILD)/signoff/eq_top
 FLAT         := $(BUILD)/flat
 
 # Flat timing of the top with its eight tiles, every mode at SS and FF
@@ -514,20 +739,24 @@ flat-timing:
 EXTRACT_CORR := $(BUILD)/extraction_correlation
 SPEF_BOUNDS  := 1,1,1
 SLACK_COUNT  := 1000
-CORR_SLACKS   = LEVEL=$$level MODE=$$mode CORNER=$$corner NETLIST=$(abspath $(SIGNOFF_OUT))/$$level/layout/final.v \
+CORR_SLACKS   = LEVEL=$$level MODE=$$mode CORNER=$$corner NETLIST=$(abspath $(SIGNOFF_OUT))/$$(corr_run $$level)/layout/final.v \
                 SDC=$(abspath constraints)/$$level/$$mode.sdc TILE_LIB=$(abspath $(TILE_VIEWS))/eq_tile_$$corner.lib \
                 $(STA) flow/correlation/slacks.tcl
 
+# Sign-off run and routed flow database of each level, the top's the released one
+CORR_SHELL = corr_run() { if [ $$1 = eq_top ]; then echo $(RELEASE_TOP); else echo $$1; fi; }; \
+             corr_db() { if [ $$1 = eq_top ]; then echo $(abspath $(REL_LAYOUT))/$(REL_STAGE); else echo $(abspath $(BUILD))/$$1/layout/10_finish; fi; };
+
 extraction-correlation:
 	@mkdir -p $(EXTRACT_CORR)
-	for level in eq_tile eq_top; do for mode in func shift; do for corner in SS FF; do \
-	  for run in signoff:$(abspath $(SIGNOFF_OUT))/$$level/parasitics/$$corner.spef flow:$(abspath $(BUILD))/$$level/layout/10_finish.spef; do \
+	$(CORR_SHELL) for level in eq_tile eq_top; do for mode in func shift; do for corner in SS FF; do \
+	  for run in signoff:$(abspath $(SIGNOFF_OUT))/$$(corr_run $$level)/parasitics/$$corner.spef flow:$$(corr_db $$level).spef; do \
 	    name=$(EXTRACT_CORR)/$$level.$$mode.$$corner.$${run%%:*}; rm -f $$name.rpt; \
 	    SPEF=$${run#*:} REPORT=$$name.rpt $(CORR_SLACKS) > $$name.log 2>&1 || { tail -20 $$name.log; exit 1; }; \
 	  done; \
 	done; done; done
-	status=0; for level in eq_tile eq_top; do \
-	  $(PYTHON) scripts/compare_spef.py $(SIGNOFF_OUT)/$$level/parasitics/SS.spef $(BUILD)/$$level/layout/10_finish.spef \
+	$(CORR_SHELL) status=0; for level in eq_tile eq_top; do \
+	  $(PYTHON) scripts/compare_spef.py $(SIGNOFF_OUT)/$$(corr_run $$level)/parasitics/SS.spef $$(corr_db $$level).spef \
 	    --bounds $(SPEF_BOUNDS) || status=1; \
 	  for mode in func shift; do for corner in SS FF; do \
 	    name=$(EXTRACT_CORR)/$$level.$$mode.$$corner; \
@@ -540,8 +769,8 @@ extraction-correlation:
 # bounds, and the target then fails. Shift setup at SS is only printed, because
 # its slacks of over 1.7 ns give a 1% bound wider than that extractor's error.
 extraction-correlation-bad: extraction-correlation
-	for level in eq_tile eq_top; do \
-	  LEVEL=$$level ODB=$(abspath $(BUILD))/$$level/layout/10_finish.odb SPEF=$(abspath $(EXTRACT_CORR))/$$level.legacy.spef \
+	$(CORR_SHELL) for level in eq_tile eq_top; do \
+	  LEVEL=$$level ODB=$$(corr_db $$level).odb SPEF=$(abspath $(EXTRACT_CORR))/$$level.legacy.spef \
 	    TILE_VIEWS=$(abspath $(TILE_VIEWS)) $(PNR) -log $(EXTRACT_CORR)/$$level.legacy_extract.log \
 	    flow/correlation/legacy_extract.tcl > /dev/null 2>&1 || { tail -20 $(EXTRACT_CORR)/$$level.legacy_extract.log; exit 1; }; \
 	  for mode in func shift; do for corner in SS FF; do \
@@ -550,9 +779,9 @@ extraction-correlation-bad: extraction-correlation
 	      || { tail -20 $$name.log; exit 1; }; \
 	  done; done; \
 	done
-	for level in eq_tile eq_top; do \
+	$(CORR_SHELL) for level in eq_tile eq_top; do \
 	  log=$(EXTRACT_CORR)/$$level.legacy.spef.cmp; \
-	  $(PYTHON) scripts/compare_spef.py $(SIGNOFF_OUT)/$$level/parasitics/SS.spef $(EXTRACT_CORR)/$$level.legacy.spef \
+	  $(PYTHON) scripts/compare_spef.py $(SIGNOFF_OUT)/$$(corr_run $$level)/parasitics/SS.spef $(EXTRACT_CORR)/$$level.legacy.spef \
 	    --bounds $(SPEF_BOUNDS) > $$log; code=$$?; cat $$log; \
 	  if [ $$code -eq 1 ] && grep -q '^SPEF FAIL' $$log; then echo "$$level legacy SPEF: failed its bounds"; \
 	  else echo "$$level legacy SPEF: did not fail on its bounds (exit $$code)"; exit 0; fi; \
@@ -620,6 +849,18 @@ hold-paths:
 	  $(STA) flow/flat/timing.tcl > $(FLAT)/hold_paths.log 2>&1 || { tail -20 $(FLAT)/hold_paths.log; exit 1; }
 	grep -c "slack (MET)" $(FLAT)/hold_paths.rpt
 
+# Five worst setup paths at SS and hold paths at FF in service through the
+# cells that the ECO added, in flat timing of the ECO'd top
+eco-paths:
+	@mkdir -p $(FLAT)
+	for corner in SS FF; do \
+	  MODE=func CORNER=$$corner TILE_SIGNOFF=$(abspath $(TILE_SIGNOFF)) TOP_SIGNOFF=$(abspath $(SIGNOFF_OUT))/eq_top_eco \
+	    REPORT=$(abspath $(FLAT))/eco_paths.$$corner.summary.rpt NEW_CELLS=$(abspath $(ECO_LAYOUT))/new_cells.txt \
+	    NEW_PATHS=$(abspath $(FLAT))/eco_paths.$$corner.rpt $(STA) flow/flat/timing.tcl > $(FLAT)/eco_paths.$$corner.log 2>&1 \
+	    || { tail -20 $(FLAT)/eco_paths.$$corner.log; exit 1; }; \
+	  grep -c "^Startpoint" $(FLAT)/eco_paths.$$corner.rpt; \
+	done
+
 # Main sign-off figures of an earlier build (OLD_BUILD, such as a release
 # build of release 1.0.1) against this one
 release-figures:
@@ -667,9 +908,9 @@ TECH_LEF    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 drc-markers:
 	@mkdir -p $(DRC_MARKERS)
-	$(PYTHON) scripts/drc_markers.py --drc $(TILE_SIGNOFF)/drc --def $(TILE_SIGNOFF)/layout/final.def \
+	$(GDS_PYTHON) scripts/drc_markers.py --drc $(TILE_SIGNOFF)/drc --def $(TILE_SIGNOFF)/layout/final.def \
 	  --tech-lef $(TECH_LEF) $(CELL_LEFS) > $(DRC_MARKERS)/eq_tile.txt || { tail -1 $(DRC_MARKERS)/eq_tile.txt; exit 1; }
-	$(PYTHON) scripts/drc_markers.py --drc $(TOP_SIGNOFF)/drc --def $(TOP_SIGNOFF)/layout/final.def \
+	$(GDS_PYTHON) scripts/drc_markers.py --drc $(TOP_SIGNOFF)/drc --def $(TOP_SIGNOFF)/layout/final.def \
 	  --tile-def $(TILE_SIGNOFF)/layout/final.def --tech-lef $(TECH_LEF) $(CELL_LEFS) --lef $(TILE_VIEWS)/eq_tile.lef \
 	  > $(DRC_MARKERS)/eq_top.txt || { tail -1 $(DRC_MARKERS)/eq_top.txt; exit 1; }
 	tail -qn 1 $(DRC_MARKERS)/eq_tile.txt $(DRC_MARKERS)/eq_top.txt
@@ -681,7 +922,7 @@ drc-markers-bad:
 	ln -s $(abspath $(TILE_SIGNOFF))/drc/deck.drc $(abspath $(TILE_SIGNOFF))/drc/window* $(DRC_MARKERS)/bad/drc/
 	head -n $$(( $$(wc -l < $(TILE_SIGNOFF)/drc/violations.txt) * 9 / 10 )) $(TILE_SIGNOFF)/drc/violations.txt \
 	  > $(DRC_MARKERS)/bad/drc/violations.txt
-	$(PYTHON) scripts/drc_markers.py --drc $(DRC_MARKERS)/bad/drc --def $(TILE_SIGNOFF)/layout/final.def \
+	$(GDS_PYTHON) scripts/drc_markers.py --drc $(DRC_MARKERS)/bad/drc --def $(TILE_SIGNOFF)/layout/final.def \
 	  --tech-lef $(TECH_LEF) $(CELL_LEFS)
 
 # The tile's drc folder with a report that notes 44 windows, which no grid of
@@ -691,7 +932,46 @@ drc-markers-grid-bad:
 	sed "s/of the die's 45 windows/of the die's 44 windows/" $(TILE_SIGNOFF)/report.json > $(DRC_MARKERS)/grid_bad/report.json
 	! cmp -s $(TILE_SIGNOFF)/report.json $(DRC_MARKERS)/grid_bad/report.json
 	ln -s $(abspath $(TILE_SIGNOFF))/drc/* $(DRC_MARKERS)/grid_bad/drc/
-	$(PYTHON) scripts/drc_markers.py --drc $(DRC_MARKERS)/grid_bad/drc --def $(TILE_SIGNOFF)/layout/final.def \
+	$(GDS_PYTHON) scripts/drc_markers.py --drc $(DRC_MARKERS)/grid_bad/drc --def $(TILE_SIGNOFF)/layout/final.def \
+	  --tech-lef $(TECH_LEF) $(CELL_LEFS)
+
+# The tile's drc folder with window0's markers taken out of its report, and
+# those that no other window found taken out of violations.txt and the count
+drc-markers-empty:
+	rm -rf $(DRC_MARKERS)/empty && mkdir -p $(DRC_MARKERS)/empty/drc
+	ln -s $(abspath $(TILE_SIGNOFF))/drc/deck.drc $(abspath $(TILE_SIGNOFF))/drc/window* $(DRC_MARKERS)/empty/drc/
+	rm $(DRC_MARKERS)/empty/drc/window0.lyrdb
+	sed '/^ *<item>$$/,/^ *<\/item>$$/d' $(TILE_SIGNOFF)/drc/window0.lyrdb > $(DRC_MARKERS)/empty/drc/window0.lyrdb
+	! grep -q '<item>' $(DRC_MARKERS)/empty/drc/window0.lyrdb
+	$(GDS_PYTHON) -c "import json, os, sys; sys.path.insert(0, 'scripts'); import drc_markers as drc; \
+	  source, out = sys.argv[1:]; report = drc.read_report(source); \
+	  others = set().union(*(found for number, (found, _, _) in drc.read_windows(source, report).items() if number)); \
+	  path = os.path.join(source, 'violations.txt'); lines = open(path).readlines(); \
+	  kept = [line for line, marker in zip(lines, drc.read_markers(path)) if marker in others]; \
+	  open(os.path.join(out, 'drc', 'violations.txt'), 'w').writelines(kept); \
+	  whole = json.load(open(os.path.join(source, '..', 'report.json'))); \
+	  whole['checks']['drc']['figures']['drc_stock_markers']['value'] -= len(lines) - len(kept); \
+	  json.dump(whole, open(os.path.join(out, 'report.json'), 'w'), indent=1)" $(TILE_SIGNOFF)/drc $(DRC_MARKERS)/empty
+	$(GDS_PYTHON) scripts/drc_markers.py --drc $(DRC_MARKERS)/empty/drc --def $(TILE_SIGNOFF)/layout/final.def \
+	  --tech-lef $(TECH_LEF) $(CELL_LEFS) > $(DRC_MARKERS)/empty.txt || { tail -1 $(DRC_MARKERS)/empty.txt; exit 1; }
+	grep '^windows without markers.*: window0$$' $(DRC_MARKERS)/empty.txt
+	tail -n 1 $(DRC_MARKERS)/empty.txt
+
+# The tile's drc folder with window0's report missing, cut in half, or not XML
+DRC_WINDOW_CASES := missing cut text
+
+$(foreach case,$(DRC_WINDOW_CASES),drc-markers-$(case)-bad): drc-markers-%-bad:
+	rm -rf $(DRC_MARKERS)/window_$* && mkdir -p $(DRC_MARKERS)/window_$*/drc
+	ln -s $(abspath $(TILE_SIGNOFF))/report.json $(DRC_MARKERS)/window_$*/report.json
+	ln -s $(abspath $(TILE_SIGNOFF))/drc/deck.drc $(abspath $(TILE_SIGNOFF))/drc/violations.txt \
+	  $(abspath $(TILE_SIGNOFF))/drc/window* $(DRC_MARKERS)/window_$*/drc/
+	rm $(DRC_MARKERS)/window_$*/drc/window0.lyrdb
+	case $* in \
+	  cut) head -c $$(( $$(wc -c < $(TILE_SIGNOFF)/drc/window0.lyrdb) / 2 )) $(TILE_SIGNOFF)/drc/window0.lyrdb \
+	         > $(DRC_MARKERS)/window_$*/drc/window0.lyrdb ;; \
+	  text) cp $(TILE_SIGNOFF)/drc/window0.log $(DRC_MARKERS)/window_$*/drc/window0.lyrdb ;; \
+	esac
+	$(GDS_PYTHON) scripts/drc_markers.py --drc $(DRC_MARKERS)/window_$*/drc --def $(TILE_SIGNOFF)/layout/final.def \
 	  --tech-lef $(TECH_LEF) $(CELL_LEFS)
 
 # Placed cells of eight tiles and the top against the planned 114,000
@@ -721,7 +1001,7 @@ tile-maps:
 
 # SLVT share of the final levels
 vt-mix-final:
-	cd scripts && $(PYTHON) vt_mix.py $(abspath $(TILE_FINAL)/eq_tile.def $(BUILD)/eq_top/final/eq_top.def)
+	cd scripts && $(PYTHON) vt_mix.py $(abspath $(TILE_FINAL)/eq_tile.def $(REL_FINAL)/eq_top.def)
 
 # Whole sign-off of both levels and the project's own checks; SIGNOFF_FLAGS
 # passes --release to the sign-off command
@@ -774,8 +1054,14 @@ vt-mix-bad: $(TILE_LAYOUT)/6_legalize.odb
 	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /g' $(TILE_LAYOUT)/6_legalize.def > $(TILE_LAYOUT)/bad_slvt.def
 	cd scripts && $(PYTHON) vt_mix.py $(abspath $(TILE_LAYOUT)/bad_slvt.def)
 
-# Four-state run: no output unknown from the end of reset on
-reset-check:
+# File list of the released top's bench, RTL first
+BENCH_LIST := $(REL_BENCH)
+
+$(BUILD)/eco/bench.f: $(ECO_SRC)/applied designs/eq_top_eco.json
+	printf '%s\n' $$($(PYTHON) scripts/design_files.py designs/eq_top_eco.json bench) > $@
+
+# Four-state run of the released top: no output unknown from the end of reset on
+reset-check: $(REL_BENCH)
 	@mkdir -p $(BUILD)/reset_check
 	$(SIMULATE_BENCH) +test=reset_check +period_ns=0.9645 > $(BUILD)/reset_check/run.log 2>&1 \
 	  || { tail -20 $(BUILD)/reset_check/run.log; exit 1; }
@@ -818,9 +1104,9 @@ tile-bench-bad:
 ACTIVITY := $(BUILD)/activity
 
 $(BUILD)/stamps/activity: FORCE
-	@$(STAMP) $@ $(TOP_RTL) tb/eq_tb.sv model/eq_model.sv tb/cells/icg_model.sv tb/eq_tb.f
+	@$(STAMP) $@ $(TOP_RTL) tb/eq_tb.sv model/eq_model.sv tb/cells/icg_model.sv tb/eq_tb.f $(if $(filter eq_top_eco,$(RELEASE_TOP)),$(ECO_PATCHES))
 
-$(ACTIVITY)/workload.vcd: $(BUILD)/stamps/activity
+$(ACTIVITY)/workload.vcd: $(BUILD)/stamps/activity $(REL_BENCH)
 	@mkdir -p $(@D)
 	$(SIMULATE_DUMP) $@ +test=workload +period_ns=0.9645 > $(ACTIVITY)/workload.log 2>&1 \
 	  || { tail -20 $(ACTIVITY)/workload.log; exit 1; }
@@ -840,13 +1126,14 @@ toggle-rate-bad: $(ACTIVITY)/workload.vcd
 GATE_ACTIVITY := $(BUILD)/gate_activity
 GATE_NETLISTS := $(TILE_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v
 
-gate-toggle-rate: $(SCAN)/cells.v
+gate-toggle-rate: $(SCAN)/cells.v $(REL_BENCH)
 	@mkdir -p $(GATE_ACTIVITY)
 	rm -f $(GATE_ACTIVITY)/counts.txt
 	cd scripts && $(PYTHON) gate_toggle.py probe --top $(abspath $(TOP_SIGNOFF))/layout/final.v \
 	  --tile $(abspath $(TILE_SIGNOFF))/layout/final.v --out $(abspath $(GATE_ACTIVITY))/probe.sv --counts $(GATE_ACTIVITY)/counts.txt
 	$(PYTHON) scripts/cell_stubs.py $(SCAN)/cells.v $(GATE_NETLISTS) > $(GATE_ACTIVITY)/stubs.v
-	$(SIMULATE_GATE_BENCH) $(SCAN)/cells.v $(GATE_ACTIVITY)/stubs.v $(GATE_NETLISTS) rtl/eq_pkg.sv model/eq_model.sv tb/eq_tb.sv \
+	$(SIMULATE_GATE_BENCH) $(SCAN)/cells.v $(GATE_ACTIVITY)/stubs.v $(GATE_NETLISTS) \
+	  $(addprefix $(REL_SOURCE)/,rtl/eq_pkg.sv model/eq_model.sv tb/eq_tb.sv) \
 	  $(GATE_ACTIVITY)/probe.sv +test=workload +period_ns=0.9645 > $(GATE_ACTIVITY)/workload.log 2>&1 \
 	  || { tail -20 $(GATE_ACTIVITY)/workload.log; exit 1; }
 	test "$$(tail -1 $(GATE_ACTIVITY)/workload.log)" = "BENCH PASS"

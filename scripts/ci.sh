@@ -41,6 +41,15 @@ step_fails() {
 step tile-bench signoff run signoff/eq_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile_bench -j 8
 step top-bench signoff run signoff/eq_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_bench -j 8
 
+# The ECO's patched sources, its bench, coverage and mutants, and the monitor's
+# unit testbench with its failing cases
+step eco-src make eco-src
+step top-eco-bench signoff run signoff/eq_top_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_eco_bench -j 8
+step monitor-bench make monitor-bench
+step_fails monitor-bench-bad make monitor-bench-bad
+step_fails eco-bench-e1-bad make eco-bench-e1-bad
+step_fails eco-bench-e3-bad make eco-bench-e3-bad
+
 # Tile flow through placement, with its own checks
 step synth make synth
 step tile-place make tile-place
@@ -55,8 +64,9 @@ step_fails tile-vt-mix-bad make vt-mix-bad
 step tile-equiv make tile-equiv
 step_fails tile-equiv-bad make tile-equiv-bad
 
-# Four-state reset run, and the same on RTL without the history reset
+# Four-state reset run of both tops, and the same on RTL without the history reset
 step reset-check make reset-check
+step reset-check-frozen make reset-check RELEASE_TOP=eq_top
 step_fails reset-check-bad make reset-check-bad
 
 # Tile testbench on the tile's own ports, and the same on a tile without the valid reset
@@ -67,6 +77,8 @@ step_fails tile-testbench-bad make tile-bench-bad
 step tile-early signoff run signoff/eq_tile.toml --early build/eq_tile/layout/6_legalize.def --out build/signoff/ci_tile_early -j 8
 step tile-views make tile-views
 step top-early signoff run signoff/eq_top.toml --early build/eq_top/synth/eq_top.v --out build/signoff/ci_top_early -j 8
+step eco-synth make eco-synth
+step top-eco-early signoff run signoff/eq_top_eco.toml --early build/eco/synth/eq_top.v --out build/signoff/ci_top_eco_early -j 8
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -37,15 +37,29 @@ step_fails() {
   fi
 }
 
-# Layout of both levels, the tile's views between them
+# Layout of both levels, the tile's views between them, then the ECO on the
+# frozen top's routed database: its start record, the proof of its netlist
+# and its stages
 step layout make tile-final tile-views top-final
+step eco-start make eco-start
+step_fails eco-start-bad make eco-start-bad
+step eco-layout make eco-final
+step_fails eco-equiv-bad make eco-equiv-bad
 
 # The sign-off command, the tile first; SIGNOFF_FLAGS=--release applies the
 # release bars
 step eq_tile signoff run signoff/eq_tile.toml ${SIGNOFF_FLAGS:-} --out build/signoff/eq_tile -j 8
 step eq_top signoff run signoff/eq_top.toml ${SIGNOFF_FLAGS:-} --out build/signoff/eq_top -j 6
+step eq_top_eco signoff run signoff/eq_top_eco.toml ${SIGNOFF_FLAGS:-} --out build/signoff/eq_top_eco -j 6
 
-# The project's own checks of what the command does not measure
+# The monitor's unit testbench
+step monitor-bench make monitor-bench
+step_fails monitor-bench-bad make monitor-bench-bad
+step_fails eco-bench-e1-bad make eco-bench-e1-bad
+step_fails eco-bench-e3-bad make eco-bench-e3-bad
+
+# The project's own checks of what the command does not measure, on the
+# released top, the ECO'd one
 step floorplan make floorplan-check
 step vt-mix make vt-mix-final
 step toggle-rate make toggle-rate
@@ -59,6 +73,7 @@ step_fails scan-flush-tile-bad make scan-flush-tile-bad
 step_fails toggle-rate-bad make toggle-rate-bad
 step_fails gate-toggle-rate-bad make gate-toggle-rate-bad
 step flat-timing make flat-timing
+step eco-paths make eco-paths
 step_fails flat-timing-bad make flat-timing-bad
 step ir-total make ir-total
 step_fails ir-total-bad make ir-total-bad
@@ -71,6 +86,7 @@ step_fails ir-maps-bad make ir-maps-bad
 # Hand-off package, and its constraints timed alone against the sign-off
 step handoff-sdc-check make handoff-sdc-check
 step_fails handoff-sdc-check-bad make handoff-sdc-check-bad
+step_fails handoff-sdc-check-tt-bad make handoff-sdc-check-tt-bad
 
 # The top's abstract and timing views as chip integration reads them
 step top-abstract-check make top-abstract-check
@@ -88,13 +104,18 @@ step_fails stage-correlation-bad make stage-correlation-bad
 step wire-rc make wire-rc
 
 step handoff make handoff
+step tile-unchanged make tile-unchanged
 step package-read make package-read
 step_fails package-read-bad make package-read-bad
 
 # Record of the sign-off DRC's unjudged markers
 step drc-markers make drc-markers
+step drc-markers-empty make drc-markers-empty
 step_fails drc-markers-bad make drc-markers-bad
 step_fails drc-markers-grid-bad make drc-markers-grid-bad
+step_fails drc-markers-missing-bad make drc-markers-missing-bad
+step_fails drc-markers-cut-bad make drc-markers-cut-bad
+step_fails drc-markers-text-bad make drc-markers-text-bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

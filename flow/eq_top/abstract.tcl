@@ -16,7 +16,8 @@ foreach lib [corner_libs SS] {
   read_liberty $lib
 }
 read_liberty $tile_views/eq_tile_SS.lib
-read_db $layout_dir/10_finish.odb
+# The routed top of the frozen flow, or another one such as the ECO's
+read_db [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "$layout_dir/10_finish.odb"}]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -16,7 +16,8 @@ foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
 read_liberty $tile_views/eq_tile_$corner.lib
-read_db $layout_dir/10_finish.odb
+# The routed top of the frozen flow, or another one such as the ECO's
+read_db [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "$layout_dir/10_finish.odb"}]
 
 # Timed with the built trees and without the port driver
 set ::clock_tree_built 1

@@ -56,3 +56,21 @@ if {[info exists ::env(HOLD_PATHS)]} {
   report_checks -path_delay min -through $tile_pins -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 >> $::env(HOLD_PATHS)
 }
+
+# Five worst setup and five worst hold paths through the cells that an ECO
+# added, named one a line in NEW_CELLS
+if {[info exists ::env(NEW_CELLS)]} {
+  set file [open $::env(NEW_CELLS)]
+  set cells {}
+  foreach name [split [string trim [read $file]] "\n"] {
+    set cell [sta::find_instance $name]
+    if {$cell eq "NULL" || $cell eq ""} { error "no cell $name in the netlist" }
+    lappend cells $cell
+  }
+  close $file
+  if {[llength $cells] == 0} { error "$::env(NEW_CELLS) names no cell" }
+  report_checks -path_delay max -through $cells -group_path_count 5 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $::env(NEW_PATHS)
+  report_checks -path_delay min -through $cells -group_path_count 5 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $::env(NEW_PATHS)
+}
