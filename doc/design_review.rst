@@ -11,11 +11,13 @@ Reddingite-EQ Design Review
 ==========
 
 The plan was reviewed against the requirements before design work, by reading
-alone, and a second set of cases was raised against the plan later. Each
-finding below names the failing case, its severity, the change made, and the
-test or run that covers it. Bench runs are named by their plusargs
-(``test=NAME``). The state of each cover is given in the status column of
-section 2.
+alone, and a second set of cases was raised against the plan later. The
+findings E1 to E5 were raised against the plan of release 1.2, the functional
+ECO that adds the link-quality monitor to the routed top. Each finding below
+names the failing case, its severity, the change made (or, for a rejected
+finding, the reason for none), and the test or run that covers it. Bench runs
+are named by their plusargs (``test=NAME``). The state of each cover is given
+in the status column of section 2.
 
 The findings and their fixes are listed in this table.
 
@@ -71,6 +73,45 @@ S4    medium   The asynchronous assertion of the  Two plain flops after the     
                reset is sampled by ordinary       asynchronously cleared stages in   ``test=core_reset`` in mid-traffic.
                flops, so one tile can enter reset each domain; the reset branches
                a cycle early.                     only after them.
+E1    high     LOWCONF and WINDOWS survive a core The synchronous core reset is part ``test=monitor`` reads both
+               reset, because registers clocked   of the enable of every such gate.  registers in the first access
+               through a gate that opens only at                                     after a core reset ends, from
+               a window's end or on a write never                                    non-zero counts.
+               see the synchronous reset. After
+               ten windows with Q = 7 and W = 0,
+               a core reset leaves LOWCONF at
+               12,288 and WINDOWS at 10, and the
+               first read after the reset
+               returns them.
+E2    high     The ECO's start could not be       Release 1.1 stays in the tree and  ``make signoff`` from a clean
+               rebuilt as first planned, from     the build makes its database as    clone builds the start and the
+               release 1.1's commit in history    before. Its RTL is locked, the     ECO, and the sign-off passes at
+               with the RTL changed in place,     ECO's changes are patches in       eq_tile, eq_top and eq_top_eco.
+               against the requirements for an    ``eco/``, and the ECO has a sign-
+               ECO.                               off configuration of its own
+                                                  (eq_top_eco) with the same limits,
+                                                  a table of its frozen start and
+                                                  its own targets.
+E3    medium   The first block after a write of   The write also drops the block in  ``test=monitor`` changes Q from 0
+               MONITOR was compared against the   the compare stage, and the         to 7 in traffic and checks the
+               old limit, because Q acts in stage specification names the first      first window's count, 48 for each
+               1 and the clear in stage 2 at the  block of the new window.           block.
+               same edge. With Q changed from 0
+               to 7 and W = 0 the first LOWCONF
+               read 12,246 instead of 12,288.
+E4    medium   Stitching the 112 new flops into   The new flops are spread by        The rewritten chain table and the
+               the nearest scan chain makes it    location over the top's core_clk   scan flush of the ECO'd top's
+               about 356 long, against the rule.  chains, none above 274 (room about routed netlist.
+               The top's seven core_clk chains    210).
+               hold 243 or 244 flops and the
+               longest tile chain 274.
+E5    rejected The output register was placed at  No change to the design. The       ``test=monitor`` against the
+               cycle 5, from the plan's pipeline  specification puts the decision    model, which uses the
+               table, which put the decision      register at the tile's pin edge    specification's cycle count.
+               register inside the tile, so the   (cycle 3) and the output register
+               monitor's stages would be cycles 6 at cycle 4, so the monitor's
+               and 7.                             stages are cycles 5 and 6. The
+                                                  plan's table was corrected.
 ===== ======== ================================== ================================== ===================================
 
 2 Status
@@ -103,4 +144,16 @@ S2    acquisition from reset: bit errors at the reset taps, none after       ben
 S3    no repeated acknowledge in 41 reset phases; reg_ack held until         bench, test=core_reset
       reg_req falls
 S4    reset branches only after two plain flops; crossings check passes      runs/signoff_top.rst
+E1    fixed in the RTL patch; covered by test=monitor, which is run in the   bench, test=monitor
+      ECO's bench; no result recorded yet
+E2    release 1.1 stays in the tree with its RTL locked and the ECO's        make signoff, clean clone
+      changes in patches; the clean-clone run with SIGNOFF PASS at eq_tile,
+      eq_top and eq_top_eco has not been made yet
+E3    fixed in the RTL patch; covered by test=monitor, which is run in the   bench, test=monitor
+      ECO's bench; no result recorded yet
+E4    the new flops go by location onto the top's core_clk chains, none      scan flush, ECO'd top
+      above 274; the chain table and the scan flush of the ECO'd top's
+      routed netlist have not been run yet
+E5    rejected; the specification's cycle count stands (section 3) and the   bench, test=monitor
+      plan's table was corrected; covered by test=monitor against the model
 ===== ====================================================================== =========================

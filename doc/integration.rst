@@ -16,6 +16,11 @@ handoff`` builds the package from the committed files into
 ``build/handoff/eq_tile/`` and ``build/handoff/eq_top/``, once the whole
 sign-off run of each level has passed. None of these files is committed.
 
+Release 1.2's package holds the ECO'd top (sign-off level ``eq_top_eco``),
+which adds the link-quality monitor to the routed top of release 1.1, and the
+unchanged tile. Its ports, pins and abstract are those of release 1.1.
+Section 8 lists what changes.
+
 Each level's folder holds the files in this table (``L`` is the level's
 name). The last column gives what each file was checked against, and by which
 command.
@@ -75,8 +80,9 @@ The reasons for the timing exceptions are comments in the committed
 constraints (``constraints/L/MODE.sdc``). The plain SDC holds the same
 constraints without comments, because the timing tool writes it.
 
-The figures of this section come from the release run recorded in
-``runs/release.rst``.
+The figures of this section come from release 1.1's release run, recorded
+in ``runs/release.rst``. The ECO'd top's figures come from its own sign-off
+run.
 
 1.1 Abstract
 ------------
@@ -259,10 +265,11 @@ block taken is the one at the 41st rising edge after core_rst_n rises, so the
 ADC interface may start at once and lose the first 40 blocks, or wait. The
 reg_clk side of the bridge is cleared at the 4th rising reg_clk edge after
 reg_rst_n falls, and takes a request again from the 13th edge after it rises.
-While core_rst_n is asserted no register request is acknowledged. The
-specification (section 5.3) gives the outcome of a reset of either domain
-alone, and the interface document (section 1.3) what a tile's outputs do
-around its reset.
+While core_rst_n is asserted no register request is acknowledged. The core
+reset clears the link-quality monitor, and the reg_clk reset alone leaves it
+running. The specification (section 5.3) gives the outcome of a reset of
+either domain alone, and the interface document (section 1.3) what a tile's
+outputs do around its reset.
 
 5 Droop monitor
 ===============
@@ -292,10 +299,12 @@ In scan test, test_mode is held at 1, which bypasses both reset
 synchronizers, and scan_en selects shift. The 32 tile chains and seven of the
 top's chains shift on core_clk. Chain 39 holds the reg_clk flip-flops of the
 register bridge and shifts on reg_clk. ``scan_chains.txt`` gives each chain's
-length, polarity and flop order: the tile chains hold 273 or 274 flops, the
-top's own 243 or 244 and chain 39 holds 71. Each scan flip-flop stores its
-input inverted, so a chain inverts a shifted pattern once for each flop and
-each inverter on it.
+length, polarity and flop order. In release 1.1 the tile chains hold 273 or
+274 flops, the top's own 243 or 244 and chain 39 holds 71. Release 1.2
+spreads its 119 new flip-flops by location over the top's seven core_clk
+chains, none of which may exceed 274, and leaves the tile chains and chain 39
+as they are. Each scan flip-flop stores its input inverted, so a chain
+inverts a shifted pattern once for each flop and each inverter on it.
 
 7 Port timing
 =============
@@ -308,3 +317,37 @@ at 200 MHz, for a bus clocked by reg_clk next to the south edge, with the
 four-phase handshake of the interface document (section 3). Every port is
 timed with a BUFx2 driver and a 5 fF load, and in scan shift every port has
 3.0 ns each way at 100 MHz.
+
+8 Release 1.2
+=============
+
+Release 1.2 adds the link-quality monitor to the top as a functional ECO on
+the routed database of release 1.1. Three registers take addresses that are
+unmapped in release 1.1 (MONITOR at 0x05, LOWCONF at 0x06 and WINDOWS at
+0x07), and the ID's revision field becomes 2, so the ID reads 0x4551_0209
+where release 1.1 reads 0x4551_0109. The registers and their outcomes are
+given in the interface document (Reddingite-EQ Interface, sections 2 and 4).
+Release 1.1 reads zero at 0x05 to 0x07 and ignores writes there.
+
+Chip integration sees no change of ports, pins or abstract. The tile is
+unchanged. It is built from release 1.1's sources as before, and its GDS,
+netlist, abstract and views must equal release 1.1's by SHA-256, which the
+MANIFEST of each package lists. The files of the top's package compare with
+release 1.1's as given in this table.
+
+=============================== ============================================
+File                            Release 1.2 against release 1.1
+=============================== ============================================
+``eq_top.lef``                  same outline, pins and obstructions
+``eq_top.gds``, ``eq_top.v``    the ECO'd top, with the monitor
+SPEF of SS, TT and FF           extracted again from the ECO'd top
+``eq_top_SS.lib``, TT, FF       written again from the ECO'd top
+``eq_top.func.sdc``, shift      written again from the ECO'd top
+``scan_chains.txt``             the top's core_clk chains are longer
+``eq_tile/``                    release 1.1's files, equal by SHA-256
+``MANIFEST``, ``results/``      from the ECO'd top's sign-off run
+=============================== ============================================
+
+The figures in sections 1 to 3 are those of release 1.1. Those that
+concern the tile hold for release 1.2 unchanged, and those of the top are
+taken again from the ECO'd top's sign-off run.

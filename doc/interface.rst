@@ -124,13 +124,22 @@ as zero. The registers are listed in this table.
 ======== ========== ===== ============ ==========================================
 Address  Name       Type  Reset        Fields
 ======== ========== ===== ============ ==========================================
-0x00     ID         RO    0x4551_0109  [7:0] TAPS, [15:8] revision 1, [31:16] 0x4551
+0x00     ID         RO    0x4551_0209  [7:0] TAPS, [15:8] revision 2, [31:16] 0x4551
 0x01     CONTROL    RW    0x0000_0060  [0] freeze, [7:4] step, [11:8] leak_shift
 0x02     THRESHOLD  RW    0x0000_0200  [15:0] slicer threshold T
 0x03     LEVEL      RW    0x0000_0400  [15:0] outer target level L
 0x04     SOFT       RW    0x0000_0006  [3:0] soft-value shift S
+0x05     MONITOR    RW    0x0000_0800  [2:0] limit Q, [11:8] window code W
+0x06     LOWCONF    RO    0x0000_0000  [28:0] symbols with a soft value of at
+                                       most Q in the last completed window
+0x07     WINDOWS    RO    0x0000_0000  [15:0] windows completed since the core
+                                       reset or the last write of MONITOR
 0x10+k   TAP k      RW    see below    [19:0] accumulator of tap k
 ======== ========== ===== ============ ==========================================
+
+The map is that of release 1.2. Release 1.1 has no link-quality monitor:
+addresses 0x05 to 0x07 are unmapped there and read zero, and its ID reads
+0x4551_0109 (revision 1). The revision field tells the two releases apart.
 
 A read of TAP k returns the accumulator ``a(k)``, sign-extended to 32 bits.
 Its tap value is bits [19:12]. A write presets the accumulator with bits
@@ -142,6 +151,20 @@ freeze stops every accumulator update, leak included. ``step`` scales the block
 gradient as ``(G * 64) >>> step``. ``leak_shift`` of zero turns the leak off.
 The meaning of each setting is given in the specification (Reddingite-EQ
 Equalizer Specification, section 2).
+
+MONITOR sets the link-quality monitor. A window holds 2^(W + 8) blocks with
+the valid high, from 256 blocks at W = 0 to 8,388,608 at W = 15. The reset
+value (Q = 0, W = 8) gives windows of 65,536 blocks, 63.2 us at full rate. A
+symbol is counted when its soft value, as ``dec_soft`` carries it, is at most
+Q, so Q = 7 counts all 48 symbols of every block. Every write of MONITOR
+restarts the monitor, also when it writes the value already held.
+
+LOWCONF holds the count of the last completed window. The largest count,
+48 x 2^23, fits its 29 bits. WINDOWS counts completed windows and wraps from
+0xFFFF to zero. Both read zero until the first window after the core reset or
+a write of MONITOR completes, and writes to them are ignored. The monitor's
+function and timing are given in the specification (Reddingite-EQ Equalizer
+Specification, section 2.7).
 
 3 Register handshake
 ====================
@@ -194,4 +217,72 @@ LEVEL or SOFT during traffic       the access edge; see the specification,
                                    section 3, for the block it first applies to.
 Block at the first edge after      Ignored until the 41st rising core_clk edge
 core_rst_n rises                   after core_rst_n rises.
+Write of MONITOR in mid-window,    MONITOR holds the new value from E. The
+access edge E                      running window is discarded, and LOWCONF and
+                                   WINDOWS read zero from E+1 until the first
+                                   window after the write completes. The block
+                                   that the output register takes at E is
+                                   dropped, because it was compared against the
+                                   old Q. The new window opens with the first
+                                   valid block that the output register takes
+                                   at E+1 or later (on adc_data at E-4 or
+                                   later).
+Write of MONITOR at the edge at    The write wins and the ending window is
+which a window ends                discarded. A window that ends at E is
+                                   cleared at E+1, and one whose end falls at
+                                   E+1 is never counted, so no read returns it.
+                                   LOWCONF and WINDOWS read zero until the first
+                                   window after the write completes, and that
+                                   window opens as for a write in mid-window.
+Read of LOWCONF at the edge at     Returns the count of the window before (zero
+which a window ends                if none has completed since the core reset
+                                   or the last write of MONITOR). A read at the
+                                   next edge or later returns the ending
+                                   window's count.
+Read of WINDOWS at the edge at     Returns the number held before the
+which a window ends                increment. A read at the next edge or later
+                                   returns it incremented.
+Write of SOFT, THRESHOLD or LEVEL  The window is not restarted. Each block is
+in mid-window                      counted with the soft value that it carries
+                                   on dec_soft, so one window can hold blocks
+                                   sliced with both settings.
+Write to LOWCONF or WINDOWS        Ignored. The window runs on.
+Core reset alone in mid-window     At the 8th rising core_clk edge after
+                                   core_rst_n falls, MONITOR returns to
+                                   0x0000_0800, the running window and the
+                                   blocks in the monitor's two stages are
+                                   discarded, and LOWCONF and WINDOWS clear to
+                                   zero. The first window after the reset opens
+                                   with the first block taken (on adc_data at
+                                   the 41st rising edge after core_rst_n rises)
+                                   and holds 65,536 valid blocks unless MONITOR
+                                   is written.
+reg_clk reset alone in mid-window  The monitor runs on. MONITOR, LOWCONF,
+                                   WINDOWS and the running window keep their
+                                   values, and a window that ends during the
+                                   reset is counted. A write of MONITOR taken
+                                   before the reset may still be made in the
+                                   core domain, with the effect of a write in
+                                   mid-window but no acknowledge.
+First access after a core reset    ID reads 0x4551_0209 and MONITOR
+ends                               0x0000_0800. LOWCONF and WINDOWS read zero,
+                                   whatever they held before the reset, until
+                                   the first window after the reset completes.
+                                   A write of MONITOR restarts that window as a
+                                   write in mid-window does.
+First access after a reg_clk reset The monitor's registers read as they would
+ends                               without the reset. LOWCONF returns the count
+                                   of the last completed window, and WINDOWS
+                                   the windows completed since the last core
+                                   reset or write of MONITOR, those that ended
+                                   during the reset included. A write of
+                                   MONITOR made late by the reset counts as
+                                   that write.
 ================================== =============================================
+
+In the rows on the monitor, E is the access edge of the request (section 3),
+and edges are counted as rising core_clk edges. A window ends at the edge at
+which its last block is counted, two edges after the output register takes
+that block. These figures hold in zero-delay simulation. In silicon the
+access edge can move by one core cycle, so a host cannot choose on which side
+of a window's end its access falls.

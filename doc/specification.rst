@@ -27,7 +27,12 @@ is held in flip-flops. The design has no macros of the kit.
 The design is built as eight identical hardened tiles (``eq_tile``) and a top
 (``eq_top``). Each tile equalizes six consecutive samples of the block. The top
 registers the samples, sums the gradients, holds the accumulators and the
-register block, and assembles the output.
+register block, and assembles the output. Beside the output, the top counts
+the symbols of low confidence in a window of blocks (section 2.7).
+
+This document describes release 1.2. Release 1.1 lacks the link-quality
+monitor and its three registers, and its ID reads revision 1. Release 1.2 is a
+functional ECO of the routed top of release 1.1, and the tile is unchanged.
 
 ``TAPS`` is a constant of ``eq_pkg``. The accepted range is 5 to 9, and it is
 9 (section 1.1). This document uses ``TAPS`` for it and gives the figures for
@@ -57,8 +62,10 @@ Eight tiles and the top              212,000         114,000
 ==================================== =============== ===============
 
 The placed total of eight tiles and the top must lie within 10% of the
-corrected plan either way. The cell ceiling of each level's sign-off limits is
-about twice its corrected size (25,000 for the tile, 24,000 for the top).
+corrected plan either way. The cell ceiling of each level's sign-off limits
+is about twice its corrected size (25,000 for the tile, 24,000 for the top).
+The plan is that of release 1.1. The monitor of release 1.2 adds 119
+flip-flops and their logic to the top's own logic.
 
 2 Function
 ==========
@@ -167,6 +174,36 @@ keep them at zero.
 soft value. ``dec_valid`` marks a block. Data outputs are zero while their
 valid is low, at the top's ports and at the tile's output ports.
 
+2.7 Link-quality monitor
+------------------------
+
+The monitor counts the symbols whose soft value is at most the limit ``Q``
+(0 to 7) over a window of 2^(W + 8) blocks, where ``W`` (0 to 15) is the
+window code. Both are fields of the MONITOR register (Reddingite-EQ Interface,
+section 2). The monitor takes ``dec_valid`` and ``dec_soft`` as the output
+register drives them, so it counts the same blocks as the output, with the
+same soft-value shift. Blocks with the valid low are not counted and do not
+advance the window. ``Q`` = 7 counts all 48 symbols of a block.
+
+At the edge at which the last block of a window is counted, LOWCONF takes the
+window's count and WINDOWS increments. The next window starts with the next
+valid block. WINDOWS counts from the core reset or the last write of MONITOR
+and wraps at 16 bits. A read returns the values held before its access edge,
+so a read at the edge at which a window ends returns the window before.
+
+A write of MONITOR restarts the monitor. It clears the running count, the
+block count, LOWCONF and WINDOWS, and it drops the block in the compare stage,
+so every block counted after the write is compared against the new ``Q``. A
+write at the edge at which a window ends wins, and that window is discarded.
+With the access edge ``E`` (section 4), the first block of the new window is
+the first valid block that the output register takes at edge ``E+1`` or
+later.
+
+The core reset clears the whole monitor, MONITOR, LOWCONF and WINDOWS
+included. The reg_clk reset alone leaves it running. The outcome of each case
+in which requests and window ends meet is given in the interface document
+(Reddingite-EQ Interface, section 4).
+
 3 Pipeline and latency
 ======================
 
@@ -187,6 +224,10 @@ Cycle Register   Location          Work ahead of the register
 2     Y compare  tile              carry-propagate add and five compares
 3     D decision tile, pin edge    level, bit, soft value, error sign
 4     O output   top, east         none (dec_* ports)
+5     P count    top, east         48 compares of the soft value against ``Q``,
+                                   count of those at most ``Q``
+6     K window   top, east         window sum and block count; LOWCONF and
+                                   WINDOWS at a window's end
 4     G gradient tile, pin edge    ``TAPS`` sums of six signed samples
 5     C column   top, each column  north plus south tile
 6     S total    top, centre       sum of four columns
@@ -211,6 +252,18 @@ The fixed latencies follow from the table:
   block held after edge ``n-1``. The settings pass one broadcast register and
   the tile's input register, and the soft shift is delayed once more inside
   the tile so that all three apply to the same block.
+- A block on ``adc_data`` at edge ``e`` is taken into P at edge ``e+6`` and
+  counted into its window at edge ``e+7``. When it is the
+  last block of a window, LOWCONF and WINDOWS change at edge ``e+7``.
+- MONITOR is delayed once into the east, and the write pulse travels with it
+  as the clear. After a write at access edge ``E``, ``Q`` acts in P from edge
+  ``E+1``, and the clear acts in P and K at edge ``E+1``. P then drops the
+  block that it takes at ``E+1``, the last one compared against the old
+  ``Q``, and K discards the block that it would count there. The first block
+  counted under the new ``Q`` is the one that the output register takes at
+  ``E+1`` or later, which was on ``adc_data`` at edge ``E-4`` or later.
+
+Release 1.1 has the stages up to O and G and no stage P or K.
 
 A stage added for timing closure is added for every tile, so that all 48
 outputs of a block use the same taps. Such a change moves the figures above,
@@ -238,6 +291,15 @@ reg_clk cycle.
 
 Only one request is in flight at a time, so a write and a read never meet. A
 preset and an accumulator update can meet, and the preset wins (section 2.5).
+A request can meet the end of a monitor window: a write of MONITOR wins and
+discards the window, and a read returns the window before (section 2.7).
+
+The MONITOR register lies in the register block, which loads it at the
+access edge. It also passes a write pulse (write strobe at address 0x05) to
+the monitor. The read data of the register block and of the monitor are
+combined by an OR, because the monitor drives zero except at LOWCONF and
+WINDOWS. The monitor's read data is combinational and is captured with the
+rest at the access edge.
 
 5 Clocks, resets and modes
 ==========================
@@ -269,6 +331,12 @@ two plain flip-flops makes both edges synchronous before the reset branches.
 These first two stages are the only flip-flops with an asynchronous clear. In
 test_mode the synchronizer is bypassed and the port drives the reset directly.
 
+Registers behind a clock gate see the synchronous core reset only when the
+gate opens, so the core reset is part of the enable of every such gate. This
+holds for CONTROL, THRESHOLD and LEVEL, for MONITOR (enable: write of MONITOR
+or core reset) and for LOWCONF and WINDOWS (enable: window end, the clear of
+a MONITOR write, or core reset).
+
 The core reset is held for ``CORE_RESET_HOLD`` = 32 core cycles after the
 synchronizer releases it, and is then distributed through a registered pipeline
 of ``RESET_DEPTH`` = 4 stages to the tiles and to the top's own logic, so that
@@ -296,19 +364,20 @@ changing between two edges of its clock.
 A reset of one domain leaves the other running.
 
 - Core reset: the history, all valids, the accumulators (to the reset taps),
-  the register block and the core side of the bridge return to their reset
-  state. Samples are ignored and no request is acknowledged until the reset
-  ends. A request in flight is completed with exactly one rise of ``reg_ack``.
-  Its access is made before the reset (its effect is then cleared), after the
-  reset ends, or both, when the reset clears the core acknowledge before the
-  reg_clk side has seen it. A write made twice writes the same data. A request
+  the register block, the monitor and the core side of the bridge return to
+  their reset state. Samples are ignored and no request is acknowledged until
+  the reset ends. A request in flight is completed with exactly one rise of
+  ``reg_ack``. Its access is made before the reset (its effect is then
+  cleared), after the reset ends, or both, when the reset clears the core
+  acknowledge before the reg_clk side has seen it. A write made twice writes the same data. A request
   that was acknowledged before the reset is not repeated. The request
   synchronizer is not reset, so a pending request is made at the first edge
   after the reset ends.
 - reg_clk reset: the bridge's reg_clk side returns to idle with ``reg_ack`` and
   ``reg_rdata`` low. A request taken before the reset may still be made in the
   core domain. The bridge takes no new request until the core side has finished
-  it, so a late acknowledge never completes a later request.
+  it, so a late acknowledge never completes a later request. The monitor
+  runs on.
 
 6 Floorplan
 ===========
@@ -354,8 +423,8 @@ between tile columns are at most 12 um wide. The column pitch is the tile
 width plus 12 um, snapped down to the placement grid of 0.432 um (94.608 um),
 which leaves channels of 11.988 um. The die is 378.864 x 125.280 um: four
 columns, a 6 um edge margin on each side and, in height, two tiles and a
-30.24 um spine. The sample input lies at the west
-end of the spine, the output assembly at the east end, and the gradient sum,
+30.24 um spine. The sample input lies at the west end of the spine, the
+output assembly and the monitor at the east end, and the gradient sum,
 accumulators and register block at the centre. The register and test ports
 enter at the south edge in the centre channel. Top signals use M1 to M7.
 
@@ -426,6 +495,10 @@ top ports. Chain ``j`` of tile ``t`` is ``scan_in[4t+j]`` to
 gates take scan_en on their test-enable pin. No chain ends on a synchronizer's
 first stage.
 
+The 119 flip-flops of release 1.2 (112 in the monitor and 7 of MONITOR in the
+register block) are spread by location over the top's seven core_clk chains,
+none of which may then exceed the longest tile chain (274).
+
 10 Verification
 ===============
 
@@ -452,3 +525,10 @@ The RTL is frozen at commit ``3473e61``, the last commit that changed
 ``rtl/``. Both levels have since been taken through layout and the whole
 sign-off on it. A later change of the RTL needs a reason from a report, a
 review or a failing test, stated in its commit message and in ``runs/``.
+
+Release 1.1's RTL, testbench, model and scripts stay in the tree unchanged,
+and its RTL is locked. The build makes release 1.1's routed database from
+them as before, and that database is the start of the functional ECO. Every
+RTL and test change of release 1.2 is a unified patch in ``eco/``, which the
+build applies to a copy. The ECO'd top has a sign-off configuration of its
+own (level ``eq_top_eco``), with the limits of ``eq_top``.
