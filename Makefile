@@ -543,7 +543,8 @@ handoff: $(REL_FINAL)/eq_top.gds top-views tile-final tile-views handoff-sdc ir-
 	for spec in eq_tile:eq_tile:$(TILE_FINAL):$(TILE_VIEWS) eq_top:$(RELEASE_TOP):$(REL_FINAL):$(TOP_VIEWS); do \
 	  level=$$(echo $$spec | cut -d: -f1); run=$(HANDOFF_RUN)/$$(echo $$spec | cut -d: -f2); \
 	  final=$$(echo $$spec | cut -d: -f3); views=$$(echo $$spec | cut -d: -f4); dir=$(HANDOFF)/$$level; mkdir -p $$dir/results; \
-	  grep -q '"verdict": "PASS"' $$run/report.json || { echo "$$run: no whole sign-off pass"; exit 1; }; \
+	  $(PYTHON) scripts/signoff_verdict.py $$run/report.json signoff/pending > $$dir/results/verdict.txt \
+	    || { cat $$dir/results/verdict.txt; echo "$$run: no whole sign-off pass"; exit 1; }; \
 	  cp $$final/$$level.gds $$views/$$level.lef $$dir/; \
 	  for corner in SS TT FF; do \
 	    cp $$views/$${level}_$$corner.lib $$dir/; \
@@ -575,6 +576,15 @@ handoff: $(REL_FINAL)/eq_top.gds top-views tile-final tile-views handoff-sdc ir-
 tile-unchanged: handoff
 	$(PYTHON) scripts/release_match.py --manifest eco/release_1.1/eq_tile.MANIFEST \
 	  $(foreach file,eq_tile.gds eq_tile.lef eq_tile.v $(foreach corner,SS TT FF,eq_tile_$(corner).lib),$(file)=$(HANDOFF)/eq_tile/$(file))
+
+# The released top's report with a failed goal that the pending list lacks;
+# it must fail
+handoff-verdict-bad:
+	$(PYTHON) -c "import json, sys; report = json.load(open(sys.argv[1])); report['verdict'] = 'FAIL'; \
+	  report['checks']['goals']['status'] = 'fail'; \
+	  report['checks']['goals']['items'].append({'name': 'unlisted_goal', 'status': 'fail', 'text': 'planted'}); \
+	  json.dump(report, open(sys.argv[2], 'w'))" $(HANDOFF_RUN)/$(RELEASE_TOP)/report.json $(BUILD)/bad_verdict_report.json
+	$(PYTHON) scripts/signoff_verdict.py $(BUILD)/bad_verdict_report.json signoff/pending
 
 # The top's package read alone in a scratch folder, as chip integration reads it
 PACKAGE_READ     := $(BUILD)/package_read

@@ -31,7 +31,7 @@ def signoff_figures(path):
             if not isinstance(value, (int, float)):
                 raise ValueError(f"{path}: {name} is not a number")
             found[match.group(2), match.group(3), match.group(1)] = value * 1000.0
-    return report.get("name", "?"), found
+    return report.get("top", report.get("name", "?")), found
 
 
 def timing_report(path):

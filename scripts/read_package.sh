@@ -726,13 +726,23 @@ try:
 except (ValueError, OSError, IndexError) as problem:
     finding(False, f"MANIFEST: unreadable ({problem})")
 
-# Sign-off verdict of the run that made the package
+# Sign-off verdict of the run that made the package. A run that failed only on
+# items of the project's pending list made a package too, and its verdict
+# file says so; the package is then read, and marked as not signed off.
 try:
     report = json.loads(Path("package/results/signoff_report.json").read_text())
-    finding(report.get("verdict") == "PASS" and report.get("top") == "eq_top",
-            f"results/signoff_report.json: verdict {report.get('verdict')} for {report.get('top')}")
+    verdict_lines = Path("package/results/verdict.txt").read_text().splitlines()
+    summary = verdict_lines[-1] if verdict_lines else ""
+    if report.get("verdict") == "PASS":
+        finding(report.get("top") == "eq_top" and summary.startswith("VERDICT PASS"),
+                f"results/signoff_report.json: verdict PASS for {report.get('top')}; {summary}")
+    else:
+        finding(report.get("top") == "eq_top" and summary.startswith("VERDICT OPEN"),
+                f"results/signoff_report.json: verdict {report.get('verdict')} for {report.get('top')}; {summary}")
+        for line in verdict_lines[:-1]:
+            note(f"not signed off, {line}")
 except (ValueError, OSError) as problem:
-    finding(False, f"results/signoff_report.json: unreadable ({problem})")
+    finding(False, f"results/signoff_report.json or results/verdict.txt: unreadable ({problem})")
 
 print(f"PACKAGE {'FAIL' if failed else 'PASS'} {package_name}")
 sys.exit(1 if failed else 0)

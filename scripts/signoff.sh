@@ -104,6 +104,7 @@ step_fails stage-correlation-bad make stage-correlation-bad
 step wire-rc make wire-rc
 
 step handoff make handoff
+step_fails handoff-verdict-bad make handoff-verdict-bad
 step tile-unchanged make tile-unchanged
 step package-read make package-read
 step_fails package-read-bad make package-read-bad
