@@ -144,16 +144,19 @@ S2    acquisition from reset: bit errors at the reset taps, none after       ben
 S3    no repeated acknowledge in 41 reset phases; reg_ack held until         bench, test=core_reset
       reg_req falls
 S4    reset branches only after two plain flops; crossings check passes      runs/signoff_top.rst
-E1    fixed in the RTL patch; covered by test=monitor, which is run in the   bench, test=monitor
-      ECO's bench; no result recorded yet
-E2    release 1.1 stays in the tree with its RTL locked and the ECO's        make signoff, clean clone
-      changes in patches; the clean-clone run with SIGNOFF PASS at eq_tile,
-      eq_top and eq_top_eco has not been made yet
-E3    fixed in the RTL patch; covered by test=monitor, which is run in the   bench, test=monitor
-      ECO's bench; no result recorded yet
-E4    the new flops go by location onto the top's core_clk chains, none      scan flush, ECO'd top
-      above 274; the chain table and the scan flush of the ECO'd top's
-      routed netlist have not been run yet
-E5    rejected; the specification's cycle count stands (section 3) and the   bench, test=monitor
-      plan's table was corrected; covered by test=monitor against the model
+E1    fixed in the RTL patch; test=monitor reads LOWCONF and WINDOWS in the  runs/release.rst, release
+      first access after a core reset from non-zero counts and passes in the 1.2;
+      ECO's bench; with the fault the run fails on that read                 make eco-bench-e1-bad
+E2    release 1.1 stays in the tree with its RTL locked and the ECO's        runs/release.rst, release
+      changes in patches; the clean-clone run built the start and the ECO;   1.2; runs/eco.rst
+      SIGNOFF PASS at eq_tile and eq_top; eq_top_eco failed only its goal on
+      rerouted nets, which is pending
+E3    fixed in the RTL patch; test=monitor changes Q from 0 to 7 in traffic  runs/release.rst, release
+      and reads 48 for each block of the first window; with the fault the    1.2;
+      run fails                                                              make eco-bench-e3-bad
+E4    the new flip-flops go by location onto the top's seven core_clk        runs/eco.rst, section
+      chains, which hold 257 to 261; every chain of the ECO's routed netlist 2.2; make scan-flush-top
+      flushes
+E5    rejected; the specification's cycle count stands (section 3) and the   runs/release.rst, release
+      plan's table was corrected; test=monitor passes against the model      1.2
 ===== ====================================================================== =========================

@@ -80,9 +80,8 @@ The reasons for the timing exceptions are comments in the committed
 constraints (``constraints/L/MODE.sdc``). The plain SDC holds the same
 constraints without comments, because the timing tool writes it.
 
-The figures of this section come from release 1.1's release run, recorded
-in ``runs/release.rst``. The ECO'd top's figures come from its own sign-off
-run.
+The figures of this section are those of the ECO'd top and the tile in
+release 1.2's release run, recorded in ``runs/release.rst``.
 
 1.1 Abstract
 ------------
@@ -118,14 +117,14 @@ delay, whichever is larger. The worst differences are given in this table.
 Figure    SS         TT         FF         Port at the worst
 ========= ========== ========== ========== ==============================
 setup     +0.16 ps   +0.13 ps   +0.09 ps   scan_in[33], scan_en
-hold      -0.50 ps   -1.07 ps   -0.21 ps   test_mode
-late      +0.93 ps   +0.89 ps   +0.64 ps   scan_out
-early     -0.48 ps   -0.39 ps   -0.30 ps   scan_out
-period    +1.62 ps   +0.30 ps   +0.32 ps   core_clk
+hold      -0.51 ps   -1.06 ps   -0.21 ps   test_mode
+late      +0.94 ps   +0.89 ps   +0.65 ps   scan_out
+early     -0.45 ps   -0.39 ps   -0.25 ps   scan_out
+period    +0.02 ps   -0.10 ps   -0.08 ps   core_clk, reg_clk
 pin cap   0.000 fF   0.000 fF   0.000 fF
 ========= ========== ========== ========== ==============================
 
-The fast view's decision outputs lie within 0.17 ps (earliest) and 0.54 ps
+The fast view's decision outputs lie within 0.18 ps (earliest) and 0.62 ps
 (latest) of flat timing at FF, with the tiles' own netlists and parasitics,
 so the fast view holds the fast clock-to-output. Views written from the
 layout tool's own extraction of release 1.0.1, which grounded most couplings
@@ -182,16 +181,21 @@ all views                                         signal pins equal in LEF, Libe
 The worst slacks of the service mode read from the package are given in
 this table, beside the sign-off's. The package is timed with the hand-off
 SDC, so its figures differ from the sign-off's as those of
-``make handoff-sdc-check`` do, by up to 0.8 ps at TT, which that check does
-not cover.
+``make handoff-sdc-check`` do, within 0.1 ps at SS, TT and FF.
 
 ====== ========================= =========================
 Corner Package, setup, hold      Sign-off, setup, hold
 ====== ========================= =========================
-SS     +90.3, +16.6 ps           +90.3, +16.7 ps
-TT     +318.7, +13.5 ps          +319.4, +14.3 ps
-FF     +361.9, +7.8 ps           +361.7, +7.7 ps
+SS     +39.1, +16.4 ps           +39.1, +16.5 ps
+TT     +301.7, +12.7 ps          +301.8, +12.7 ps
+FF     +349.1, +7.0 ps           +349.2, +7.0 ps
 ====== ========================= =========================
+
+The package read also reads ``results/verdict.txt``, which ``make handoff``
+writes from the run's report and the pending list. Release 1.2's top failed
+one goal of the ECO, the count of rerouted nets, which the pending list
+holds, so the package is made and read, and the read prints that it is not
+signed off.
 
 The SPEF has no parasitics for the 34 drivers without a load: the inputs
 reg_wdata[20] to reg_wdata[31], which have no timing arc because the design
@@ -216,18 +220,18 @@ gives the feed points that the drop analysis used. It is generated from the
 grid stage's DEF by ``scripts/bumps.py``.
 
 The static drop at the power-virus power is shared between the levels as
-given in this table, with the figures of the release 1.1 run
+given in this table, with the figures of the release 1.2 run
 (``runs/release.rst``).
 
 =========== ================================ =========== =================
 Level       Path                             Limit       Measured
 =========== ================================ =========== =================
-eq_top      bumps to the tile pins and cells 1.8%        0.560% VDD, 0.300% VSS
+eq_top      bumps to the tile pins and cells 1.8%        0.561% VDD, 0.301% VSS
 eq_tile     tile pins to cells               0.6%        0.162% VDD, 0.152% VSS
-both        at 1.25 times the virus power    3%          0.902%
+both        at 1.25 times the virus power    3%          0.904%
 =========== ================================ =========== =================
 
-The virus draws 58.4 mW at TT in the whole design. A chip grid that feeds
+The virus draws 58.6 mW at TT in the whole design. A chip grid that feeds
 the bumps must keep its own drop within what these figures leave of 3%.
 
 3 Clocks
@@ -241,7 +245,9 @@ at 100 MHz with the same waveform.
 The top drives each tile's core_clk pin from a trunk of its own, timed so that
 the tile's registers see the clock at the top's mean register arrival. The
 tile's internal insertion is in its timing views. The figures of the last run
-are given in this table (from ``results/tile_clock.rpt``).
+are given in this table (from ``results/tile_clock.rpt``, which the package
+takes from the frozen top of release 1.1; the ECO's clock pins and gates hang
+on the register tree, not on the tile trunks).
 
 ======= ====================== ======================= ================
 Corner  Top register arrival   Arrival at tile pins    Tile insertion
@@ -331,14 +337,14 @@ Release 1.1 reads zero at 0x05 to 0x07 and ignores writes there.
 
 Chip integration sees no change of ports, pins or abstract. The tile is
 unchanged. It is built from release 1.1's sources as before, and its GDS,
-netlist, abstract and views must equal release 1.1's by SHA-256, which the
-MANIFEST of each package lists. The files of the top's package compare with
+netlist, abstract and views equal release 1.1's by SHA-256
+(``make tile-unchanged``, against release 1.1's manifest). The files of the top's package compare with
 release 1.1's as given in this table.
 
 =============================== ============================================
 File                            Release 1.2 against release 1.1
 =============================== ============================================
-``eq_top.lef``                  same outline, pins and obstructions
+``eq_top.lef``                  equal to release 1.1's by SHA-256
 ``eq_top.gds``, ``eq_top.v``    the ECO'd top, with the monitor
 SPEF of SS, TT and FF           extracted again from the ECO'd top
 ``eq_top_SS.lib``, TT, FF       written again from the ECO'd top
@@ -348,6 +354,5 @@ SPEF of SS, TT and FF           extracted again from the ECO'd top
 ``MANIFEST``, ``results/``      from the ECO'd top's sign-off run
 =============================== ============================================
 
-The figures in sections 1 to 3 are those of release 1.1. Those that
-concern the tile hold for release 1.2 unchanged, and those of the top are
-taken again from the ECO'd top's sign-off run.
+The figures in sections 1 and 2 are those of release 1.2; the tile's are
+unchanged from release 1.1.

@@ -418,3 +418,19 @@ for the window accounts a window report that repeats another's (``window1 and
 window0 fall on the same cell``), a window report with one marker added 3.3 um
 past its cell, a tile drc folder that does not exist and one whose
 ``violations.txt`` is cut to 20,000 lines. Each made the script fail.
+
+Release 1.2
+===========
+
+In the release 1.2 run (``release.rst``) the record was made for the ECO'd
+top: 161,658 markers in 15 rules from 99 windows, against 160,378 for the
+frozen top, and 21,900 for the unchanged tile. A window report with no
+markers now counts zero when it is whole: a report database of the level
+with one category for each rule that ran, and a window log that ends with
+the deck's last line. Such a window is placed on the grid cell that holds
+more than half of its clip's shapes. ``make drc-markers-empty`` takes
+window0's markers out of the tile's report (and those of them that no other
+window found out of ``violations.txt`` and the count), and the script passes
+with 21,276 markers from 36 windows. ``make drc-markers-missing-bad``,
+``-cut-bad`` and ``-text-bad`` give it window0's report missing, cut in half
+and replaced by text that is not XML, and each failed.

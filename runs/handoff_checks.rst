@@ -172,7 +172,35 @@ maximum input delay 50 ps later failed, as it must, at -47.3 ps (SS) and
 The abstract was not read by a router. The views were probed at one input
 slew and one load, so other table entries were not compared. The package
 script checks ``scan_chains.txt`` and ``results/`` against the manifest only.
-The hand-off SDC check compares SS and FF only. At TT the package reads the
+The hand-off SDC check compared SS and FF only. At TT the package read the
 service mode's worst setup 0.7 ps and its worst hold 0.8 ps under the
 sign-off's, within the check's bound of 1 ps but compared by no check, and
-the cause was not traced.
+the cause was not traced. Release 1.2 adds TT to the check (section 6).
+
+6 Release 1.2
+=============
+
+Release 1.2's package is that of the ECO'd top (``eco.rst``), and the checks
+above ran again on it in the release 1.2 run (``release.rst``). The
+hand-off SDC check now compares SS, TT and FF, with the same bound of 1 ps,
+and fails where the sign-off's report lacks a TT figure
+(``make handoff-sdc-check-tt-bad``). The largest differences, hand-off minus
+sign-off, are given in this table.
+
+======= ============================ ============================ ================
+Level   Setup, SS / TT / FF (ps)     Hold, SS / TT / FF (ps)      Result
+======= ============================ ============================ ================
+eq_tile -0.247 / -0.048 / -0.005     -0.158 / +0.189 / -0.036     HANDOFF SDC PASS
+eq_top  +0.000 / -0.036 / -0.097     -0.093 / +0.000 / +0.000     HANDOFF SDC PASS
+======= ============================ ============================ ================
+
+The TT hold of release 1.1's top, 0.8 ps under the sign-off's, does not
+recur: both read +12.694 ps for the ECO'd top, whose worst hold path at TT
+was not looked at. The ECO'd top's views are within 1.1 ps of the
+routed top at every corner (hold at TT, ``test_mode``), and the package read
+gives the sign-off's slacks to 0.1 ps: setup +39.1, +301.7 and +349.1 ps and
+hold +16.4, +12.7 and +7.0 ps at SS, TT and FF in service. The package read
+now also reads ``results/verdict.txt``: the ECO'd top's run failed only the
+goal on rerouted nets, which the pending list holds, so the read passes and
+prints that the package is not signed off. The abstract check and the DRC
+marker record passed on the ECO'd top.

@@ -4,6 +4,107 @@
 .. ============================================================================
 
 ====================================
+Run: release 1.2, clean checkout
+====================================
+
+``make signoff SIGNOFF_FLAGS=--release`` was run in a fresh clone of commit
+``f3aaa75`` with an empty build folder, beside the specification's lock, on a
+machine of 15 cores and 48 GB. CI (``.ci/run``) ran on another clone of the
+same commit during the run's first 23 minutes, and nothing else ran. It
+rebuilt the frozen design of release 1.1 from its RTL to GDS, made the
+monitor ECO on its routed top (``eco.rst``), ran the sign-off command
+(version 1.6d) with ``--release`` at the tile, the frozen top and the ECO'd
+top, then the project's own checks on the ECO'd top and ``make handoff``. It
+took 107 min 1 s and ended with ``59 passed, 1 failed``. The routed layouts,
+GDS and netlists of the tile and the frozen top are byte for byte those of
+release 1.1, and the ECO'd top's DEF and GDS those of run 30 (``eco.rst``).
+The package's manifest names commit ``f3aaa75`` with no change.
+
+The ECO'd top is not signed off. Its run failed one item, the ECO's own goal
+on rerouted nets (1,657 against 1,200), which ``signoff/pending`` lists and
+the release bars do not allow; every other check of its run passed. The
+steps and their results are given in this table. The steps new since release
+1.1 are marked with an asterisk.
+
+========================== ======= ======== =================================================================
+Step                       Result  Time     Note
+========================== ======= ======== =================================================================
+layout                     pass    175 s    both levels of release 1.1 from RTL to GDS, tile views between
+eco-start*                 pass    1 s      start against release 1.1's manifests, 6 files equal
+eco-layout*                pass    125 s    synthesis of the patched RTL, edits, proof, seven stages, GDS
+eq_tile                    pass    497 s    SIGNOFF PASS eq_tile, 28 passed, record within 2%
+eq_top                     pass    1,510 s  SIGNOFF PASS eq_top, 30 passed, record within 2%
+eq_top_eco*                fail    1,370 s  SIGNOFF FAIL eq_top_eco, 30 passed; goals: nets_rerouted 1,657
+                                            (at most 1,200), open in the pending list
+monitor-bench*             pass    12 s     six runs of the unit testbench, window of 2^23 blocks
+floorplan                  pass    1 s      tile placement and settings
+vt-mix                     pass    7 s      SLVT 25.5% tile, 7.3% ECO'd top
+toggle-rate                pass    52 s     44.0% of datapath flops per cycle, RTL dump of the patched RTL
+gate-toggle-rate           pass    5 s      44.0% on the final netlists; 32.8% in the sign-off's activity
+reset-check                pass    1 s      no output unknown after reset, patched RTL
+tile-testbench             pass    2 s      four runs on the tile's own ports
+scan-flush-tile            pass    2 s      4 chains
+scan-flush-top             pass    10 s     40 chains of the ECO'd top's routed netlist
+flat-timing                pass    13 s     setup +39.1 ps, hold +6.4 ps, func and shift, SS and FF
+eco-paths*                 pass    188 s    five worst setup and hold paths through the new cells
+ir-total                   pass    1 s      0.904% at 1.25 times the virus power
+cell-total                 pass    0 s      115,128 against 114,000 within 10%
+tile-maps                  pass    2 s      density and drop maps of the tile
+ir-maps                    pass    17 s     drop maps of the tile and the ECO'd top
+handoff-sdc-check          pass    176 s    SS, TT and FF, within 0.25 ps of the sign-off
+top-abstract-check         pass    13 s     no fault
+top-views-check            pass    209 s    SS, TT, FF within 1.1 ps
+tile-views-compare         pass    5 s      no difference at SS, TT and FF
+extraction-correlation     pass    270 s    SPEF equal at both levels; 1,000 worst endpoints, 0.000 ps
+stage-correlation          pass    11 s     frozen levels
+wire-rc                    pass    15 s     frozen levels
+handoff                    pass    44 s     package of the tile and the ECO'd top, with manifests and
+                                            the verdict file
+tile-unchanged*            pass    39 s     tile GDS, netlist, LEF and views equal release 1.1's
+package-read               pass    154 s    PACKAGE PASS, marked as not signed off
+drc-markers                pass    53 s     21,900 and 161,658 markers by rule and place
+drc-markers-empty*         pass    10 s     a window report with no markers counts zero
+========================== ======= ======== =================================================================
+
+The 27 failing-case steps each failed as they must. The new ones offer the
+top's GDS as the tile's to the start check, swap two bits of the read patch
+before the proof, cut the monitor's count to 28 bits and its window mask a bit
+short, take the core reset out of the result gate's enable (E1) and keep the
+block beside a MONITOR write (E3) in test=monitor, take the TT figures out of
+the top's sign-off report, plant an unlisted failed goal in the verdict, and
+give the DRC record a window report that is missing, cut in half, or not XML.
+
+The verdict lines were these.
+
+.. code-block:: text
+
+   SIGNOFF PASS eq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FAIL  goals        4 of 5 items passed             (eq_top_eco)
+           fail nets_rerouted: 1657 (at most 1200) [open: ...]
+   PASS  frozen       5 of 5 items passed             (eq_top_eco)
+   PASS  record       20 of 20 items passed           (eq_top_eco)
+   SIGNOFF FAIL eq_top_eco (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+   VERDICT OPEN eq_top_eco: SIGNOFF FAIL, every failed item is in the pending list
+   FLAT TIMING PASS
+   IR TOTAL PASS: 0.904% at most, limit 3.0%
+   RELEASE MATCH PASS: 6 compared, 0 failed          (tile-unchanged)
+   ABSTRACT PASS eq_top
+   VIEWS PASS eq_top
+   PACKAGE PASS build/handoff/eq_top
+   HANDOFF SDC PASS eq_tile
+   HANDOFF SDC PASS eq_top
+
+CI passed on the same commit in 23 min 13 s (27 steps), with this run
+alongside.
+
+What was not checked: the sign-off's DRC ran on a sample of windows and did
+not judge 21,900 and 161,658 markers in rules that stock blocks also break
+(``drc_markers.rst`` gives release 1.1's by rule). LVS on ASAP7 traces metal
+and vias to the cells' pins and extracts no device. No router read the top's
+abstract, which equals release 1.1's by SHA-256.
+
+====================================
 Run: release 1.1, clean checkout
 ====================================
 

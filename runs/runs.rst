@@ -18,7 +18,10 @@ flow's own cell area. Runs 24 and 25 are the checks of the top's abstract,
 views and package and the release 1.0.1 run, on the layout of run 23. Runs 26
 to 29 are those of the flow with the sign-off's extraction and the new wire
 estimates: run 27 with the top's ECO hold margin at 3 ps, run 28 at 6 ps, and
-the release 1.1 run on the layouts of runs 26 and 28.
+the release 1.1 run on the layouts of runs 26 and 28. Run 30 is the
+monitor ECO on the routed top of run 28, judged by its own sign-off
+configuration (eq_top_eco), whose only failed item is the goal on rerouted
+nets; run 31 is the release 1.2 run.
 
 ===== ============ ============== ========= ========= ======== ========== ===== ============ ============
 Run   Level        Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow   DRC   Area (um2)   Record
@@ -52,4 +55,6 @@ Run   Level        Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow   DRC   
 27    eq_top       sign-off PASS  +90.2     0         +4.3     0          0     2,137        correlation.rst
 28    eq_top       sign-off PASS  +90.3     0         +7.7     0          0     2,146        correlation.rst
 29    both         release PASS   +41.1     0         +7.7     0          0     (as 26, 28)  release.rst
+30    eq_top_eco   sign-off, goal +39.1     0         +7.0     0          0     2,266        eco.rst
+31    all three    release        +39.1     0         +7.0     0          0     (as 28, 30)  release.rst
 ===== ============ ============== ========= ========= ======== ========== ===== ============ ============
