@@ -14,6 +14,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # Layout stages: plain OpenROAD Tcl, run by the layout tool
 PNR = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
 
+# Layout tool settings that the ECO's repair stage sources
+ECO_REPAIR_HOOK = tools/eco_repair.tcl
+
 # Layout pictures and DEF reading in OpenROAD itself
 OPENROAD = openroad -exit -no_init -no_splash -threads 4
 
