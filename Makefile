@@ -408,7 +408,8 @@ $(BUILD)/eq_top_eco/edits.tcl: $(ECO_SYNTH) $(ECO_START) eco/read_patch.v script
 ECO_FLOW := flow/eq_top_eco/settings.tcl flow/eq_top/settings.tcl constraints/eq_top/flow.sdc constraints/eq_top/shift.sdc \
             $(TILE_VIEWS)/eq_tile.lef $(TILE_VIEWS)/eq_tile_SS.lib $(TILE_VIEWS)/eq_tile_FF.lib
 ECO_ENV  := OUT=$(abspath $(ECO_LAYOUT)) START_DB=$(abspath $(ECO_START)) EDITS=$(abspath $(BUILD)/eq_top_eco/edits.tcl) \
-            TILE_LEF=$(abspath $(TILE_VIEWS)/eq_tile.lef) TILE_LIB=$(abspath $(TILE_VIEWS)/eq_tile_SS.lib)
+            TILE_LEF=$(abspath $(TILE_VIEWS)/eq_tile.lef) TILE_LIB=$(abspath $(TILE_VIEWS)/eq_tile_SS.lib) \
+            REPAIR_HOOK=$(abspath $(ECO_REPAIR_HOOK))
 
 $(eval $(call stage,eq_top_eco,$(ECO_LAYOUT),1_netlist,flow/eq_top_eco/netlist.tcl,$(ECO_START) $(BUILD)/eq_top_eco/edits.tcl,$(ECO_FLOW),$(ECO_ENV)))
 
@@ -439,9 +440,57 @@ eco-equiv-bad: $(ECO_LAYOUT)/1_netlist.odb
 $(eval $(call stage,eq_top_eco,$(ECO_LAYOUT),2_place,flow/eq_top_eco/place.tcl,$(ECO_LAYOUT)/1_netlist.odb $(ECO_EQUIV)/proved,$(ECO_FLOW),$(ECO_ENV)))
 $(eval $(call stage,eq_top_eco,$(ECO_LAYOUT),3_scan,flow/eq_top_eco/scan.tcl,$(ECO_LAYOUT)/2_place.odb,$(ECO_FLOW),$(ECO_ENV)))
 $(eval $(call stage,eq_top_eco,$(ECO_LAYOUT),4_clock,flow/eq_top_eco/clock.tcl,$(ECO_LAYOUT)/3_scan.odb,$(ECO_FLOW),$(ECO_ENV)))
-$(eval $(call stage,eq_top_eco,$(ECO_LAYOUT),5_route,flow/eq_top_eco/route.tcl,$(ECO_LAYOUT)/4_clock.odb,$(ECO_FLOW),$(ECO_ENV)))
-$(eval $(call stage,eq_top_eco,$(ECO_LAYOUT),6_repair,flow/eq_top_eco/repair.tcl,$(ECO_LAYOUT)/5_route.odb,$(ECO_FLOW) $(EXTRACT_FLOW),$(ECO_ENV)))
-$(eval $(call stage,eq_top_eco,$(ECO_LAYOUT),7_finish,flow/eq_top_eco/finish.tcl,$(ECO_LAYOUT)/6_repair.odb,$(ECO_FLOW) $(EXTRACT_FLOW),$(ECO_ENV)))
+# Held routing: a stage's script takes out the wires of the nets that it
+# changed and lists them; every other net becomes a special net in a scratch
+# DEF, the router lays the listed nets around them, and their wiring is
+# spliced into the stage's DEF, which is read back into the database. Held
+# nets that a round's violations name are released to the next round.
+HELD_FLOW   := scripts/def_hold.py flow/eq_top_eco/held_route.tcl flow/eq_top_eco/load_def.tcl
+HELD_ROUNDS := 1 2 3 4 5
+
+define held_route
+$(BUILD)/stamps/eq_top_eco-$(1): FORCE
+	@$$(STAMP) $$@ $(HELD_FLOW) $(ECO_FLOW)
+
+$(ECO_LAYOUT)/$(1).odb: $(2) $(BUILD)/stamps/eq_top_eco-$(1)
+	@rm -f $(ECO_LAYOUT)/$(1)_release_*.txt $(ECO_LAYOUT)/$(1)_routed.def
+	@: > $(ECO_LAYOUT)/reports/$(1)_released.txt
+	@if [ ! -s $(ECO_LAYOUT)/reports/$(1)_nets.txt ]; then echo "held routing of $(1): no nets to route"; \
+	  else for round in $(HELD_ROUNDS); do \
+	  $$(PYTHON) scripts/def_hold.py hold $(ECO_LAYOUT)/$(1)_open.def $(ECO_LAYOUT)/reports/$(1)_nets.txt \
+	    $(ECO_LAYOUT)/$(1)_held.def --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    --released $(ECO_LAYOUT)/reports/$(1)_released.txt || exit 1; \
+	  echo "held routing of $(1), round $$$$round"; \
+	  if $(ECO_ENV) STAGE=$(1) HELD_DEF=$(abspath $(ECO_LAYOUT)/$(1)_held.def) ROUTED_DEF=$(abspath $(ECO_LAYOUT)/$(1)_routed.def) \
+	    RELEASE_OUT=$(abspath $(ECO_LAYOUT)/$(1)_release_$$$$round.txt) \
+	    $$(PNR) -log $(ECO_LAYOUT)/$(1)_held_$$$$round.log flow/eq_top_eco/held_route.tcl > /dev/null 2>&1; then break; fi; \
+	  if [ ! -s $(ECO_LAYOUT)/$(1)_release_$$$$round.txt ] || [ $$$$round = $(lastword $(HELD_ROUNDS)) ]; then \
+	    tail -30 $(ECO_LAYOUT)/$(1)_held_$$$$round.log; exit 1; fi; \
+	  sort -u $(ECO_LAYOUT)/reports/$(1)_released.txt $(ECO_LAYOUT)/$(1)_release_$$$$round.txt \
+	    -o $(ECO_LAYOUT)/reports/$(1)_released.txt; \
+	done; fi
+	sort -u $(ECO_LAYOUT)/reports/$(1)_nets.txt $(ECO_LAYOUT)/reports/$(1)_released.txt > $(ECO_LAYOUT)/$(1)_routed_nets.txt
+	if [ -s $(ECO_LAYOUT)/$(1)_routed_nets.txt ]; then \
+	  $$(PYTHON) scripts/def_hold.py splice $(ECO_LAYOUT)/$(1)_open.def $(ECO_LAYOUT)/$(1)_routed.def \
+	    $(ECO_LAYOUT)/$(1)_routed_nets.txt $(ECO_LAYOUT)/$(1)_spliced.def; \
+	else cp $(ECO_LAYOUT)/$(1)_open.def $(ECO_LAYOUT)/$(1)_spliced.def; fi
+	$(ECO_ENV) STAGE=$(1) $$(PNR) -log $(ECO_LAYOUT)/$(1).log flow/eq_top_eco/load_def.tcl > /dev/null 2>&1 || { tail -30 $(ECO_LAYOUT)/$(1).log; exit 1; }
+	$$(PYTHON) scripts/def_hold.py compare $(ECO_LAYOUT)/$(1)_open.def $(ECO_LAYOUT)/$(1).def $(ECO_LAYOUT)/$(1)_routed_nets.txt \
+	  > $(ECO_LAYOUT)/reports/$(1)_held.rpt || { cat $(ECO_LAYOUT)/reports/$(1)_held.rpt; rm -f $$@; exit 1; }
+endef
+
+$(eval $(call stage,eq_top_eco,$(ECO_LAYOUT),5_route_open,flow/eq_top_eco/route.tcl,$(ECO_LAYOUT)/4_clock.odb,$(ECO_FLOW),$(ECO_ENV)))
+$(eval $(call held_route,5_route,$(ECO_LAYOUT)/5_route_open.odb))
+$(eval $(call stage,eq_top_eco,$(ECO_LAYOUT),6_repair_open,flow/eq_top_eco/repair.tcl,$(ECO_LAYOUT)/5_route.odb,$(ECO_FLOW) $(EXTRACT_FLOW) $(ECO_REPAIR_HOOK),$(ECO_ENV)))
+$(eval $(call held_route,6_repair,$(ECO_LAYOUT)/6_repair_open.odb))
+$(eval $(call stage,eq_top_eco,$(ECO_LAYOUT),6_repair_2_open,flow/eq_top_eco/repair.tcl,$(ECO_LAYOUT)/6_repair.odb,$(ECO_FLOW) $(EXTRACT_FLOW) $(ECO_REPAIR_HOOK),$(ECO_ENV) REPAIR_FROM=6_repair REPAIR_STAGE=6_repair_2))
+$(eval $(call held_route,6_repair_2,$(ECO_LAYOUT)/6_repair_2_open.odb))
+
+# Failing case of the held nets' comparison: the repair's database against
+# the routing stage's list, which lacks the nets that the repair changed
+held-nets-bad: $(ECO_LAYOUT)/6_repair.odb
+	$(PYTHON) scripts/def_hold.py compare $(ECO_LAYOUT)/5_route_open.def $(ECO_LAYOUT)/6_repair.def $(ECO_LAYOUT)/5_route_routed_nets.txt
+$(eval $(call stage,eq_top_eco,$(ECO_LAYOUT),7_finish,flow/eq_top_eco/finish.tcl,$(ECO_LAYOUT)/6_repair_2.odb,$(ECO_FLOW) $(EXTRACT_FLOW),$(ECO_ENV)))
 
 # Final layout, netlist and GDS of the ECO'd top
 ECO_FINAL := $(BUILD)/eq_top_eco/final
@@ -467,7 +516,7 @@ eco-picture: $(ECO_FINAL)/eq_top.def
 	  $(foreach vt,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --lef $(TILE_VIEWS)/eq_tile.lef \
 	  --out $(ECO_PICTURE) --window 300,40,378.864,86
 
-.PHONY: eco-picture tile-unchanged eco-start-bad eco-paths eco-bench-e1-bad eco-bench-e3-bad eco-src eco-synth eco-start eco-equiv eco-equiv-bad eco-final monitor-bench monitor-bench-bad
+.PHONY: held-nets-bad eco-picture tile-unchanged eco-start-bad eco-paths eco-bench-e1-bad eco-bench-e3-bad eco-src eco-synth eco-start eco-equiv eco-equiv-bad eco-final monitor-bench monitor-bench-bad
 eco-synth: $(ECO_SYNTH)
 eco-final: $(ECO_FINAL)/eq_top.def $(ECO_FINAL)/eq_top.v $(ECO_FINAL)/eq_top.gds
 

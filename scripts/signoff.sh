@@ -45,6 +45,7 @@ step eco-start make eco-start
 step_fails eco-start-bad make eco-start-bad
 step eco-layout make eco-final
 step_fails eco-equiv-bad make eco-equiv-bad
+step_fails held-nets-bad make held-nets-bad
 
 # The sign-off command, the tile first; SIGNOFF_FLAGS=--release applies the
 # release bars

@@ -7,7 +7,7 @@ source [file join [file dirname [file normalize [info script]]] settings.tcl]
 
 set_thread_count $route_threads
 read_corners
-read_db $layout_dir/6_repair.odb
+read_db $layout_dir/6_repair_2.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -66,6 +66,7 @@ foreach inst $new_cells { dict set first_place [$inst getName] [$inst getLocatio
 
 eco_padding
 detailed_placement -max_displacement $eco_max_displacement
+eco_clear_held [lmap inst $new_cells { $inst getName }] $eco_clear_rows $eco_clear_reach
 check_placement -verbose -report_file_name $report_dir/2_place.rpt
 
 dict for {name status} $held {

@@ -5,9 +5,14 @@
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 
+# A second round repairs what the first round's routes left, which run
+# longer than its estimates
+set from  [expr {[info exists ::env(REPAIR_FROM)] ? $::env(REPAIR_FROM) : "5_route"}]
+set stage [expr {[info exists ::env(REPAIR_STAGE)] ? $::env(REPAIR_STAGE) : "6_repair"}]
+
 set_thread_count $route_threads
 read_corners
-read_db $layout_dir/5_route.odb
+read_db $layout_dir/$from.odb
 
 set block [ord::get_db_block]
 
@@ -33,7 +38,7 @@ set extract_lefs [concat [list $tech_lef] $cell_lefs [list $tile_lef]]
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-extract_routed $layout_dir/5_route.def $layout_dir/5_route.spef $extract_lefs
+extract_routed $layout_dir/$from.def $layout_dir/$from.spef $extract_lefs
 lassign [corner_slacks] setup hold_slow hold_fast
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "extracted: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps at FF, %d slew and load violations" \
@@ -95,6 +100,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The layout tool's own settings for this repair: its noise cures, which
+# buffer nets among the hardened tiles for sharper edges than any sign-off
+# limit asks, added 222 cells here and are off
+source $::env(REPAIR_HOOK)
+set_max_fanout $eco_max_fanout [current_design]
+
+set touched [dict create]
 if {$setup < $eco_setup_margin || min($hold_slow, $hold_fast) < $eco_hold_margin || $limits > 0} {
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
@@ -107,7 +119,6 @@ if {$setup < $eco_setup_margin || min($hold_slow, $hold_fast) < $eco_hold_margin
   foreach net [$block getNets] { $net setDoNotTouch 0 }
   global_connect
 
-  set touched [dict create]
   set after [cell_states]
   dict for {name state} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $state} { continue }
@@ -119,42 +130,27 @@ if {$setup < $eco_setup_margin || min($hold_slow, $hold_fast) < $eco_hold_margin
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
   }
+  set added [lmap name [dict keys $after] { expr {[dict exists $before $name] ? [continue] : $name} }]
+  foreach name [eco_held_conflicts $touched $added] {
+    dict set touched $name [$block findNet $name]
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
   }
-  puts "repair: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
-  set file [open $report_dir/6_repair_nets.txt w]
-  puts $file [join [lsort [dict keys $touched]] "\n"]
-  close $file
-
-  global_route -end_incremental -congestion_report_file $report_dir/6_repair_congestion.rpt
-  set markers [eco_detailed_route 6_repair]
+  puts "repair: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
 } else {
   foreach pair $states { [lindex $pair 0] setPlacementStatus [lindex $pair 1] }
   foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
   foreach net [$block getNets] { $net setDoNotTouch 0 }
   puts "repair: timing met on extracted wires, nothing changed"
 }
-
-if {![info exists markers]} {
-  detailed_route -check_only -output_drc $report_dir/6_repair_drc_check.rpt
-  set file [open $report_dir/6_repair_drc_check.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
-puts "router violations: $markers"
+eco_write_nets $report_dir/${stage}_nets.txt [dict keys $touched]
 
 # ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------
 
-write_db  $layout_dir/6_repair.odb
-write_def $layout_dir/6_repair.def
-if {$markers > 0} { error "$markers router violations left, see $report_dir/6_repair_drc_check.rpt" }
-
-extract_routed $layout_dir/6_repair.def $layout_dir/6_repair.spef $extract_lefs
-stage_summary 6_repair
+write_db  $layout_dir/${stage}_open.odb
+write_def $layout_dir/${stage}_open.def

@@ -76,20 +76,21 @@ foreach port $eco_scan_ports {
 # Insertion by location
 # ------------------------------------------------------------------------------
 
-# New flops never follow a chain's last flop. The chains are filled to an
-# even share of all core_clk flops, so the new ones spread over them.
+# New flops never follow a chain's last flop. Each flop goes to the chain
+# where it adds the least wire, while that chain has room under the limit, so
+# the unit's flops fill the chains that pass the east end first and no long
+# scan wire crosses the spine.
 set total [llength $new_flops]
 dict for {port order} $chains { incr total [llength $order] }
-set share [expr {($total + [dict size $chains] - 1) / [dict size $chains]}]
-puts "chain share: $share flops (limit $eco_chain_limit)"
-if {$share > $eco_chain_limit} { error "chains would exceed $eco_chain_limit flops" }
+set room [expr {[dict size $chains] * $eco_chain_limit}]
+puts "core_clk flops after the ECO: $total, room $room"
+if {$total > $room} { error "chains would exceed $eco_chain_limit flops" }
 
 set sorted [lsort -command {apply {{a b} {
   expr {[lindex [location $a] 0] < [lindex [location $b] 0] ? -1 : 1}
 }}} $new_flops]
 
-# First each flop picks the chain where it adds the least wire, up to the
-# share; then each chain takes its new flops as one run between two of its
+# Then each chain takes its new flops as one run between two of its
 # neighbours. Flops on the ungated tree come first in a run and those behind
 # clock gates last, so that shift hold is at risk only where a run meets a
 # later clock, and that net is a new one that hold repair may buffer.
@@ -110,7 +111,7 @@ foreach flop $sorted {
   set best {}
   dict for {port order} $chains {
     set taken [expr {[dict exists $assigned $port] ? [llength [dict get $assigned $port]] : 0}]
-    if {[llength $order] + $taken >= $share} { continue }
+    if {[llength $order] + $taken >= $eco_chain_limit} { continue }
     lassign [insertion_cost $order $here] cost index
     if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $port] }
   }
