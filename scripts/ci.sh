@@ -37,14 +37,47 @@ step_fails() {
   fi
 }
 
-# Function: bench, coverage and mutants at both levels
-step tile-bench signoff run signoff/eq_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile_bench -j 8
-step top-bench signoff run signoff/eq_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_bench -j 8
+# Steps side by side: each runs in the background, and the collection counts
+# them in the order given
+step_background() {
+  local name=$1
+  shift
+  (
+    started=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+      echo "PASS $name ($((SECONDS - started)) s)" > "$log_dir/$name.status"
+    else
+      echo "FAIL $name ($((SECONDS - started)) s)" > "$log_dir/$name.status"
+    fi
+  ) &
+}
 
-# The ECO's patched sources, its bench, coverage and mutants, and the monitor's
-# unit testbench with its failing cases
+step_collect() {
+  wait
+  local name
+  for name in "$@"; do
+    local status
+    status=$(cat "$log_dir/$name.status" 2>/dev/null || echo "FAIL $name (no status)")
+    echo "$status"
+    if [[ $status == PASS* ]]; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      tail -25 "$log_dir/$name.log"
+    fi
+  done
+}
+
+# Function: bench, coverage and mutants at both levels and of the ECO's
+# patched sources, the two tops side by side on seven workers each
+step tile-bench signoff run signoff/eq_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile_bench -j 8
 step eco-src make eco-src
-step top-eco-bench signoff run signoff/eq_top_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_eco_bench -j 8
+rm -f "$log_dir/top-bench.status" "$log_dir/top-eco-bench.status"
+step_background top-bench signoff run signoff/eq_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_bench -j 7
+step_background top-eco-bench signoff run signoff/eq_top_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_eco_bench -j 7
+step_collect top-bench top-eco-bench
+
+# The monitor's unit testbench with its failing cases
 step monitor-bench make monitor-bench
 step_fails monitor-bench-bad make monitor-bench-bad
 step_fails eco-bench-e1-bad make eco-bench-e1-bad
