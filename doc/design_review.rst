@@ -149,14 +149,13 @@ E1    fixed in the RTL patch; test=monitor reads LOWCONF and WINDOWS in the  run
       ECO's bench; with the fault the run fails on that read                 make eco-bench-e1-bad
 E2    release 1.1 stays in the tree with its RTL locked and the ECO's        runs/release.rst, release
       changes in patches; the clean-clone run built the start and the ECO;   1.2; runs/eco.rst
-      SIGNOFF PASS at eq_tile and eq_top; eq_top_eco failed only its goal on
-      rerouted nets, which is pending
+      SIGNOFF PASS at eq_tile, eq_top and eq_top_eco with the release bars
 E3    fixed in the RTL patch; test=monitor changes Q from 0 to 7 in traffic  runs/release.rst, release
       and reads 48 for each block of the first window; with the fault the    1.2;
       run fails                                                              make eco-bench-e3-bad
-E4    the new flip-flops go by location onto the top's seven core_clk        runs/eco.rst, section
-      chains, which hold 257 to 261; every chain of the ECO's routed netlist 2.2; make scan-flush-top
-      flushes
+E4    the new flip-flops go by location onto the top's core_clk chains, each runs/eco.rst, section
+      to the chain where it adds the least wire; four chains take them and   2.2; make scan-flush-top
+      hold 271 to 274; every chain of the ECO's routed netlist flushes
 E5    rejected; the specification's cycle count stands (section 3) and the   runs/release.rst, release
       plan's table was corrected; test=monitor passes against the model      1.2
 ===== ====================================================================== =========================

@@ -179,23 +179,25 @@ all views                                         signal pins equal in LEF, Libe
 =============================== ================= ==============================================
 
 The worst slacks of the service mode read from the package are given in
-this table, beside the sign-off's. The package is timed with the hand-off
-SDC, so its figures differ from the sign-off's as those of
-``make handoff-sdc-check`` do, within 0.1 ps at SS, TT and FF.
+this table, beside the sign-off's, from the release 1.2 run
+(``runs/release.rst``). The package is timed with the hand-off SDC, so its
+figures differ from the sign-off's as those of ``make handoff-sdc-check``
+do, within 0.7 ps at SS, TT and FF.
 
 ====== ========================= =========================
 Corner Package, setup, hold      Sign-off, setup, hold
 ====== ========================= =========================
-SS     +39.1, +16.4 ps           +39.1, +16.5 ps
-TT     +301.7, +12.7 ps          +301.8, +12.7 ps
-FF     +349.1, +7.0 ps           +349.2, +7.0 ps
+SS     +51.7, +16.5 ps           +51.7, +15.9 ps
+TT     +284.4, +12.7 ps          +284.7, +12.2 ps
+FF     +340.0, +5.4 ps           +340.3, +5.4 ps
 ====== ========================= =========================
 
 The package read also reads ``results/verdict.txt``, which ``make handoff``
-writes from the run's report and the pending list. Release 1.2's top failed
-one goal of the ECO, the count of rerouted nets, which the pending list
-holds, so the package is made and read, and the read prints that it is not
-signed off.
+writes from the run's report and the pending list. Release 1.2's ECO'd top
+passed its sign-off with the release bars and the pending list is empty, so
+the verdict file gives SIGNOFF PASS. A package whose top failed only items
+of the pending list is still made and read, and the read then prints that
+it is not signed off.
 
 The SPEF has no parasitics for the 34 drivers without a load: the inputs
 reg_wdata[20] to reg_wdata[31], which have no timing arc because the design
@@ -226,9 +228,9 @@ given in this table, with the figures of the release 1.2 run
 =========== ================================ =========== =================
 Level       Path                             Limit       Measured
 =========== ================================ =========== =================
-eq_top      bumps to the tile pins and cells 1.8%        0.561% VDD, 0.301% VSS
+eq_top      bumps to the tile pins and cells 1.8%        0.560% VDD, 0.303% VSS
 eq_tile     tile pins to cells               0.6%        0.162% VDD, 0.152% VSS
-both        at 1.25 times the virus power    3%          0.904%
+both        at 1.25 times the virus power    3%          0.902%
 =========== ================================ =========== =================
 
 The virus draws 58.6 mW at TT in the whole design. A chip grid that feeds
@@ -306,11 +308,12 @@ synchronizers, and scan_en selects shift. The 32 tile chains and seven of the
 top's chains shift on core_clk. Chain 39 holds the reg_clk flip-flops of the
 register bridge and shifts on reg_clk. ``scan_chains.txt`` gives each chain's
 length, polarity and flop order. In release 1.1 the tile chains hold 273 or
-274 flops, the top's own 243 or 244 and chain 39 holds 71. Release 1.2
-spreads its 119 new flip-flops by location over the top's seven core_clk
-chains, none of which may exceed 274, and leaves the tile chains and chain 39
-as they are. Each scan flip-flop stores its input inverted, so a chain
-inverts a shifted pattern once for each flop and each inverter on it.
+274 flops, the top's own 243 or 244 and chain 39 holds 71. Release 1.2 puts
+each of its 119 new flip-flops on the top's core_clk chain where it adds the
+least wire, none of which may exceed 274, so chains 35 to 38, which pass the
+monitor, hold 271 to 274. The tile chains and chain 39 stay as they are.
+Each scan flip-flop stores its input inverted, so a chain inverts a shifted
+pattern once for each flop and each inverter on it.
 
 7 Port timing
 =============

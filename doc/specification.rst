@@ -496,8 +496,9 @@ gates take scan_en on their test-enable pin. No chain ends on a synchronizer's
 first stage.
 
 The 119 flip-flops of release 1.2 (112 in the monitor and 7 of MONITOR in the
-register block) are spread by location over the top's seven core_clk chains,
-none of which may then exceed the longest tile chain (274).
+register block) go by location onto the top's core_clk chains, each to the
+chain where it adds the least wire, and none of these chains may then exceed
+the longest tile chain (274).
 
 10 Verification
 ===============

@@ -422,9 +422,12 @@ past its cell, a tile drc folder that does not exist and one whose
 Release 1.2
 ===========
 
-In the release 1.2 run (``release.rst``) the record was made for the ECO'd
-top: 161,658 markers in 15 rules from 99 windows, against 160,378 for the
-frozen top, and 21,900 for the unchanged tile. A window report with no
+In the release 1.2 run at commit ``fdd70bb`` (``release.rst``) the record
+was made for the ECO'd top: 161,497 markers in 15 rules from 99 windows
+(136,514 of the power class, 3,304 cell, 11,513 tile, 10,166 signal, none
+other), against 160,378 for the frozen top, and 21,900 for the unchanged
+tile. The first release 1.2 run, whose router had moved start wires, gave
+161,658 for the ECO'd top. A window report with no
 markers now counts zero when it is whole: a report database of the level
 with one category for each rule that ran, and a window log that ends with
 the deck's last line. Such a window is placed on the grid cell that holds

@@ -181,26 +181,27 @@ the cause was not traced. Release 1.2 adds TT to the check (section 6).
 =============
 
 Release 1.2's package is that of the ECO'd top (``eco.rst``), and the checks
-above ran again on it in the release 1.2 run (``release.rst``). The
-hand-off SDC check now compares SS, TT and FF, with the same bound of 1 ps,
-and fails where the sign-off's report lacks a TT figure
-(``make handoff-sdc-check-tt-bad``). The largest differences, hand-off minus
-sign-off, are given in this table.
+above ran again on it in the release 1.2 run at commit ``fdd70bb``
+(``release.rst``). The hand-off SDC check now compares SS, TT and FF, with
+the same bound of 1 ps, and fails where the sign-off's report lacks a TT
+figure (``make handoff-sdc-check-tt-bad``). The largest differences,
+hand-off minus sign-off, are given in this table.
 
 ======= ============================ ============================ ================
 Level   Setup, SS / TT / FF (ps)     Hold, SS / TT / FF (ps)      Result
 ======= ============================ ============================ ================
 eq_tile -0.247 / -0.048 / -0.005     -0.158 / +0.189 / -0.036     HANDOFF SDC PASS
-eq_top  +0.000 / -0.036 / -0.097     -0.093 / +0.000 / +0.000     HANDOFF SDC PASS
+eq_top  +0.000 / -0.275 / -0.238     +0.611 / +0.489 / +0.000     HANDOFF SDC PASS
 ======= ============================ ============================ ================
 
-The TT hold of release 1.1's top, 0.8 ps under the sign-off's, does not
-recur: both read +12.694 ps for the ECO'd top, whose worst hold path at TT
-was not looked at. The ECO'd top's views are within 1.1 ps of the
-routed top at every corner (hold at TT, ``test_mode``), and the package read
-gives the sign-off's slacks to 0.1 ps: setup +39.1, +301.7 and +349.1 ps and
-hold +16.4, +12.7 and +7.0 ps at SS, TT and FF in service. The package read
-now also reads ``results/verdict.txt``: the ECO'd top's run failed only the
-goal on rerouted nets, which the pending list holds, so the read passes and
-prints that the package is not signed off. The abstract check and the DRC
-marker record passed on the ECO'd top.
+The hand-off SDC reads the ECO'd top's hold 0.6 ps above the sign-off's at
+SS and 0.5 ps above at TT, within the bound; the paths behind these two
+figures were not looked at. The ECO'd top's views are within 1.1 ps of the
+routed top at every corner (hold at TT, ``test_mode``). The package read
+gives setup +51.7, +284.4 and +340.0 ps and hold +16.5, +12.7 and +5.4 ps at
+SS, TT and FF in service, as the hand-off SDC check does, against the
+sign-off's +51.7, +284.7 and +340.3 ps and +15.9, +12.2 and +5.4 ps. The
+package read also reads ``results/verdict.txt``, which gives SIGNOFF PASS
+for the ECO'd top, and its manifest names commit ``fdd70bb`` with 30 files,
+none changed. The abstract check and the DRC marker record passed on the
+ECO'd top.

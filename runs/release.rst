@@ -8,6 +8,111 @@ Run: release 1.2, clean checkout
 ====================================
 
 ``make signoff SIGNOFF_FLAGS=--release`` was run in a fresh clone of commit
+``fdd70bb`` with an empty build folder, beside the specification's lock, on a
+machine of 15 cores and 48 GB, from 08:34 UTC on 2026-12-21. CI
+(``.ci/run``) ran on another clone of the same commit during the run's first
+24 minutes, and nothing else ran. It rebuilt the frozen design of release
+1.1 from its RTL to GDS, made the monitor ECO on its routed top with held
+routing (``eco.rst``), ran the sign-off command (version 1.6d) with
+``--release`` at the tile, the frozen top and the ECO'd top, then the
+project's own checks on the ECO'd top and ``make handoff``. It took 2 h 52
+min 32 s and ended with ``61 passed, 0 failed``. ``signoff/pending`` was
+empty. The start matched release 1.1's hand-off manifests (6 files equal),
+and the tile's GDS, netlist and views equal release 1.1's. The ECO'd top's
+DEF and GDS are byte for byte those that the same ECO gave in a build of
+commit ``29a2b70`` (SHA-256 ``23c749d9...`` and ``3c581609...``); commit
+``fdd70bb`` changes only the CI script. The package's manifest names commit
+``fdd70bb`` with no change.
+
+The steps and their results are given in this table. Most steps ran slower
+than in that run on the same machine (the two tops' sign-off 2,281 and
+2,162 s against 1,510 and 1,370 s); the cause was not looked into.
+
+========================== ======= ======== =================================================================
+Step                       Result  Time     Note
+========================== ======= ======== =================================================================
+layout                     pass    322 s    both levels of release 1.1 from RTL to GDS, tile views between
+eco-start                  pass    3 s      start against release 1.1's manifests, 6 files equal
+eco-layout                 pass    448 s    synthesis of the patched RTL, edits, proof, seven stages with
+                                            held routing and a second repair round, GDS
+eq_tile                    pass    770 s    SIGNOFF PASS eq_tile, 28 passed, record within 2%
+eq_top                     pass    2,281 s  SIGNOFF PASS eq_top, 30 passed, record within 2%
+eq_top_eco                 pass    2,162 s  SIGNOFF PASS eq_top_eco, 31 passed; goals 5 of 5: cells_added
+                                            899, nets_rerouted 1,164 (each at most 1,200)
+monitor-bench              pass    15 s     six runs of the unit testbench, window of 2^23 blocks
+floorplan                  pass    2 s      tile placement and settings
+vt-mix                     pass    11 s     SLVT 25.5% tile, 7.4% ECO'd top
+toggle-rate                pass    75 s     44.0% of datapath flops per cycle, RTL dump of the patched RTL
+gate-toggle-rate           pass    6 s      44.0% on the final netlists; 32.8% in the sign-off's activity
+reset-check                pass    1 s      no output unknown after reset, patched RTL
+tile-testbench             pass    3 s      four runs on the tile's own ports
+scan-flush-tile            pass    4 s      4 chains
+scan-flush-top             pass    15 s     40 chains of the ECO'd top's routed netlist, 35 to 38 of 271
+                                            to 274 flops
+flat-timing                pass    20 s     setup +41.2 ps, hold +5.3 ps, func and shift, SS and FF
+eco-paths                  pass    343 s    five worst setup and hold paths through the new cells
+ir-total                   pass    1 s      0.902% at 1.25 times the virus power
+cell-total                 pass    1 s      114,989 against 114,000 within 10%
+tile-maps                  pass    3 s      density and drop maps of the tile
+ir-maps                    pass    23 s     drop maps of the tile and the ECO'd top
+handoff-sdc-check          pass    252 s    SS, TT and FF, within 0.62 ps of the sign-off
+top-abstract-check         pass    14 s     no fault
+top-views-check            pass    316 s    SS, TT, FF within 1.1 ps
+tile-views-compare         pass    8 s      no difference at SS, TT and FF
+extraction-correlation     pass    342 s    SPEF equal at both levels; 1,000 worst endpoints, 0.000 ps
+stage-correlation          pass    27 s     frozen levels
+wire-rc                    pass    29 s     frozen levels
+handoff                    pass    68 s     package of the tile and the ECO'd top, with manifests and
+                                            the verdict file
+tile-unchanged             pass    73 s     tile GDS, netlist, LEF and views equal release 1.1's
+package-read               pass    272 s    PACKAGE PASS, verdict file SIGNOFF PASS
+drc-markers                pass    75 s     21,900 and 161,497 markers by rule and place
+drc-markers-empty          pass    12 s     a window report with no markers counts zero
+========================== ======= ======== =================================================================
+
+The 28 failing-case steps each failed as they must. The one new since the
+first release 1.2 run, ``held-nets-bad``, compares the repair stage's
+database against the routing stage's list of held nets, which lacks the
+repair's nets, and fails. A failing-case step counts as failed whenever its
+target fails; it does not check which message made it fail.
+
+The verdict lines were these.
+
+.. code-block:: text
+
+   SIGNOFF PASS eq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  frozen       5 of 5 items passed             (eq_top_eco)
+   PASS  goals        5 of 5 items passed             (eq_top_eco)
+   PASS  record       20 of 20 items passed           (eq_top_eco)
+   SIGNOFF PASS eq_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   FLAT TIMING PASS
+   IR TOTAL PASS: 0.902% at most, limit 3.0%
+   RELEASE MATCH PASS: 6 compared, 0 failed          (tile-unchanged)
+   ABSTRACT PASS eq_top
+   VIEWS PASS eq_top
+   PACKAGE PASS build/handoff/eq_top
+   HANDOFF SDC PASS eq_tile
+   HANDOFF SDC PASS eq_top
+   DRC MARKERS eq_tile: 21900 markers in 12 rules from 36 windows
+   DRC MARKERS eq_top_eco: 161497 markers in 15 rules from 99 windows
+   61 passed, 0 failed
+
+CI passed on the same commit in 24 min 12 s (27 steps), with this run
+alongside.
+
+What was not checked: the sign-off's DRC ran on a sample of windows and did
+not judge 21,900 and 161,497 markers in rules that stock blocks also break
+(``drc_markers.rst``). LVS on ASAP7 traces metal and vias to the cells' pins
+and extracts no device. No router read the top's abstract, which equals
+release 1.1's by SHA-256. The ECO's repair ran without the layout tool's
+noise cures, and no crosstalk analysis was run (``eco.rst``, section 2.3).
+
+==============================================================
+Run: release 1.2, first declaration at f3aaa75, clean checkout
+==============================================================
+
+``make signoff SIGNOFF_FLAGS=--release`` was run in a fresh clone of commit
 ``f3aaa75`` with an empty build folder, beside the specification's lock, on a
 machine of 15 cores and 48 GB. CI (``.ci/run``) ran on another clone of the
 same commit during the run's first 23 minutes, and nothing else ran. It
@@ -20,7 +125,8 @@ GDS and netlists of the tile and the frozen top are byte for byte those of
 release 1.1, and the ECO'd top's DEF and GDS those of run 30 (``eco.rst``).
 The package's manifest names commit ``f3aaa75`` with no change.
 
-The ECO'd top is not signed off. Its run failed one item, the ECO's own goal
+This run declared release 1.2 first. The ECO'd top was not signed off: its
+run failed one item, the ECO's own goal
 on rerouted nets (1,657 against 1,200), which ``signoff/pending`` lists and
 the release bars do not allow; every other check of its run passed. The
 steps and their results are given in this table. The steps new since release

@@ -21,7 +21,11 @@ estimates: run 27 with the top's ECO hold margin at 3 ps, run 28 at 6 ps, and
 the release 1.1 run on the layouts of runs 26 and 28. Run 30 is the
 monitor ECO on the routed top of run 28, judged by its own sign-off
 configuration (eq_top_eco), whose only failed item is the goal on rerouted
-nets; run 31 is the release 1.2 run.
+nets; run 31 is the first release 1.2 run. Run 32 is the ECO with held
+routing on the same start, before its second repair round, whose sign-off
+run failed only because ``signoff/pending`` still listed the goal on
+rerouted nets, which it met; run 33 is the release 1.2 run at which all
+three levels pass, with the ECO'd top's own area.
 
 ===== ============ ============== ========= ========= ======== ========== ===== ============ ============
 Run   Level        Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow   DRC   Area (um2)   Record
@@ -57,4 +61,6 @@ Run   Level        Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow   DRC   
 29    both         release PASS   +41.1     0         +7.7     0          0     (as 26, 28)  release.rst
 30    eq_top_eco   sign-off, goal +39.1     0         +7.0     0          0     2,266        eco.rst
 31    all three    release        +39.1     0         +7.0     0          0     (as 28, 30)  release.rst
+32    eq_top_eco   stale pending  +52.4     0         +5.4     0          0     2,254        eco.rst
+33    all three    release PASS   +41.1     0         +5.4     0          0     2,254        release.rst
 ===== ============ ============== ========= ========= ======== ========== ===== ============ ============

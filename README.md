@@ -9,7 +9,7 @@ the LDPC decoder. It is built as eight identical hardened tiles (`eq_tile`,
 
 ![ECO'd top with its eight tiles, the new cells in red](runs/release_1.2_eq_top_eco.png)
 
-**Release 1.2.** This is release 1.2 of the design, at commit `f3aaa75`.
+**Release 1.2.** This is release 1.2 of the design, at commit `fdd70bb`.
 It adds a link-quality monitor to the top: a count of low-confidence symbols
 over a set number of blocks, readable through the register port (MONITOR,
 LOWCONF and WINDOWS), and the ID's revision 2. The change was made as a
@@ -18,13 +18,12 @@ pins and every placed cell of release 1.1 are kept. `make signoff
 SIGNOFF_FLAGS=--release` was run on a clean checkout of that commit: it
 rebuilt the frozen design of release 1.1 from its RTL, made the ECO on its
 routed top, and ran the whole sign-off with the release bars at all three
-levels. The tile and the frozen top passed (`SIGNOFF PASS eq_tile`,
-`SIGNOFF PASS eq_top`). **The ECO'd top is not signed off**: every check
-passed but one of its own goals, the count of rerouted nets, which stands in
-`signoff/pending` (`SIGNOFF FAIL eq_top_eco` under the release bars). Its
-timing is closed in both modes and its drop is within its limit, and every
-one of the project's own checks passed on it. What is open, and what the
-checks leave out, is listed under Open items below.
+levels, which passed (`SIGNOFF PASS eq_tile`, `SIGNOFF PASS eq_top`,
+`SIGNOFF PASS eq_top_eco`), and then every one of the project's own checks
+on the ECO'd top. Release 1.2 was first declared at `f3aaa75`, where the
+ECO'd top missed its goal on rerouted nets; that run is kept in
+`runs/release.rst`. What the checks leave out is listed under Open items
+below.
 
 ## Release 1.2: what the ECO changed and kept
 
@@ -39,16 +38,16 @@ top's routed database (`flow/eq_top_eco/`, `runs/eco.rst`):
 |---|---|
 | start | the frozen routed top, checked against release 1.1's hand-off manifests (`eco/release_1.1/`) |
 | ECO netlist | the new unit's cells from the synthesis of the patched RTL, the top's new registers and their gates, and a written patch of the read data and ID (`eco/read_patch.v`); proved equal to the patched RTL before any layout step |
-| place | start cells locked, new cells placed near their connections, the unit in the east guide beside the output register |
-| scan | the new flip-flops spread by location over the top's seven core_clk chains, none above 274 |
+| place | start cells locked, new cells placed near their connections, the unit in the east guide beside the output register, cells moved clear of start wires |
+| scan | each new flip-flop on the top's core_clk chain where it adds the least wire, none above 274 |
 | clock | new flip-flops and gates on the nearest leaves of the core register tree, or on new leaf buffers |
-| route | the new and changed nets routed incrementally |
-| repair | slew, setup and hold repaired on the sign-off's extraction, with every start cell held |
+| route | the new and changed nets routed around every other net, which is held as it stands; start nets in the way released one by one |
+| repair | slew, setup and hold repaired on the sign-off's extraction, with every start cell held, in two rounds, each routed the same way |
 | finish | fill, checks, netlist, parasitics |
 
-The ECO added 1,038 cells, within its goal of 1,200 (twice the plan's
-estimate of 600), and rerouted 1,657 nets, which misses the same goal (Open
-items). It moved, resized or removed no start cell
+The ECO added 899 cells and rerouted 1,164 nets, each within its goal of
+1,200 (twice the plan's estimate of 600). It moved, resized or removed no
+start cell
 (`signoff/eq_top_eco.toml`, section [frozen]). The tile is unchanged: its GDS,
 netlist and views equal release 1.1's by SHA-256 (`make tile-unchanged`).
 Chip integration sees no port, pin or abstract change; the top's timing views,
@@ -58,7 +57,7 @@ GDS, netlist and parasitics change (`doc/integration.rst`, section 8). Release
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`). The sign-off
-figures come from the release run on commit `f3aaa75` (`runs/release.rst`);
+figures come from the release run on commit `fdd70bb` (`runs/release.rst`);
 the top's are those of the ECO'd top, which release 1.2 hands off, and
 `runs/eco.rst` gives the frozen top's beside them. The RTL of release 1.1 is
 locked; the ECO's changes are the patches in `eco/`.
@@ -67,34 +66,34 @@ locked; the ECO's changes are the patches in `eco/`.
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS, release | SIGNOFF PASS | runs/release.rst |
 | Sign-off, frozen top (release 1.1) | SIGNOFF PASS, release | SIGNOFF PASS | runs/release.rst |
-| Sign-off, ECO'd top | SIGNOFF PASS, release | not signed off: every check passed but the goal on rerouted nets, which is pending (SIGNOFF FAIL under the release bars) | runs/release.rst |
+| Sign-off, ECO'd top | SIGNOFF PASS, release | SIGNOFF PASS | runs/release.rst |
 | ECO: start cells moved, resized or removed | none | none | runs/eco.rst |
-| ECO: cells added | at most 1,200 (twice the plan's 600) | 1,038 | runs/eco.rst |
-| ECO: nets rerouted | at most 1,200 (twice the plan's 600) | 1,657, open | runs/eco.rst, signoff/pending |
+| ECO: cells added | at most 1,200 (twice the plan's 600) | 899 | runs/eco.rst |
+| ECO: nets rerouted | at most 1,200 (twice the plan's 600) | 1,164 | runs/eco.rst |
 | ECO netlist against the patched RTL, before layout | proved | proved | runs/eco.rst, make eco-equiv |
-| New flip-flops over the top's core_clk chains | none above 274 | 257 to 261 | runs/eco.rst |
+| New flip-flops over the top's core_clk chains | none above 274 | 271 to 274, on the four chains that pass the monitor | runs/eco.rst |
 | Setup slack, tile, SS | at least 0 | +41.1 ps | runs/release.rst |
 | Hold slack, tile, FF | at least 0 | +9.8 ps | runs/release.rst |
-| Setup slack, top, SS | at least 0 | +39.1 ps (release 1.1: +90.3 ps) | runs/release.rst, runs/eco.rst |
-| Hold slack, top, FF | at least 0 | +7.0 ps (release 1.1: +7.7 ps) | runs/release.rst, runs/eco.rst |
-| Flat timing, top with tiles, func and shift, SS and FF | at least 0 | setup +39.1 ps, hold +6.4 ps | runs/release.rst |
+| Setup slack, top, SS | at least 0 | +51.7 ps (release 1.1: +90.3 ps) | runs/release.rst, runs/eco.rst |
+| Hold slack, top, FF | at least 0 | +5.4 ps (release 1.1: +7.7 ps) | runs/release.rst, runs/eco.rst |
+| Flat timing, top with tiles, func and shift, SS and FF | at least 0 | setup +41.2 ps (a tile path), hold +5.3 ps | runs/release.rst |
 | Static drop, tile, at the virus power | 0.6% | 0.162% VDD, 0.152% VSS | runs/release.rst |
-| Static drop, top (bumps to tile pins) | 1.8% | 0.561% VDD, 0.301% VSS | runs/release.rst |
-| Both levels at 1.25 times the virus power | 3% | 0.904% | runs/release.rst |
+| Static drop, top (bumps to tile pins) | 1.8% | 0.560% VDD, 0.303% VSS | runs/release.rst |
+| Both levels at 1.25 times the virus power | 3% | 0.902% | runs/release.rst |
 | Power, virus workload, whole design at TT | | 58.64 mW (release 1.1: 58.40 mW) | runs/release.rst |
 | Datapath flop toggle rate in the virus run, gate-level run of the final netlists | at least 40% | 44.0% (RTL dump 44.0%) | runs/release.rst, make gate-toggle-rate |
 | Throughput | 48 symbols per cycle | 48.00 | bench, test=workload |
 | Coefficient loop | at most 15 cycles | 10 | bench, test=loop |
 | Monitor, largest window (2^23 blocks) and 29-bit count | exact | exact, 402,653,184 | make monitor-bench |
-| SLVT share of cells | at most 32% | tile 25.5%, top 7.3% | runs/release.rst |
+| SLVT share of cells | at most 32% | tile 25.5%, top 7.4% | runs/release.rst |
 | Tile utilization over core less keep-out | 52% | 50.7% placed | runs/release.rst |
 | Tile aspect ratio, keep-out | 1:2, 16 x 16 um | 1:2, 16 x 16 um | runs/placement.rst |
 | Outline at RTL freeze | tile 3,414 um2, top 47,465 um2 | 3,413 um2, 47,464 um2 | runs/release.rst |
-| Placed cells, eight tiles and top | estimate 212,000; corrected plan 114,000 within 10% | 115,128 | runs/release.rst, make cell-total |
+| Placed cells, eight tiles and top | estimate 212,000; corrected plan 114,000 within 10% | 114,989 | runs/release.rst, make cell-total |
 | TAPS | 5 to 9 | 9 | runs/taps.rst |
 | Scan chains flushed, routed netlists | every chain | 4 tile, 40 top | runs/release.rst |
 | Tile unchanged by the ECO (GDS, netlist, views) | equal to release 1.1 by SHA-256 | equal | runs/release.rst, make tile-unchanged |
-| Hand-off SDC alone against sign-off, SS, TT and FF | within 1 ps | within 0.25 ps | runs/release.rst, runs/handoff_checks.rst |
+| Hand-off SDC alone against sign-off, SS, TT and FF | within 1 ps | within 0.62 ps | runs/release.rst, runs/handoff_checks.rst |
 | Top abstract against the routed top, GDS, netlist and bumps | no fault | no fault | runs/release.rst |
 | Top timing views against the routed top, SS, TT and FF | 2 ps or 1% | within 1.1 ps | runs/release.rst, runs/handoff_checks.rst |
 | Top package read alone | no fault | PACKAGE PASS | runs/release.rst |
@@ -103,7 +102,7 @@ locked; the ECO's changes are the patches in `eco/`.
 | Tile views against views from the tile's sign-off SPEF, SS, TT and FF | 2 ps or 1% | no difference | runs/release.rst, make tile-views-compare |
 | Signal wire estimates against routed sums, frozen levels | a few percent | within 2% | runs/correlation.rst, make wire-rc |
 | Mutants caught (all, control), ECO'd top | 85%, 70% | 100%, 100% | runs/release.rst |
-| `make signoff` from a clean checkout | all steps pass | 59 of 60, in 107 minutes on a machine of 15 cores with CI alongside for 23 minutes; the step that failed is the ECO'd top's sign-off, on its open goal | runs/release.rst |
+| `make signoff` from a clean checkout | all steps pass | 61 of 61, in 2 h 53 min on a machine of 15 cores with CI alongside for 24 minutes | runs/release.rst |
 
 The planned size of the requirements (about 212,000 placed cells) was an
 estimate that counted gates; the kit's FAx1 cell holds a whole 3:2
@@ -112,22 +111,28 @@ compressor. The specification (section 1.1) corrects it to about 114,000 at
 
 ## Open items
 
-One goal of the ECO is open, so the ECO'd top is not signed off with the
-release bars, and `signoff/pending` lists it:
+No sign-off item is open, and `signoff/pending` is empty. These limits of
+the checks stand, as the runs state them:
 
-- The ECO rerouted 1,657 nets against its goal of 1,200, twice the plan's
-  estimate of 600 cells. The unit alone synthesizes to 701 cells, and its new
-  nets with the 208 start nets that gain or lose a pin come to 1,291 before
-  the router moves any neighbouring wire; the router then moved 366 start
-  wires beside the new ones, and holding those nets did not stop it
-  (`runs/eco.rst`, section 3). Every other check of the ECO'd top passed, and
-  its hand-off package is made from that run.
-
-These limits of the checks stand, as the runs state them:
-
-- 37 of the 119 new flip-flops are clocked after the start's latest
-  core_clk arrival, by at most 10.1 ps at SS; setup and hold are met with
-  these arrivals (`runs/eco.rst`, section 2.2).
+- 7 of the 119 new flip-flops are clocked before the start's earliest
+  core_clk arrival and 52 after its latest, by at most 8.3 and 13.3 ps at
+  SS; setup and hold are met with these arrivals (`runs/eco.rst`, section
+  2.2).
+- The ECO's repair leaves out the layout tool's noise cures, which buffer
+  nets among the hardened tiles for sharper edges than any sign-off limit
+  asks; the new nets meet the slew limit but were not buffered against
+  crosstalk (`runs/eco.rst`, section 2.3).
+- In the held routing the held clock nets are special nets, which carry no
+  non-default rule, so new wires keep the LEF's spacing from them but not
+  the clock rule's double spacing. The sign-off's routing and DRC checks
+  passed on the result.
+- The ECO'd top's worst hold at FF, +5.4 ps against release 1.1's +7.7 ps,
+  is a start scan shift into `u_reg_block.level[5]`: the MONITOR register's
+  new clock gate joined the branch net above that path's capture leaf, whose
+  clock now comes 11.0 ps later (`runs/eco.rst`, section 5).
+- A failing-case step of `make signoff` counts as failed whenever its target
+  fails; it does not check that the target failed on the planted fault
+  rather than on an earlier error.
 - The sign-off's DRC on ASAP7 runs on a sample of windows and does not judge
   markers in rules that stock blocks also break, nearly 90% of the top's on
   its supply vias. `runs/drc_markers.rst` lists them by rule for chip
