@@ -23,7 +23,7 @@ SS_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123
              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-.PHONY: drc-markers-empty drc-markers-missing-bad drc-markers-cut-bad drc-markers-text-bad handoff-sdc-check-tt-bad hold-paths release-figures drc-markers-grid-bad extraction-correlation extraction-correlation-bad stage-correlation stage-correlation-bad wire-rc tile-views-compare tile-views-compare-bad package-read package-read-bad top-views-check top-views-check-bad drc-markers drc-markers-bad top-abstract-check top-abstract-check-bad gate-toggle-rate gate-toggle-rate-bad handoff-sdc handoff-sdc-check handoff-sdc-check-bad ir-maps ir-maps-bad tile-bench tile-bench-bad cell-total-bad tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
+.PHONY: step-fails-test step-fails-test-bad drc-markers-empty drc-markers-missing-bad drc-markers-cut-bad drc-markers-text-bad handoff-sdc-check-tt-bad hold-paths release-figures drc-markers-grid-bad extraction-correlation extraction-correlation-bad stage-correlation stage-correlation-bad wire-rc tile-views-compare tile-views-compare-bad package-read package-read-bad top-views-check top-views-check-bad drc-markers drc-markers-bad top-abstract-check top-abstract-check-bad gate-toggle-rate gate-toggle-rate-bad handoff-sdc handoff-sdc-check handoff-sdc-check-bad ir-maps ir-maps-bad tile-bench tile-bench-bad cell-total-bad tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -1220,6 +1220,17 @@ tile-equiv-bad: tile-checks
 
 ci:
 	scripts/ci.sh
+
+# The failing-case step of CI and of make signoff counts only a failure on
+# the planted fault; the bad case is a copy of CI's without that test of the
+# log, whose failure without the message then counts as passed
+step-fails-test:
+	scripts/step_fails_test.sh scripts/ci.sh scripts/signoff.sh
+
+step-fails-test-bad:
+	@mkdir -p $(BUILD)/step_fails
+	sed '/elif ! grep -qE/,/tail -15/d' scripts/ci.sh > $(BUILD)/step_fails/ci_without_message.sh
+	scripts/step_fails_test.sh $(BUILD)/step_fails/ci_without_message.sh
 
 clean:
 	rm -rf $(BUILD)/eq_tile $(BUILD)/eq_top $(BUILD)/stamps $(SIGNOFF_OUT)

@@ -24,13 +24,20 @@ step() {
   fi
 }
 
-# A check that must fail on a bad input
+# A check that must fail on a bad input, and on its planted fault: the log
+# must hold the given extended regular expression, so that a failure for
+# another reason (a missing prerequisite, a crash) does not count
 step_fails() {
   local name=$1
-  shift
+  local expect=$2
+  shift 2
   if "$@" > "$log_dir/$name.log" 2>&1; then
     failed=$((failed + 1))
     echo "FAIL $name (passed on a bad input)"
+  elif ! grep -qE -- "$expect" "$log_dir/$name.log"; then
+    failed=$((failed + 1))
+    echo "FAIL $name (failed, but its log lacks '$expect')"
+    tail -15 "$log_dir/$name.log"
   else
     passed=$((passed + 1))
     echo "PASS $name (failed on a bad input, as it must)"
@@ -68,6 +75,10 @@ step_collect() {
   done
 }
 
+# The failing-case step itself: only a failure on the planted fault counts
+step step-fails-test make step-fails-test
+step_fails step-fails-test-bad 'STEP FAILS TEST FAIL' make step-fails-test-bad
+
 # Function: bench, coverage and mutants at both levels and of the ECO's
 # patched sources, the two tops side by side on seven workers each
 step tile-bench signoff run signoff/eq_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile_bench -j 8
@@ -79,32 +90,32 @@ step_collect top-bench top-eco-bench
 
 # The monitor's unit testbench with its failing cases
 step monitor-bench make monitor-bench
-step_fails monitor-bench-bad make monitor-bench-bad
-step_fails eco-bench-e1-bad make eco-bench-e1-bad
-step_fails eco-bench-e3-bad make eco-bench-e3-bad
+step_fails monitor-bench-bad 'BENCH FAIL' make monitor-bench-bad
+step_fails eco-bench-e1-bad 'BENCH FAIL .*reg_rdata' make eco-bench-e1-bad
+step_fails eco-bench-e3-bad 'BENCH FAIL .*reg_rdata' make eco-bench-e3-bad
 
 # Tile flow through placement, with its own checks
 step synth make synth
 step tile-place make tile-place
 step tile-checks make tile-checks
 step tile-floorplan make floorplan-check
-step_fails tile-floorplan-bad make floorplan-check-bad
+step_fails tile-floorplan-bad 'FLOORPLAN CHECK FAIL' make floorplan-check-bad
 
 step tile-vt-mix make vt-mix
-step_fails tile-vt-mix-bad make vt-mix-bad
+step_fails tile-vt-mix-bad 'VT MIX FAIL' make vt-mix-bad
 
 # The last netlist of the flow against the RTL
 step tile-equiv make tile-equiv
-step_fails tile-equiv-bad make tile-equiv-bad
+step_fails tile-equiv-bad 'EQUIVALENCE FAIL: [a-z]+ exit 1 ' make tile-equiv-bad
 
 # Four-state reset run of both tops, and the same on RTL without the history reset
 step reset-check make reset-check
 step reset-check-frozen make reset-check RELEASE_TOP=eq_top
-step_fails reset-check-bad make reset-check-bad
+step_fails reset-check-bad 'BENCH FAIL reset_check' make reset-check-bad
 
 # Tile testbench on the tile's own ports, and the same on a tile without the valid reset
 step tile-testbench make tile-bench
-step_fails tile-testbench-bad make tile-bench-bad
+step_fails tile-testbench-bad 'BENCH FAIL reset_mid_traffic' make tile-bench-bad
 
 # Constraints and taps of every level
 step tile-early signoff run signoff/eq_tile.toml --early build/eq_tile/layout/6_legalize.def --out build/signoff/ci_tile_early -j 8

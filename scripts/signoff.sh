@@ -24,13 +24,20 @@ step() {
   fi
 }
 
-# A check that must fail on a bad input
+# A check that must fail on a bad input, and on its planted fault: the log
+# must hold the given extended regular expression, so that a failure for
+# another reason (a missing prerequisite, a crash) does not count
 step_fails() {
   local name=$1
-  shift
+  local expect=$2
+  shift 2
   if "$@" > "$log_dir/$name.log" 2>&1; then
     failed=$((failed + 1))
     echo "FAIL $name (passed on a bad input)"
+  elif ! grep -qE -- "$expect" "$log_dir/$name.log"; then
+    failed=$((failed + 1))
+    echo "FAIL $name (failed, but its log lacks '$expect')"
+    tail -15 "$log_dir/$name.log"
   else
     passed=$((passed + 1))
     echo "PASS $name (failed on a bad input, as it must)"
@@ -42,10 +49,10 @@ step_fails() {
 # and its stages
 step layout make tile-final tile-views top-final
 step eco-start make eco-start
-step_fails eco-start-bad make eco-start-bad
+step_fails eco-start-bad 'RELEASE MATCH FAIL' make eco-start-bad
 step eco-layout make eco-final
-step_fails eco-equiv-bad make eco-equiv-bad
-step_fails held-nets-bad make held-nets-bad
+step_fails eco-equiv-bad 'EQUIVALENCE FAIL: [a-z]+ exit 1 ' make eco-equiv-bad
+step_fails held-nets-bad 'in one DEF only: [1-9]' make held-nets-bad
 
 # The sign-off command, the tile first; SIGNOFF_FLAGS=--release applies the
 # release bars
@@ -55,9 +62,9 @@ step eq_top_eco signoff run signoff/eq_top_eco.toml ${SIGNOFF_FLAGS:-} --out bui
 
 # The monitor's unit testbench
 step monitor-bench make monitor-bench
-step_fails monitor-bench-bad make monitor-bench-bad
-step_fails eco-bench-e1-bad make eco-bench-e1-bad
-step_fails eco-bench-e3-bad make eco-bench-e3-bad
+step_fails monitor-bench-bad 'BENCH FAIL' make monitor-bench-bad
+step_fails eco-bench-e1-bad 'BENCH FAIL .*reg_rdata' make eco-bench-e1-bad
+step_fails eco-bench-e3-bad 'BENCH FAIL .*reg_rdata' make eco-bench-e3-bad
 
 # The project's own checks of what the command does not measure, on the
 # released top, the ECO'd one
@@ -67,57 +74,57 @@ step toggle-rate make toggle-rate
 step gate-toggle-rate make gate-toggle-rate
 step reset-check make reset-check
 step tile-testbench make tile-bench
-step_fails tile-testbench-bad make tile-bench-bad
+step_fails tile-testbench-bad 'BENCH FAIL reset_mid_traffic' make tile-bench-bad
 step scan-flush-tile make scan-flush-tile
 step scan-flush-top make scan-flush-top
-step_fails scan-flush-tile-bad make scan-flush-tile-bad
-step_fails toggle-rate-bad make toggle-rate-bad
-step_fails gate-toggle-rate-bad make gate-toggle-rate-bad
+step_fails scan-flush-tile-bad 'SCAN FLUSH FAIL' make scan-flush-tile-bad
+step_fails toggle-rate-bad 'TOGGLE RATE FAIL' make toggle-rate-bad
+step_fails gate-toggle-rate-bad 'GATE TOGGLE FAIL' make gate-toggle-rate-bad
 step flat-timing make flat-timing
 step eco-paths make eco-paths
-step_fails flat-timing-bad make flat-timing-bad
+step_fails flat-timing-bad 'FLAT TIMING FAIL' make flat-timing-bad
 step ir-total make ir-total
-step_fails ir-total-bad make ir-total-bad
+step_fails ir-total-bad 'IR TOTAL FAIL' make ir-total-bad
 step cell-total make cell-total
-step_fails cell-total-bad make cell-total-bad
+step_fails cell-total-bad 'CELL TOTAL FAIL' make cell-total-bad
 step tile-maps make tile-maps
 step ir-maps make ir-maps
-step_fails ir-maps-bad make ir-maps-bad
+step_fails ir-maps-bad 'IR MAPS FAIL' make ir-maps-bad
 
 # Hand-off package, and its constraints timed alone against the sign-off
 step handoff-sdc-check make handoff-sdc-check
-step_fails handoff-sdc-check-bad make handoff-sdc-check-bad
-step_fails handoff-sdc-check-tt-bad make handoff-sdc-check-tt-bad
+step_fails handoff-sdc-check-bad 'HANDOFF SDC FAIL: .*from the sign-off' make handoff-sdc-check-bad
+step_fails handoff-sdc-check-tt-bad 'HANDOFF SDC FAIL: .* TT .*no sign-off figure' make handoff-sdc-check-tt-bad
 
 # The top's abstract and timing views as chip integration reads them
 step top-abstract-check make top-abstract-check
-step_fails top-abstract-check-bad make top-abstract-check-bad
+step_fails top-abstract-check-bad 'failed with [0-9]+ faults' make top-abstract-check-bad
 step top-views-check make top-views-check
-step_fails top-views-check-bad make top-views-check-bad
+step_fails top-views-check-bad 'VIEWS FAIL eq_top' make top-views-check-bad
 step tile-views-compare make tile-views-compare
-step_fails tile-views-compare-bad make tile-views-compare-bad
+step_fails tile-views-compare-bad 'VIEWS COMPARE FAIL' make tile-views-compare-bad
 
 # The flow's extraction against the sign-off's, and estimates against routing
 step extraction-correlation make extraction-correlation
-step_fails extraction-correlation-bad make extraction-correlation-bad
+step_fails extraction-correlation-bad 'SLACK FAIL' make extraction-correlation-bad
 step stage-correlation make stage-correlation
-step_fails stage-correlation-bad make stage-correlation-bad
+step_fails stage-correlation-bad 'STAGE CORRELATION ERROR .*unparsed line' make stage-correlation-bad
 step wire-rc make wire-rc
 
 step handoff make handoff
-step_fails handoff-verdict-bad make handoff-verdict-bad
+step_fails handoff-verdict-bad 'VERDICT FAIL .*not in the pending list' make handoff-verdict-bad
 step tile-unchanged make tile-unchanged
 step package-read make package-read
-step_fails package-read-bad make package-read-bad
+step_fails package-read-bad 'FAIL MANIFEST: .*1 changed' make package-read-bad
 
 # Record of the sign-off DRC's unjudged markers
 step drc-markers make drc-markers
 step drc-markers-empty make drc-markers-empty
-step_fails drc-markers-bad make drc-markers-bad
-step_fails drc-markers-grid-bad make drc-markers-grid-bad
-step_fails drc-markers-missing-bad make drc-markers-missing-bad
-step_fails drc-markers-cut-bad make drc-markers-cut-bad
-step_fails drc-markers-text-bad make drc-markers-text-bad
+step_fails drc-markers-bad 'DRC MARKERS FAIL: violations.txt holds' make drc-markers-bad
+step_fails drc-markers-grid-bad 'DRC MARKERS FAIL: window reports: a grid' make drc-markers-grid-bad
+step_fails drc-markers-missing-bad 'DRC MARKERS FAIL: .*window reports missing' make drc-markers-missing-bad
+step_fails drc-markers-cut-bad 'DRC MARKERS FAIL: .*unclosed token' make drc-markers-cut-bad
+step_fails drc-markers-text-bad 'DRC MARKERS FAIL: .*syntax error' make drc-markers-text-bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -130,9 +130,12 @@ the checks stand, as the runs state them:
   is a start scan shift into `u_reg_block.level[5]`: the MONITOR register's
   new clock gate joined the branch net above that path's capture leaf, whose
   clock now comes 11.0 ps later (`runs/eco.rst`, section 5).
-- A failing-case step of `make signoff` counts as failed whenever its target
-  fails; it does not check that the target failed on the planted fault
-  rather than on an earlier error.
+- Since the release, a failing-case step of `make signoff` and of CI counts
+  only where its log holds the planted fault's message (`make
+  step-fails-test`). The messages of `make signoff`'s 28 such steps were
+  checked against the logs of the release run, by replaying them, not in a
+  whole new run; in the release run itself a failing-case step counted any
+  failure of its target.
 - The sign-off's DRC on ASAP7 runs on a sample of windows and does not judge
   markers in rules that stock blocks also break, nearly 90% of the top's on
   its supply vias. `runs/drc_markers.rst` lists them by rule for chip
@@ -164,6 +167,7 @@ one runs are listed. The kit is the ASAP7 platform under
 | Command | Result |
 |---|---|
 | `make ci` | the checks of every landing (the test command of CI) |
+| `make step-fails-test` | the failing-case step of CI and `make signoff` counts only a failure on its planted fault |
 | `make signoff` | both levels and the ECO from a clean checkout to GDS, the sign-off of the tile, the frozen top and the ECO'd top, the project's own checks on the ECO'd top and the hand-off package; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make synth` | synthesized netlists of both levels |
 | `make tile-final`, `make top-final` | routed levels of the frozen design, release 1.1, with GDS |
