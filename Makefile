@@ -67,7 +67,7 @@ TILE_ENV    := NETLIST=$(abspath $(TILE_SYNTH)) SDC=$(abspath constraints/eq_til
 
 # stage(level, layout folder, stage, script, previous database, common files, environment)
 define stage
-$(BUILD)/stamps/$(1)-$(3): FORCE
+$(BUILD)/stamps/$(1)-$(3): FORCE $(filter $(BUILD)/%,$(6))
 	@$$(STAMP) $$@ $(4) $(6)
 
 $(2)/$(3).odb: $(5) $(BUILD)/stamps/$(1)-$(3)
@@ -455,11 +455,11 @@ $(BUILD)/stamps/eq_top_eco-$(1): FORCE
 $(ECO_LAYOUT)/$(1).odb: $(2) $(BUILD)/stamps/eq_top_eco-$(1)
 	@rm -f $(ECO_LAYOUT)/$(1)_release_*.txt $(ECO_LAYOUT)/$(1)_routed.def
 	@: > $(ECO_LAYOUT)/reports/$(1)_released.txt
-	@if [ ! -s $(ECO_LAYOUT)/reports/$(1)_nets.txt ]; then echo "held routing of $(1): no nets to route"; \
+	@if ! grep -q . $(ECO_LAYOUT)/reports/$(1)_nets.txt; then echo "held routing of $(1): no nets to route"; \
 	  else for round in $(HELD_ROUNDS); do \
 	  $$(PYTHON) scripts/def_hold.py hold $(ECO_LAYOUT)/$(1)_open.def $(ECO_LAYOUT)/reports/$(1)_nets.txt \
 	    $(ECO_LAYOUT)/$(1)_held.def --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	    --released $(ECO_LAYOUT)/reports/$(1)_released.txt || exit 1; \
+	    --released $(ECO_LAYOUT)/reports/$(1)_released.txt --rule-spacing || exit 1; \
 	  echo "held routing of $(1), round $$$$round"; \
 	  if $(ECO_ENV) STAGE=$(1) HELD_DEF=$(abspath $(ECO_LAYOUT)/$(1)_held.def) ROUTED_DEF=$(abspath $(ECO_LAYOUT)/$(1)_routed.def) \
 	    RELEASE_OUT=$(abspath $(ECO_LAYOUT)/$(1)_release_$$$$round.txt) \
@@ -469,7 +469,7 @@ $(ECO_LAYOUT)/$(1).odb: $(2) $(BUILD)/stamps/eq_top_eco-$(1)
 	  sort -u $(ECO_LAYOUT)/reports/$(1)_released.txt $(ECO_LAYOUT)/$(1)_release_$$$$round.txt \
 	    -o $(ECO_LAYOUT)/reports/$(1)_released.txt; \
 	done; fi
-	sort -u $(ECO_LAYOUT)/reports/$(1)_nets.txt $(ECO_LAYOUT)/reports/$(1)_released.txt > $(ECO_LAYOUT)/$(1)_routed_nets.txt
+	grep -h . $(ECO_LAYOUT)/reports/$(1)_nets.txt $(ECO_LAYOUT)/reports/$(1)_released.txt | sort -u > $(ECO_LAYOUT)/$(1)_routed_nets.txt
 	if [ -s $(ECO_LAYOUT)/$(1)_routed_nets.txt ]; then \
 	  $$(PYTHON) scripts/def_hold.py splice $(ECO_LAYOUT)/$(1)_open.def $(ECO_LAYOUT)/$(1)_routed.def \
 	    $(ECO_LAYOUT)/$(1)_routed_nets.txt $(ECO_LAYOUT)/$(1)_spliced.def; \
@@ -490,10 +490,32 @@ $(eval $(call held_route,6_repair_2,$(ECO_LAYOUT)/6_repair_2_open.odb))
 # the routing stage's list, which lacks the nets that the repair changed
 held-nets-bad: $(ECO_LAYOUT)/6_repair.odb
 	$(PYTHON) scripts/def_hold.py compare $(ECO_LAYOUT)/5_route_open.def $(ECO_LAYOUT)/6_repair.def $(ECO_LAYOUT)/5_route_routed_nets.txt
-$(eval $(call stage,eq_top_eco,$(ECO_LAYOUT),7_finish,flow/eq_top_eco/finish.tcl,$(ECO_LAYOUT)/6_repair_2.odb,$(ECO_FLOW) $(EXTRACT_FLOW),$(ECO_ENV)))
+$(eval $(call stage,eq_top_eco,$(ECO_LAYOUT),7_finish,flow/eq_top_eco/finish.tcl,$(ECO_LAYOUT)/6_repair_2.odb,$(ECO_FLOW) $(EXTRACT_FLOW) flow/common/start_paths.tcl,$(ECO_ENV)))
 
 # Final layout, netlist and GDS of the ECO'd top
 ECO_FINAL := $(BUILD)/eq_top_eco/final
+
+# The clock rule's spacing between ruled nets and the ECO's wires, and the
+# start clock nets that the ECO routed again, which must be leaves with a new
+# pin; the failing cases plant a wire one track beside a ruled wire and a
+# segment on a branch
+ECO_CLOCK := $(BUILD)/eq_top_eco/clock_check
+
+eco-clock-check: $(ECO_FINAL)/eq_top.def
+	@mkdir -p $(ECO_CLOCK)
+	$(PYTHON) scripts/eco_clock_check.py spacing $(TOP_LAYOUT)/10_finish.def $< --tech $(TECH_LEF) --report $(ECO_CLOCK)/spacing.rpt
+	$(PYTHON) scripts/eco_clock_check.py nets $(TOP_LAYOUT)/10_finish.def $< > $(ECO_CLOCK)/nets.rpt || { cat $(ECO_CLOCK)/nets.rpt; exit 1; }
+	tail -2 $(ECO_CLOCK)/nets.rpt
+
+eco-clock-spacing-bad: $(ECO_FINAL)/eq_top.def
+	@mkdir -p $(ECO_CLOCK)
+	$(PYTHON) scripts/eco_clock_check.py plant $< $(ECO_CLOCK)/planted_wire.def --fault wire --tech $(TECH_LEF)
+	$(PYTHON) scripts/eco_clock_check.py spacing $(TOP_LAYOUT)/10_finish.def $(ECO_CLOCK)/planted_wire.def --tech $(TECH_LEF)
+
+eco-clock-nets-bad: $(ECO_FINAL)/eq_top.def
+	@mkdir -p $(ECO_CLOCK)
+	$(PYTHON) scripts/eco_clock_check.py plant $< $(ECO_CLOCK)/planted_branch.def --fault branch --tech $(TECH_LEF)
+	$(PYTHON) scripts/eco_clock_check.py nets $(TOP_LAYOUT)/10_finish.def $(ECO_CLOCK)/planted_branch.def
 
 $(ECO_FINAL)/eq_top.def: $(ECO_LAYOUT)/7_finish.odb
 	@mkdir -p $(@D)
@@ -516,7 +538,7 @@ eco-picture: $(ECO_FINAL)/eq_top.def
 	  $(foreach vt,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --lef $(TILE_VIEWS)/eq_tile.lef \
 	  --out $(ECO_PICTURE) --window 300,40,378.864,86
 
-.PHONY: held-nets-bad eco-picture tile-unchanged eco-start-bad eco-paths eco-bench-e1-bad eco-bench-e3-bad eco-src eco-synth eco-start eco-equiv eco-equiv-bad eco-final monitor-bench monitor-bench-bad
+.PHONY: start-hold eco-clock-check eco-clock-spacing-bad eco-clock-nets-bad held-nets-bad eco-picture tile-unchanged eco-start-bad eco-paths eco-bench-e1-bad eco-bench-e3-bad eco-src eco-synth eco-start eco-equiv eco-equiv-bad eco-final monitor-bench monitor-bench-bad
 eco-synth: $(ECO_SYNTH)
 eco-final: $(ECO_FINAL)/eq_top.def $(ECO_FINAL)/eq_top.v $(ECO_FINAL)/eq_top.gds
 
@@ -910,6 +932,18 @@ hold-paths:
 
 # Five worst setup paths at SS and hold paths at FF in service through the
 # cells that the ECO added, in flat timing of the ECO'd top
+# Hold at FF of the paths of start cells alone, and of the start path whose
+# capture leaf release 1.2 delayed, on the frozen and the ECO'd top
+start-hold:
+	@mkdir -p $(FLAT)
+	for top in eq_top eq_top_eco; do \
+	  MODE=func CORNER=FF TILE_SIGNOFF=$(abspath $(TILE_SIGNOFF)) TOP_SIGNOFF=$(abspath $(SIGNOFF_OUT))/$$top \
+	    REPORT=$(abspath $(FLAT))/start_hold.$$top.summary.rpt START_CELLS=$(abspath $(ECO_LAYOUT))/start_cells.txt \
+	    START_HOLD=$(abspath $(FLAT))/start_hold.$$top.rpt $(STA) flow/flat/timing.tcl > $(FLAT)/start_hold.$$top.log 2>&1 \
+	    || { tail -20 $(FLAT)/start_hold.$$top.log; exit 1; }; \
+	  sed "s/^/$$top /" $(FLAT)/start_hold.$$top.rpt; \
+	done
+
 eco-paths:
 	@mkdir -p $(FLAT)
 	for corner in SS FF; do \

@@ -67,7 +67,9 @@ class Tech:
         self.path = path
         self.layer_type = {}
         self.width_um = {}
+        self.spacing_um = {}
         self.via_layers = {}
+        self.via_rects = {}      # via: (layer, x1, y1, x2, y2) in microns
         tokens = list(lef_tokens(path))
         position = 0
         while position < len(tokens):
@@ -87,6 +89,7 @@ class Tech:
                         body = body[1:]
                     self.via_layers[name] = [words[1] for words in lef_statements(body)
                                              if len(words) == 2 and words[0] == "LAYER"]
+                    self._via(name, body)
                 position = end + 2
             elif token in ("UNITS", "PROPERTYDEFINITIONS", "SPACING"):
                 end = position + 1
@@ -108,6 +111,18 @@ class Tech:
                 self.layer_type[name] = words[1]
             elif len(words) == 2 and words[0] == "WIDTH":
                 self.width_um[name] = Decimal(words[1])
+            elif len(words) == 2 and words[0] == "SPACING":
+                self.spacing_um.setdefault(name, Decimal(words[1]))
+
+    def _via(self, name, body):
+        rects = []
+        layer = None
+        for words in lef_statements(body):
+            if len(words) == 2 and words[0] == "LAYER":
+                layer = words[1]
+            elif len(words) == 5 and words[0] == "RECT" and layer is not None:
+                rects.append((layer, *(Decimal(value) for value in words[1:])))
+        self.via_rects[name] = rects
 
     def routing(self, layer):
         return self.layer_type.get(layer) == "ROUTING"
@@ -119,6 +134,11 @@ class Tech:
         if width != int(width) or int(width) % 2:
             raise DefError(f"{self.path}: {layer} width {width} is not an even number of DEF units")
         return int(width)
+
+    def spacing(self, layer, units):
+        if layer not in self.spacing_um:
+            raise DefError(f"{self.path}: layer {layer} has no plain SPACING")
+        return int(self.spacing_um[layer] * units)
 
 
 # -----------------------------------------------------------------------------
@@ -293,7 +313,8 @@ def read_vias(definition):
     return layers
 
 
-def read_rules(definition):
+def read_rules(definition, value="WIDTH"):
+    """WIDTH or SPACING of each non-default rule, by layer."""
     rules = {}
     statements = definition.statements("NONDEFAULTRULES", required=False) or []
     for statement in statements:
@@ -310,7 +331,7 @@ def read_rules(definition):
             elif layer is not None and words[position] in ("WIDTH", "SPACING"):
                 if not INTEGER.fullmatch(words[position + 1] if position + 1 < len(words) else ""):
                     fail(definition.path, line, f"{words[position]} without a number")
-                if words[position] == "WIDTH":
+                if words[position] == value:
                     widths[layer] = int(words[position + 1])
                 position += 2
             else:
@@ -327,6 +348,8 @@ class Shapes:
     def __init__(self):
         self.rects = []  # (layer, x1, y1, x2, y2)
         self.vias = []   # (layer, x, y, via)
+        self.rect_taper = []
+        self.via_taper = []
 
 
 def wiring_shapes(net, tech, units, via_layers, rules):
@@ -399,6 +422,7 @@ def wiring_shapes(net, tech, units, via_layers, rules):
                     half = width // 2
                     shapes.rects.append((layer, min(point[0], x) - half, min(point[1], y) - half,
                                          max(point[0], x) + half, max(point[1], y) + half))
+                    shapes.rect_taper.append(tapered)
                 point = (x, y)
             elif token == "RECT":
                 group = [tokens[index][0] for index in range(position + 1, min(position + 7, len(tokens)))]
@@ -408,6 +432,7 @@ def wiring_shapes(net, tech, units, via_layers, rules):
                 dx1, dy1, dx2, dy2 = (int(value) for value in group[1:5])
                 shapes.rects.append((layer, point[0] + min(dx1, dx2), point[1] + min(dy1, dy2),
                                      point[0] + max(dx1, dx2), point[1] + max(dy1, dy2)))
+                shapes.rect_taper.append(tapered)
                 position += 7
             elif token in via_layers:
                 if point is None:
@@ -418,6 +443,7 @@ def wiring_shapes(net, tech, units, via_layers, rules):
                 if layer not in routing or len(routing) != 2:
                     fail(path, line(), f"via {token} does not connect {layer}")
                 shapes.vias.append((layer, point[0], point[1], token))
+                shapes.via_taper.append(tapered)
                 layer = routing[1] if routing[0] == layer else routing[0]
                 position += 1
             else:
@@ -425,6 +451,76 @@ def wiring_shapes(net, tech, units, via_layers, rules):
         if point is None or len(shapes.rects) + len(shapes.vias) == drawn:
             fail(path, start, "path that draws nothing")
     return shapes
+
+
+# -----------------------------------------------------------------------------
+# Via geometry and metal of a net
+# -----------------------------------------------------------------------------
+
+def def_via_rects(definition):
+    """Metal rectangles of the DEF's own vias, relative to their origin."""
+    found = {}
+    for statement in definition.statements("VIAS", required=False) or []:
+        words = statement.words()
+        name = words[1]
+        options = {}
+        rects = []
+        position = 2
+        while position < len(words):
+            if words[position] != "+":
+                raise DefError(f"{definition.path}: via {name}: unrecognised token '{words[position]}'")
+            keyword = words[position + 1]
+            end = position + 2
+            while end < len(words) and words[end] != "+":
+                end += 1
+            values = words[position + 2:end]
+            if keyword == "RECT":
+                numbers = [value for value in values if value not in "()"]
+                rects.append((numbers[0], *(int(value) for value in numbers[1:5])))
+            else:
+                options[keyword] = values
+            position = end
+        if "VIARULE" in options:
+            if "PATTERN" in options:
+                raise DefError(f"{definition.path}: via {name}: PATTERN is not read")
+            cut_x, cut_y = (int(value) for value in options["CUTSIZE"])
+            bottom, _, top = options["LAYERS"]
+            space_x, space_y = (int(value) for value in options["CUTSPACING"])
+            bottom_x, bottom_y, top_x, top_y = (int(value) for value in options["ENCLOSURE"])
+            rows, columns = (int(value) for value in options.get("ROWCOL", ["1", "1"]))
+            origin_x, origin_y = (int(value) for value in options.get("ORIGIN", ["0", "0"]))
+            offset = [int(value) for value in options.get("OFFSET", ["0", "0", "0", "0"])]
+            width = columns * cut_x + (columns - 1) * space_x
+            height = rows * cut_y + (rows - 1) * space_y
+            for layer, enclose_x, enclose_y, shift_x, shift_y in (
+                    (bottom, bottom_x, bottom_y, offset[0], offset[1]), (top, top_x, top_y, offset[2], offset[3])):
+                x = origin_x + shift_x
+                y = origin_y + shift_y
+                rects.append((layer, x - width // 2 - enclose_x, y - height // 2 - enclose_y,
+                              x + (width + 1) // 2 + enclose_x, y + (height + 1) // 2 + enclose_y))
+        found[name] = rects
+    return found
+
+
+def via_rects(tech, own_vias, units, name, x, y):
+    if name in own_vias:
+        relative = own_vias[name]
+    elif name in tech.via_rects:
+        relative = [(layer, *(int(value * units) for value in box)) for layer, *box in tech.via_rects[name]]
+    else:
+        raise DefError(f"via {name} has no geometry")
+    return [(layer, x + x1, y + y1, x + x2, y + y2) for layer, x1, y1, x2, y2 in relative if tech.routing(layer)]
+
+
+def net_rects(net, tech, units, layer_vias, own_vias, rules):
+    """Metal rectangles of a net's wiring, each with its path's taper flag."""
+    if not net.wiring:
+        return []
+    shapes = wiring_shapes(net, tech, units, layer_vias, rules)
+    found = [(rect, taper) for rect, taper in zip(shapes.rects, shapes.rect_taper)]
+    for (_, x, y, via), taper in zip(shapes.vias, shapes.via_taper):
+        found += [(rect, taper) for rect in via_rects(tech, own_vias, units, via, x, y)]
+    return found
 
 
 # Wires go out as rectangles. A special path ends flush at its points, where
@@ -478,13 +574,27 @@ def hold(arguments):
         if not nets[name].wiring:
             fail(definition.path, nets[name].statement.first + 1, f"released net {name} has no wiring")
 
-    # Held nets as special wiring
+    # Held nets as special wiring. The clock rule's extra spacing round a held
+    # net goes in as blockages that the router spaces from as from a plain
+    # wire, since special wiring carries no rule.
+    own_vias = def_via_rects(definition)
+    spacings = read_rules(definition, "SPACING") if arguments.rule_spacing else {}
     held_text = []
+    blockages = []
     rect_count = 0
     via_count = 0
     for name, net in nets.items():
         if name in changed or name in released:
             continue
+        if net.rule is not None and arguments.rule_spacing:
+            if net.rule not in spacings:
+                fail(definition.path, net.statement.first + 1, f"rule {net.rule} has no SPACING")
+            for (layer, x1, y1, x2, y2), taper in net_rects(net, tech, definition.units, via_layers, own_vias, rules):
+                extra = spacings[net.rule].get(layer, 0) - tech.spacing(layer, definition.units)
+                if taper or extra <= 0:
+                    continue
+                blockages.append(f"    - LAYER {layer} + DESIGNRULEWIDTH {tech.width(layer, definition.units)} "
+                                 f"RECT ( {x1 - extra} {y1 - extra} ) ( {x2 + extra} {y2 + extra} ) ;\n")
         if name in special_names:
             fail(definition.path, net.statement.first + 1, f"net {name} is in SPECIALNETS as well")
         if not net.wiring and len(net.connections) > 1:
@@ -508,9 +618,21 @@ def hold(arguments):
         words = net.statement.words()
         words = words[:net.wiring_span[0]] + words[net.wiring_span[1]:]
         stripped[net.statement.first] = "    " + " ".join(words) + " ;\n"
+    blockage_bounds = definition.section("BLOCKAGES", required=False)
+    if blockage_bounds is None and blockages:
+        blockages = ["BLOCKAGES 0 ;\n"] + blockages + ["END BLOCKAGES\n"]
     out = []
     for index, line in enumerate(definition.lines):
-        if index == special_start:
+        if blockage_bounds is not None and index == blockage_bounds[0]:
+            count = len(definition.statements("BLOCKAGES")) + len(blockages)
+            out.append(f"BLOCKAGES {count} ;\n")
+        elif blockage_bounds is not None and index == blockage_bounds[1]:
+            out.extend(blockages)
+            out.append(line)
+        elif index == special_start:
+            if blockage_bounds is None and blockages:
+                blockages[0] = f"BLOCKAGES {len(blockages) - 2} ;\n"
+                out.extend(blockages)
             out.append(f"SPECIALNETS {len(special) + len(held_text)} ;\n")
         elif index == special_end:
             out.extend(held_text)
@@ -527,6 +649,8 @@ def hold(arguments):
     write_lines(arguments.output, out)
     print(f"held nets: {len(held_text)} ({rect_count} rectangles, {via_count} vias)")
     print(f"regular nets left: {len(changed) + len(released)}, {len(released)} of them released start nets")
+    if arguments.rule_spacing:
+        print(f"rule spacing blockages: {len([line for line in blockages if 'LAYER' in line])}")
     return 0
 
 
@@ -685,6 +809,7 @@ def main():
     command.add_argument("output")
     command.add_argument("--tech", default=DEFAULT_TECH)
     command.add_argument("--released")
+    command.add_argument("--rule-spacing", action="store_true")
     command = commands.add_parser("splice")
     command.add_argument("base")
     command.add_argument("routed")

@@ -53,6 +53,9 @@ step_fails eco-start-bad 'RELEASE MATCH FAIL' make eco-start-bad
 step eco-layout make eco-final
 step_fails eco-equiv-bad 'EQUIVALENCE FAIL: [a-z]+ exit 1 ' make eco-equiv-bad
 step_fails held-nets-bad 'in one DEF only: [1-9]' make held-nets-bad
+step eco-clock-check make eco-clock-check
+step_fails eco-clock-spacing-bad 'below: M4 [0-9.]+ um .* against planted_wire' make eco-clock-spacing-bad
+step_fails eco-clock-nets-bad 'fault: .* is a rerouted branch net' make eco-clock-nets-bad
 
 # The sign-off command, the tile first; SIGNOFF_FLAGS=--release applies the
 # release bars
@@ -82,6 +85,7 @@ step_fails toggle-rate-bad 'TOGGLE RATE FAIL' make toggle-rate-bad
 step_fails gate-toggle-rate-bad 'GATE TOGGLE FAIL' make gate-toggle-rate-bad
 step flat-timing make flat-timing
 step eco-paths make eco-paths
+step start-hold make start-hold
 step_fails flat-timing-bad 'FLAT TIMING FAIL' make flat-timing-bad
 step ir-total make ir-total
 step_fails ir-total-bad 'IR TOTAL FAIL' make ir-total-bad

@@ -51,6 +51,10 @@ foreach net [$block getNets] {
     }
   }
   if {$sinks == 0 || ![reaches_root $net]} { continue }
+
+  # Leaves with the clock rule take no new pin, so that no ruled net is
+  # routed again
+  if {[$net getNonDefaultRule] ne "NULL"} { continue }
   dict set leaves [$net getName] [list $net $buffer [location $buffer] $sinks]
   set largest [expr {max($largest, $sinks)}]
 }
@@ -72,11 +76,13 @@ proc leaf_arrival {name} {
 # New clock gates
 # ------------------------------------------------------------------------------
 
-# A new clock gate takes the place of a leaf buffer, on the branch that feeds
-# the nearest one. A gate with more flip-flops than a leaf drives them through
-# its own buffers in groups no larger than a leaf, and the gate and those
-# buffers take the place of the leaf buffer and the branch buffer above it.
-# Its flip-flops then see about a leaf's latency.
+# Hung on a leaf, a new clock gate takes the leaf net that clocks earliest
+# for its distance, and a gate with more flip-flops than eco_gate_fanout gets
+# a copy of itself for each further group, each on its own leaf, so that its
+# flip-flops see one stage more than the start's and no branch is routed
+# again. Hung on a branch, as in release 1.2, a gate takes the place of the
+# nearest leaf buffer, and a larger gate drives its groups through buffers of
+# its own and takes the place of the branch buffer above as well.
 proc nearest_leaf {here} {
   global leaves
   set nearest {}
@@ -85,6 +91,22 @@ proc nearest_leaf {here} {
     if {$nearest eq "" || $gap < [lindex $nearest 0]} { set nearest [list $gap $name] }
   }
   return [lindex $nearest 1]
+}
+
+# With eco_clock_hang at leaf, gates and new leaf buffers hang on a start
+# leaf net, the one within reach that clocks earliest for its distance, so
+# that no branch of the start tree is routed again.
+proc hanging_leaf {here} {
+  global leaves eco_leaf_reach eco_leaf_weight
+  set best {}
+  dict for {name leaf} $leaves {
+    if {[string match eco_* $name]} { continue }
+    set gap [distance [lindex $leaf 2] $here]
+    set score [expr {[leaf_arrival $name] + $eco_leaf_weight * $gap}]
+    if {$gap > $eco_leaf_reach} { set score [expr {$score + 1e6}] }
+    if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $name] }
+  }
+  return [lindex $best 1]
 }
 
 set gates {}
@@ -97,8 +119,8 @@ foreach iterm [$root getITerms] {
 
 set count 0
 set new_buffers {}
+set added [dict create]
 foreach gate $gates {
-  lassign [dict get $leaves [nearest_leaf [location $gate]]] net buffer place sinks
   set gated [[$gate findITerm GCLK] getNet]
   $gated setSigType CLOCK
   set sinks {}
@@ -106,10 +128,18 @@ foreach gate $gates {
     if {[$iterm isInputSignal]} { lappend sinks $iterm }
   }
   set groups [expr {([llength $sinks] + $fanout_limit - 1) / $fanout_limit}]
-  set branch [[$buffer findITerm A] getNet]
-  set branch_driver [output_driver $branch]
-  if {$groups >= 2 && $branch_driver ne "NULL" && [string match BUF* [[[$branch_driver getInst] getMaster] getName]]} {
-    set branch [[[$branch_driver getInst] findITerm A] getNet]
+  if {$eco_clock_hang eq "leaf"} {
+    set groups [expr {([llength $sinks] + $eco_gate_fanout - 1) / $eco_gate_fanout}]
+    set name [hanging_leaf [location $gate]]
+    lassign [dict get $leaves $name] branch buffer
+    dict incr added $name
+  } else {
+    lassign [dict get $leaves [nearest_leaf [location $gate]]] net buffer place sinks_here
+    set branch [[$buffer findITerm A] getNet]
+    set branch_driver [output_driver $branch]
+    if {$groups >= 2 && $branch_driver ne "NULL" && [string match BUF* [[[$branch_driver getInst] getMaster] getName]]} {
+      set branch [[[$branch_driver getInst] findITerm A] getNet]
+    }
   }
   set pin [$gate findITerm CLK]
   $pin disconnect
@@ -134,6 +164,36 @@ foreach gate $gates {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
+    set here [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+
+    # On a leaf, each further group gets a copy of the gate on its own
+    # leaf, with the same enables, in place of a buffer stage
+    if {$eco_clock_hang eq "leaf"} {
+      if {$first == 0} { continue }
+      set name "eco_clock_gate_copy_[incr count]"
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      set copy_net [odb::dbNet_create $block "${name}_net"]
+      $copy_net setSigType CLOCK
+      foreach iterm [$gate getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+      }
+      set leaf [hanging_leaf $here]
+      [$copy findITerm CLK] disconnect
+      [$copy findITerm CLK] connect [lindex [dict get $leaves $leaf] 0]
+      dict incr added $leaf
+      [$copy findITerm GCLK] connect $copy_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation [expr {round([lindex $here 0] * $dbu)}] [expr {round([lindex $here 1] * $dbu)}]
+      $copy setPlacementStatus PLACED
+      lappend new_buffers $copy
+      puts [format "%-40s on %-30s %3d flip-flops" $name $leaf [llength $group]]
+      continue
+    }
     set name "eco_clock_gate_buffer_[incr count]"
     set group_buffer [odb::dbInst_create $block [$buffer getMaster] $name]
     set group_net [odb::dbNet_create $block "${name}_net"]
@@ -157,9 +217,10 @@ foreach gate $gates {
 # Each pin goes to the leaf within reach that has room, that has taken fewer
 # new pins than the limit, so that no leaf's latency moves much, and that has
 # the least start arrival plus a price for distance; else to a new leaf
-# buffer beside it, a copy of the nearest leaf's buffer on that leaf's branch.
-# Later pins may join the new buffer.
-set added [dict create]
+# buffer, a copy of the nearest leaf's buffer. Hung on a leaf, the new buffer
+# takes the leaf net that a gate would and stands beside its buffer; hung on
+# a branch, it stands by the pin on the nearest leaf's branch. Later pins may
+# join the new buffer.
 foreach pin $pins {
   set inst [$pin getInst]
   set here [location $inst]
@@ -179,18 +240,29 @@ foreach pin $pins {
     if {$best eq "" || $score < [lindex $best 2]} { set best [list $gap $name $score] }
   }
   if {$best eq ""} {
-    lassign [dict get $leaves [lindex $nearest 1]] net buffer place sinks
+    set parent [lindex $nearest 1]
+    if {$eco_clock_hang eq "leaf"} { set parent [hanging_leaf $here] }
+    lassign [dict get $leaves $parent] net buffer place sinks
     set name "eco_clock_leaf_[incr count]"
     set new_buffer [odb::dbInst_create $block [$buffer getMaster] $name]
     set leaf_net [odb::dbNet_create $block "${name}_net"]
     $leaf_net setSigType CLOCK
-    [$new_buffer findITerm A] connect [[$buffer findITerm A] getNet]
+    if {$eco_clock_hang eq "leaf"} {
+      [$new_buffer findITerm A] connect $net
+      dict incr added $parent
+    } else {
+      [$new_buffer findITerm A] connect [[$buffer findITerm A] getNet]
+    }
     [$new_buffer findITerm Y] connect $leaf_net
-    $new_buffer setLocation [expr {round([lindex $here 0] * $dbu)}] [expr {round([lindex $here 1] * $dbu)}]
+
+    # Hung on a leaf, the new buffer stands beside that leaf's buffer, so
+    # that the leaf's own flip-flops see little more wire
+    set at [expr {$eco_clock_hang eq "leaf" ? $place : $here}]
+    $new_buffer setLocation [expr {round([lindex $at 0] * $dbu)}] [expr {round([lindex $at 1] * $dbu)}]
     $new_buffer setPlacementStatus PLACED
     lappend new_buffers $new_buffer
     dict set leaves [$leaf_net getName] [list $leaf_net $new_buffer $here 0]
-    dict set arrivals [$leaf_net getName] [leaf_arrival [lindex $nearest 1]]
+    dict set arrivals [$leaf_net getName] [leaf_arrival $parent]
     set best [list 0 [$leaf_net getName]]
   }
   lassign [dict get $leaves [lindex $best 1]] net buffer place sinks

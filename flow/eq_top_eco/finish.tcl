@@ -102,6 +102,15 @@ set file [open $report_dir/final_clocks.rpt]
 puts [read $file]
 close $file
 
+# Hold at FF of the start's own paths
+source $flow_dir/../common/start_paths.tcl
+set file [open $report_dir/start_hold.rpt w]
+foreach line [start_hold_lines $layout_dir/start_cells.txt -scenes FF] {
+  puts $file $line
+  puts $line
+}
+close $file
+
 # ------------------------------------------------------------------------------
 # New clock pins against the tree's spread
 # ------------------------------------------------------------------------------

@@ -38,22 +38,20 @@ puts "nets without a wire: $open_nets"
 
 # A violation with a held net names it. One between two routed nets names
 # the held nets that lie within reach of it on its layer, which left the
-# router no room there. The next round routes them too.
+# router no room there. The next round routes them too. Held clock nets are
+# never released, so that the start tree keeps its wires.
 proc release_held {stage markers} {
   global report_dir eco_release_reach
   set block [ord::get_db_block]
   set reach [expr {round($eco_release_reach * [$block getDbUnitsPerMicron])}]
-  set file [open $report_dir/${stage}_held_drc_check.rpt]
-  set text [read $file]
-  close $file
   set release [dict create]
   set boxes {}
-  foreach {- sources x0 y0 x1 y1 layer} [regexp -all -inline \
-    {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+  foreach violation [eco_violations $report_dir/${stage}_held_drc_check.rpt] {
+    lassign $violation sources layer x0 y0 x1 y1
     set held 0
     foreach source [regexp -all -inline {net:\S+} $sources] {
       set net [$block findNet [string range $source 4 end]]
-      if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
         dict set release [$net getName] 1
         set held 1
       }
@@ -66,7 +64,7 @@ proc release_held {stage markers} {
   }
   if {[llength $boxes] > 0} {
     foreach net [$block getNets] {
-      if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+      if {![$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
       foreach swire [$net getSWires] {
         foreach shape [$swire getWires] {
           if {[$shape isVia]} { continue }

@@ -397,10 +397,14 @@ set eco_scan_buffer         BUFx2_ASAP7_75t_L
 
 # A leaf takes new pins up to the tree's largest leaf fanout (0), within
 # two thirds of the tree builder's cluster diameter (um), and at most this
-# many new ones; a um of distance is priced as this many ps of arrival
+# many new ones; a um of distance is priced as this many ps of arrival. With
+# no pins on start leaves, every new flip-flop is one stage deeper than the
+# start's, like those behind the new gates, so that the copy from the
+# running count into LOWCONF and the scan shifts between them keep their
+# hold (25 hold buffers in all, against 74 with pins on start leaves).
 set eco_leaf_fanout         0
 set eco_leaf_reach          20
-set eco_leaf_added          4
+set eco_leaf_added          0
 set eco_leaf_weight         0.3
 
 # A new leaf buffer takes at most this many pins, half a leaf, because its
@@ -409,6 +413,15 @@ set eco_new_leaf_fanout     10
 
 # New clock gates take the strength of the leaf buffers they stand in for
 set eco_gate_cell           ICGx5_ASAP7_75t_SL
+
+# New clock gates and leaf buffers hang on a start leaf net (leaf), so that
+# no branch of the start tree gains a pin, or in place of a leaf buffer on
+# its branch (branch), as release 1.2 had them
+set eco_clock_hang          leaf
+
+# Hung on a leaf, a gate drives up to this many flip-flops, and a copy of it
+# each further group, so that they see one stage more than the start's
+set eco_gate_fanout         16
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -422,6 +435,33 @@ set eco_route_calls         3
 # wires of the nets in them are taken out first, so that the call lays those
 # nets anew on their guides, as for pins that the first wires left no access
 # to. The count left is returned.
+# Violations of a router report as {sources layer x0 y0 x1 y1}. One between
+# the clock rule's blockages of the held routing and held shapes alone lies
+# in the scratch design only, which the final layout does not hold, and is
+# left out.
+proc eco_violations {path} {
+  set block [ord::get_db_block]
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set found {}
+  set entries [regexp -all -line {^\s*violation type:} $text]
+  foreach {- sources x0 y0 x1 y1 layer} [regexp -all -inline \
+    {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    if {[string match *obstruction* $sources]} {
+      set routed 0
+      foreach source [regexp -all -inline {net:\S+} $sources] {
+        set net [$block findNet [string range $source 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial]} { set routed 1 }
+      }
+      if {!$routed} { incr entries -1; continue }
+    }
+    lappend found [list $sources $layer $x0 $y0 $x1 $y1]
+  }
+  if {[llength $found] != $entries} { error "$path: [expr {$entries - [llength $found]}] violations not read" }
+  return $found
+}
+
 proc eco_detailed_route {stage} {
   global report_dir route_iterations eco_route_calls
   set block [ord::get_db_block]
@@ -429,10 +469,9 @@ proc eco_detailed_route {stage} {
   for {set call 1} {$call <= $eco_route_calls} {incr call} {
     detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1
     detailed_route -check_only -output_drc $report_dir/${stage}_drc_check.rpt
-    set file [open $report_dir/${stage}_drc_check.rpt]
-    set text [read $file]
-    close $file
-    set count [regexp -all -line {^\s*violation type:} $text]
+    set violations [eco_violations $report_dir/${stage}_drc_check.rpt]
+    set count [llength $violations]
+    set text [join [lmap violation $violations { lindex $violation 0 }] "\n"]
     puts "router violations after call $call: $count"
     if {$count == 0} { return 0 }
     if {$markers >= 0 && $count >= $markers && $call < $eco_route_calls} {

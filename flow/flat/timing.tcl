@@ -74,3 +74,12 @@ if {[info exists ::env(NEW_CELLS)]} {
   report_checks -path_delay min -through $cells -group_path_count 5 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $::env(NEW_PATHS)
 }
+
+# Hold of the start's own paths, against the start cells of an ECO named one
+# a line in START_CELLS
+if {[info exists ::env(START_CELLS)]} {
+  source [file join [file dirname [file normalize [info script]]] .. common start_paths.tcl]
+  set out [open $::env(START_HOLD) w]
+  puts $out [join [start_hold_lines $::env(START_CELLS)] "\n"]
+  close $out
+}
