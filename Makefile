@@ -23,7 +23,7 @@ SS_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123
              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-.PHONY: step-fails-test step-fails-test-bad drc-markers-empty drc-markers-missing-bad drc-markers-cut-bad drc-markers-text-bad handoff-sdc-check-tt-bad hold-paths release-figures drc-markers-grid-bad extraction-correlation extraction-correlation-bad stage-correlation stage-correlation-bad wire-rc tile-views-compare tile-views-compare-bad package-read package-read-bad top-views-check top-views-check-bad drc-markers drc-markers-bad top-abstract-check top-abstract-check-bad gate-toggle-rate gate-toggle-rate-bad handoff-sdc handoff-sdc-check handoff-sdc-check-bad ir-maps ir-maps-bad tile-bench tile-bench-bad cell-total-bad tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
+.PHONY: abstract-route abstract-route-bad step-fails-test step-fails-test-bad drc-markers-empty drc-markers-missing-bad drc-markers-cut-bad drc-markers-text-bad handoff-sdc-check-tt-bad hold-paths release-figures drc-markers-grid-bad extraction-correlation extraction-correlation-bad stage-correlation stage-correlation-bad wire-rc tile-views-compare tile-views-compare-bad package-read package-read-bad top-views-check top-views-check-bad drc-markers drc-markers-bad top-abstract-check top-abstract-check-bad gate-toggle-rate gate-toggle-rate-bad handoff-sdc handoff-sdc-check handoff-sdc-check-bad ir-maps ir-maps-bad tile-bench tile-bench-bad cell-total-bad tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -301,6 +301,36 @@ top-abstract-check-bad: $(TOP_VIEWS)/eq_top.lef
 	    echo "$$name: failed with $$(grep -c '^fault: ' $$log) faults"; \
 	  else echo "$$name: did not fail on its planted fault"; exit 0; fi; \
 	done; \
+	exit 1
+
+# Routes from the die edge to every signal pin of a scratch design that holds
+# one instance of the abstract and nothing else of the top. The folder is
+# cleared first, so that no file of an earlier run is judged.
+ABSTRACT_ROUTE     := $(BUILD)/abstract_route
+ABSTRACT_ROUTE_BAD := $(BUILD)/abstract_route_bad
+
+# route_abstract(abstract, folder)
+route_abstract = rm -rf $(2) && mkdir -p $(2) \
+  && $(PYTHON) scripts/abstract_route.py design $(1) $(2)/design.def \
+  && { OUT=$(abspath $(2)) ABSTRACT=$(abspath $(1)) DESIGN=$(abspath $(2))/design.def \
+       $(PNR) -log $(2)/route.log flow/eq_top/abstract_route.tcl > /dev/null 2>&1 || { tail -30 $(2)/route.log; false; }; } \
+  && $(PYTHON) scripts/abstract_route.py check $(1) $(TECH_LEF) \
+       $(2)/routed.def $(2)/route_drc_check.rpt $(2)/route.log
+
+abstract-route: $(TOP_VIEWS)/eq_top.lef scripts/abstract_route.py flow/eq_top/abstract_route.tcl
+	$(call route_abstract,$<,$(ABSTRACT_ROUTE))
+
+# A copy with the cut-out of dec_valid closed. It must fail on that pin, and
+# the target then fails; it passes only where the planted fault went unseen.
+abstract-route-bad: $(TOP_VIEWS)/eq_top.lef scripts/abstract_route.py flow/eq_top/abstract_route.tcl
+	@mkdir -p $(BUILD)/abstract_route_copy
+	$(PYTHON) scripts/abstract_route.py close $< dec_valid $(BUILD)/abstract_route_copy/closed_cut_out.lef
+	if cmp -s $< $(BUILD)/abstract_route_copy/closed_cut_out.lef; then echo "closed_cut_out: copy not changed"; exit 0; fi
+	log=$(BUILD)/abstract_route_copy/closed_cut_out.log; \
+	{ $(call route_abstract,$(BUILD)/abstract_route_copy/closed_cut_out.lef,$(ABSTRACT_ROUTE_BAD)); } > $$log 2>&1; \
+	if tail -1 $$log | grep -q "^ABSTRACT ROUTE FAIL eq_top: " && grep -qF "fault: pin dec_valid: " $$log; then \
+	  grep "^fault: " $$log; echo "closed_cut_out: failed on pin dec_valid with $$(grep -c '^fault: ' $$log) faults"; \
+	else tail -5 $$log; echo "closed_cut_out: did not fail on its planted fault"; exit 0; fi; \
 	exit 1
 
 top-views: $(TOP_VIEWS)/eq_top.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/eq_top_$(corner).lib)

@@ -103,6 +103,8 @@ step_fails handoff-sdc-check-tt-bad 'HANDOFF SDC FAIL: .* TT .*no sign-off figur
 # The top's abstract and timing views as chip integration reads them
 step top-abstract-check make top-abstract-check
 step_fails top-abstract-check-bad 'failed with [0-9]+ faults' make top-abstract-check-bad
+step abstract-route make abstract-route
+step_fails abstract-route-bad 'closed_cut_out: failed on pin dec_valid' make abstract-route-bad
 step top-views-check make top-views-check
 step_fails top-views-check-bad 'VIEWS FAIL eq_top' make top-views-check-bad
 step tile-views-compare make tile-views-compare
