@@ -40,7 +40,9 @@ File                            Content                                         
                                                                                  port by name, direction, edge and shape
                                                                                  against the DEF and GDS, supply pins as the M9
                                                                                  straps under every bump feed point, no buried
-                                                                                 pin) and make package-read
+                                                                                 pin), make abstract-route (a router reaches
+                                                                                 every signal pin from the die edge) and make
+                                                                                 package-read
 ``L_SS.lib``, ``_TT``, ``_FF``  timing views, one corner a session, without      tile: make tile-views-compare (every arc
                                 the port driver; the top's from the sign-off's   against views from the sign-off's SPEF, 2 ps
                                 parasitics of each corner                        or 1%), the top's sign-off timing reads them,
@@ -98,6 +100,25 @@ spacing that the technology LEF asks next to a wide shape (0.031 um on M1 to
 M3, 0.072 um on M4 to M7), and layout metal inside a cut-out stays covered.
 The cut layers have no obstruction, because the bumps need the layers above
 M9 open and the metal obstructions already rule out vias below it.
+
+``make abstract-route`` routes to the abstract as chip integration will. A
+scratch design holds one instance of the abstract with the kit's technology
+LEF, and no other view of the top. Its die is 0.576 um larger than the outline
+on each side. This is the least common multiple of the M3 to M7 track
+pitches, so the kit's tracks fall on the pins as they do in the top. Each of
+the 643 signal pins has a net to a port on the nearest die edge, on the pin's
+own layer and track, and the router routes them globally and in detail on M2
+to M7 with 4 threads. The check passes only if every net's wire joins its
+port to its pin, the router's check leaves no violation and no wire lies over
+an obstruction. The last test is needed because the router was seen to draw
+into a pin under an obstruction without reporting a violation. The check
+shows that every pin can be entered on its own layer and track from outside
+the outline, with the cut-outs as drawn. It does not judge antennas, timing
+or coupling, entry from another layer or track, or a chip's own rules and
+track offsets where they differ from the kit's. ``make abstract-route-bad``
+closes the cut-out of dec_valid and must fail on that pin. The figures are
+recorded in the run record of the top's abstract, views and package read,
+section 7.
 
 The tile's abstract has one obstruction for each layer that the tile uses,
 because the default bloat caps some of its M5 pins. Only the top reads it.

@@ -205,3 +205,76 @@ package read also reads ``results/verdict.txt``, which gives SIGNOFF PASS
 for the ECO'd top, and its manifest names commit ``fdd70bb`` with 30 files,
 none changed. The abstract check and the DRC marker record passed on the
 ECO'd top.
+
+7 Abstract routed
+=================
+
+Sections 1 and 5 left pin access from the die edge to the technology LEF's
+spacing, because no router had read the abstract. ``make abstract-route``
+now routes to it. The figures below come from commit ``723bbdf``, on the
+abstract of the ECO'd top that ``make build/eq_top_eco/views/eq_top.lef``
+wrote from the release 1.2 flow.
+
+The scratch design holds one ``eq_top`` instance of the abstract at 0.576 um
+from each side of a 380.016 x 126.432 um die, with the kit's technology LEF
+and tracks. Each signal pin has a net to a port on the nearest die edge, on
+the pin's own layer and track. The pins and the router's wire on each layer
+are given in this table.
+
+===== ===== ===== ===== =========
+Layer West  East  South Wire (um)
+===== ===== ===== ===== =========
+M3    0     0     94    54
+M4    178   115   0     170
+M5    0     0     65    37
+M6    113   78    0     111
+All   291   193   159   373
+===== ===== ===== ===== =========
+
+The 643 nets match the 645 pins of the abstract less VDD and VSS. The check
+printed these lines.
+
+.. code-block:: text
+
+   scratch design: 643 nets, die 380.016 x 126.432 um, ports by edge E 193, S 159, W 291, to build/abstract_route/design.def
+   ABSTRACT ROUTE PASS eq_top: 643 nets, 643 of 643 pins reached, 0 violations, wire 373.3 um, 0.2 s
+
+Every wire runs straight along its pin's track, with no via. The detailed
+route had no violation from its first iteration, and its check after the
+route wrote an empty report. The 0.2 s is the layout session from reading the
+LEF to writing the routed DEF, and the whole target took 1.7 s.
+
+In ``make abstract-route-bad`` the copy of the abstract has one more M4
+obstruction (378.708 73.872 378.864 73.896), which covers dec_valid on the
+east edge and reaches 0.072 um into the outline along the pin's own track.
+The target printed these lines and failed, as it must.
+
+.. code-block:: text
+
+   fault: pin dec_valid: M4 wire over an obstruction at (379.401, 74.448)
+   closed_cut_out: failed on pin dec_valid with 1 faults
+
+The router drew dec_valid straight into the buried pin, and its own check
+found no violation. The fault was seen only by the check's test of every wire
+against the abstract's obstructions. A rectangle 0.072 um wider on every
+side, tried by hand, also covered the pins on the two neighbouring tracks.
+The router then left two Metal Spacing violations, on dec_soft[87] and
+dec_soft[52], which it had led round on M2, and the check named dec_valid,
+dec_hard[24] and dec_soft[125] for wires over the obstruction. The three
+runs are compared in this table.
+
+======================== ==== ======= ========== ====== =======
+Abstract                 Nets Reached Violations Faults Verdict
+======================== ==== ======= ========== ====== =======
+released                 643  643     0          0      PASS
+dec_valid cut-out closed 643  643     0          1      FAIL
+wider rectangle, by hand 643  643     2          5      FAIL
+======================== ==== ======= ========== ====== =======
+
+Every pin was entered on its own layer and track, so entry through a via,
+from another layer or along another track was not tried. Inside the outline
+the cut-outs leave little room for such entry, because every other layer is
+obstructed over the pins. Antennas, timing and coupling were not judged, and
+neither were a chip's own rules and track offsets. Only the project's router
+was run, and its violation check does not see a wire over an obstruction that
+covers the pin the wire enters.

@@ -95,6 +95,7 @@ locked; the ECO's changes are the patches in `eco/`.
 | Tile unchanged by the ECO (GDS, netlist, views) | equal to release 1.1 by SHA-256 | equal | runs/release.rst, make tile-unchanged |
 | Hand-off SDC alone against sign-off, SS, TT and FF | within 1 ps | within 0.62 ps | runs/release.rst, runs/handoff_checks.rst |
 | Top abstract against the routed top, GDS, netlist and bumps | no fault | no fault | runs/release.rst |
+| Top abstract routed from the die edge, every signal pin | no open net, no router violation | 643 of 643 pins reached, 0 violations | run record of the top's abstract, views and package read, section 7 |
 | Top timing views against the routed top, SS, TT and FF | 2 ps or 1% | within 1.1 ps | runs/release.rst, runs/handoff_checks.rst |
 | Top package read alone | no fault | PACKAGE PASS | runs/release.rst |
 | Flow's routed SPEF against the sign-off's, both levels | 1% (95th percentile, per net) | 0.00% in capacitance, coupling and resistance | runs/release.rst, make extraction-correlation |
@@ -175,7 +176,7 @@ one runs are listed. The kit is the ASAP7 platform under
 | `make eco-paths`, `make eco-picture` | the worst paths through the new cells in flat timing, and the layout picture with the new cells marked |
 | `make monitor-bench` | the monitor's unit testbench, largest window and 29-bit count |
 | `make handoff` | the hand-off package of the tile and the ECO'd top in `build/handoff/` (doc/integration.rst); `RELEASE_TOP=eq_top` makes it, and the top's checks, for the frozen top |
-| `make top-abstract-check`, `make top-views-check`, `make package-read` | the top's abstract, views and package checked as chip integration reads them |
+| `make top-abstract-check`, `make abstract-route`, `make top-views-check`, `make package-read` | the top's abstract, views and package checked as chip integration reads them, and a router run against the abstract |
 | `make extraction-correlation`, `make stage-correlation`, `make wire-rc` | the flow's parasitics and slacks against the sign-off's, slack at each stage against routed slack, wire estimates against routed sums |
 | `make hold-paths` | the ten worst hold paths at FF, of the whole top and across the tiles' edges, in flat timing |
 | `make release-figures OLD_BUILD=DIR` | the main sign-off figures of an earlier build against this one |
