@@ -44,11 +44,14 @@ step_fails() {
   fi
 }
 
-# Steps side by side: each runs in the background, and the collection counts
-# them in the order given
+# Steps side by side: each runs in the background, and a collection waits
+# for the steps that it names and counts them in the order given
+declare -A job
+
 step_background() {
   local name=$1
   shift
+  rm -f "$log_dir/$name.status"
   (
     started=$SECONDS
     if "$@" > "$log_dir/$name.log" 2>&1; then
@@ -57,12 +60,14 @@ step_background() {
       echo "FAIL $name ($((SECONDS - started)) s)" > "$log_dir/$name.status"
     fi
   ) &
+  job[$name]=$!
 }
 
 step_collect() {
-  wait
   local name
   for name in "$@"; do
+    [ -n "${job[$name]:-}" ] && wait "${job[$name]}"
+    unset "job[$name]"
     local status
     status=$(cat "$log_dir/$name.status" 2>/dev/null || echo "FAIL $name (no status)")
     echo "$status"
@@ -78,21 +83,12 @@ step_collect() {
 # The failing-case step itself: only a failure on the planted fault counts
 step step-fails-test make step-fails-test
 step_fails step-fails-test-bad 'STEP FAILS TEST FAIL' make step-fails-test-bad
-
-# Function: bench, coverage and mutants at both levels and of the ECO's
-# patched sources, the two tops side by side on seven workers each
-step tile-bench signoff run signoff/eq_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile_bench -j 8
 step eco-src make eco-src
-rm -f "$log_dir/top-bench.status" "$log_dir/top-eco-bench.status"
-step_background top-bench signoff run signoff/eq_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_bench -j 7
-step_background top-eco-bench signoff run signoff/eq_top_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_eco_bench -j 7
-step_collect top-bench top-eco-bench
 
-# The monitor's unit testbench with its failing cases
-step monitor-bench make monitor-bench
-step_fails monitor-bench-bad 'BENCH FAIL' make monitor-bench-bad
-step_fails eco-bench-e1-bad 'BENCH FAIL .*reg_rdata' make eco-bench-e1-bad
-step_fails eco-bench-e3-bad 'BENCH FAIL .*reg_rdata' make eco-bench-e3-bad
+# Thread budget of 15: the tile's bench on seven workers beside the flow,
+# whose tools run on eight threads, then the two tops' benches on eight and
+# seven workers
+step_background tile-bench signoff run signoff/eq_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile_bench -j 7
 
 # Tile flow through placement, with its own checks
 step synth make synth
@@ -101,28 +97,24 @@ step tile-checks make tile-checks
 step tile-floorplan make floorplan-check
 step_fails tile-floorplan-bad 'FLOORPLAN CHECK FAIL' make floorplan-check-bad
 
-step tile-vt-mix make vt-mix
-step_fails tile-vt-mix-bad 'VT MIX FAIL' make vt-mix-bad
-
 # The last netlist of the flow against the RTL
 step tile-equiv make tile-equiv
 step_fails tile-equiv-bad 'EQUIVALENCE FAIL: [a-z]+ exit 1 ' make tile-equiv-bad
 
-# Four-state reset run of both tops, and the same on RTL without the history reset
-step reset-check make reset-check
-step reset-check-frozen make reset-check RELEASE_TOP=eq_top
-step_fails reset-check-bad 'BENCH FAIL reset_check' make reset-check-bad
-
-# Tile testbench on the tile's own ports, and the same on a tile without the valid reset
-step tile-testbench make tile-bench
-step_fails tile-testbench-bad 'BENCH FAIL reset_mid_traffic' make tile-bench-bad
-
-# Constraints and taps of every level
+# Constraints and taps of every level, the two tops side by side
 step tile-early signoff run signoff/eq_tile.toml --early build/eq_tile/layout/6_legalize.def --out build/signoff/ci_tile_early -j 8
 step tile-views make tile-views
-step top-early signoff run signoff/eq_top.toml --early build/eq_top/synth/eq_top.v --out build/signoff/ci_top_early -j 8
 step eco-synth make eco-synth
-step top-eco-early signoff run signoff/eq_top_eco.toml --early build/eco/synth/eq_top.v --out build/signoff/ci_top_eco_early -j 8
+step_background top-early signoff run signoff/eq_top.toml --early build/eq_top/synth/eq_top.v --out build/signoff/ci_top_early -j 4
+step_background top-eco-early signoff run signoff/eq_top_eco.toml --early build/eco/synth/eq_top.v --out build/signoff/ci_top_eco_early -j 4
+step_collect top-early top-eco-early
+
+# Function: bench, coverage and mutants of both tops, the ECO'd one once the
+# tile's workers are free
+step_background top-bench signoff run signoff/eq_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_bench -j 8
+step_collect tile-bench
+step_background top-eco-bench signoff run signoff/eq_top_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_eco_bench -j 7
+step_collect top-bench top-eco-bench
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

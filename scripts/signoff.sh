@@ -73,9 +73,13 @@ step_fails eco-bench-e3-bad 'BENCH FAIL .*reg_rdata' make eco-bench-e3-bad
 # released top, the ECO'd one
 step floorplan make floorplan-check
 step vt-mix make vt-mix-final
+step vt-mix-placed make vt-mix
+step_fails vt-mix-placed-bad 'VT MIX FAIL' make vt-mix-bad
 step toggle-rate make toggle-rate
 step gate-toggle-rate make gate-toggle-rate
 step reset-check make reset-check
+step reset-check-frozen make reset-check RELEASE_TOP=eq_top
+step_fails reset-check-bad 'BENCH FAIL reset_check' make reset-check-bad
 step tile-testbench make tile-bench
 step_fails tile-testbench-bad 'BENCH FAIL reset_mid_traffic' make tile-bench-bad
 step scan-flush-tile make scan-flush-tile
