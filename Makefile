@@ -560,13 +560,14 @@ $(ECO_FINAL)/eq_top.gds: $(ECO_FINAL)/eq_top.def $(TILE_FINAL)/eq_tile.gds $(BUI
 	  || { grep -v "^Warning" $(@D)/gds.log | tail -20; exit 1; }
 
 # Picture of the ECO'd top with its new cells marked, and of its east end; to
-# the build, or ECO_PICTURE=runs/release_1.2_eq_top_eco.png for the record
+# the build, or ECO_PICTURE=runs/release_1.2.1_eq_top_eco.png for the record
 ECO_PICTURE ?= $(BUILD)/eq_top_eco/eq_top_eco.png
+ECO_PICTURE_WIDTH ?= 1600
 
 eco-picture: $(ECO_FINAL)/eq_top.def
 	$(GDS_PYTHON) scripts/eco_picture.py --def $< --start-cells $(ECO_LAYOUT)/start_cells.txt \
 	  $(foreach vt,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --lef $(TILE_VIEWS)/eq_tile.lef \
-	  --out $(ECO_PICTURE) --window 300,40,378.864,86
+	  --out $(ECO_PICTURE) --window 300,40,378.864,86 --width $(ECO_PICTURE_WIDTH)
 
 .PHONY: start-hold eco-clock-check eco-clock-spacing-bad eco-clock-nets-bad held-nets-bad eco-picture tile-unchanged eco-start-bad eco-paths eco-bench-e1-bad eco-bench-e3-bad eco-src eco-synth eco-start eco-equiv eco-equiv-bad eco-final monitor-bench monitor-bench-bad
 eco-synth: $(ECO_SYNTH)

@@ -380,3 +380,31 @@ SPEF of SS, TT and FF           extracted again from the ECO'd top
 
 The figures in sections 1 and 2 are those of release 1.2; the tile's are
 unchanged from release 1.1.
+
+9 Release 1.2.1
+===============
+
+Release 1.2.1 makes the same monitor ECO on the same routed top of release
+1.1, with the clock tree's non-default spacing kept round its ruled nets and
+every new clock pin hung below a start leaf, so that no branch of the tree
+is routed again. The registers, the ID and the function are those of
+release 1.2, and the tile is release 1.1's, equal by SHA-256. The files of
+the top's package compare with release 1.2's as given in this table.
+
+=============================== ============================================
+File                            Release 1.2.1 against release 1.2
+=============================== ============================================
+``eq_top.lef``                  equal to release 1.1's by SHA-256, as in 1.2
+``eq_top.gds``, ``eq_top.v``    the ECO'd top made again, 919 cells added
+SPEF of SS, TT and FF           extracted again from the ECO'd top
+``eq_top_SS.lib``, TT, FF       written again from the ECO'd top
+``eq_top.func.sdc``, shift      written again from the ECO'd top
+``scan_chains.txt``             the same chains as release 1.2
+``eq_tile/``                    release 1.1's files, equal by SHA-256
+``MANIFEST``, ``results/``      from the ECO'd top's sign-off run
+=============================== ============================================
+
+The figures in sections 1 and 2 hold for release 1.2.1 within the bounds
+that its release run checked (``runs/release.rst``): the top's setup at SS
+is +53.9 ps and its hold at FF +6.1 ps on the sign-off's extraction, and
+the router run of section 1.1 reaches every pin of the abstract.

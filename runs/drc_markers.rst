@@ -437,3 +437,13 @@ window found out of ``violations.txt`` and the count), and the script passes
 with 21,276 markers from 36 windows. ``make drc-markers-missing-bad``,
 ``-cut-bad`` and ``-text-bad`` give it window0's report missing, cut in half
 and replaced by text that is not XML, and each failed.
+
+Release 1.2.1
+=============
+
+In the release 1.2.1 run at commit ``7546f6b`` (``release.rst``) the record
+was made for its ECO'd top: 161,444 markers in 15 rules from 99 windows
+(136,511 of the power class, 3,304 cell, 11,513 tile, 10,116 signal, none
+other), 53 fewer than release 1.2's, against 160,378 for the frozen top and
+21,900 for the unchanged tile. The classes were read from the run's
+``build/drc_markers/eq_top.txt``; no marker was looked at one by one.

@@ -12,12 +12,19 @@ revision 2) to the routed top of release 1.1. The frozen design keeps its
 RTL, testbench, model and scripts, and the build makes its database as
 before. The ECO is a chain of scripted stages on that database
 (``flow/eq_top_eco/``), and its RTL and test changes are patches in ``eco/``
-that the build applies to a copy under ``build/eco/src``. The figures below
-come from ``make eco-final`` and the whole sign-off run of
-``signoff/eq_top_eco.toml`` on its result in the release 1.2 run at commit
-``fdd70bb`` (run 33 of ``runs.rst``, ``release.rst``), whose figures are
-recorded in ``signoff.csv``. Release 1.2's first run, at which the ECO'd
-top missed its goal on rerouted nets, is run 30.
+that the build applies to a copy under ``build/eco/src``. Release 1.2.1
+changes two of the stages so that the start's clock tree keeps what release
+1.1 gave it: its non-default rule's spacing, and its branches, which no
+longer gain a pin (sections 2.4 and 2.5).
+
+The figures below come from ``make eco-final`` and the whole sign-off run of
+``signoff/eq_top_eco.toml`` on its result in the release 1.2.1 run at commit
+``7546f6b`` (run 34 of ``runs.rst``, ``release.rst``). The ECO'd DEF and GDS
+of that run equal, byte for byte, those of a build of the same commit in the
+working folder, on which ``make start-hold`` and the tries of section 2.5
+were run. Release 1.2's figures come from its release run at commit
+``fdd70bb`` (run 33), and its first run, at which the ECO'd top missed its
+goal on rerouted nets, is run 30.
 
 1 Start
 =======
@@ -42,10 +49,10 @@ tile's and fails.
 2 Stages
 ========
 
-The stages and their wall times in ``make eco-final`` on 8 threads, with
-nothing else running, are given in this table. Each stage saves its
-database, and the build redoes a stage only when the content of its inputs
-changes.
+The stages and their wall times in the release 1.2.1 run on 8 threads, with
+the tile's sign-off not yet started, are given in this table. Each stage
+saves its database, and the build redoes a stage only when the content of
+its inputs changes.
 
 ========================= ======== ==================================================================
 Stage                     Time     Result
@@ -53,21 +60,23 @@ Stage                     Time     Result
 synthesis, patched RTL    2 s      eq_quality_monitor kept whole: 701 cells, 112 of them flip-flops
 edits                     1 s      801 cells: the unit's 701, 42 of the top (MONITOR, its gate and
                                    decode), 8 output taps, 50 of the written read patch; 846 nets
-1 netlist                 5 s      edits on the start; the start's clock spread measured on its
+1 netlist                 4 s      edits on the start; the start's clock spread measured on its
                                    own parasitics
-proof                     53 s     ECO netlist equal to the patched RTL, scan held off
-2 place                   1 s      start cells locked, fill out, new cells placed, unit fenced east;
+proof                     61 s     ECO netlist equal to the patched RTL, scan held off
+2 place                   2 s      start cells locked, fill out, new cells placed, unit fenced east;
                                    49 cells moved clear of start wires
 3 scan                    1 s      119 flip-flops over the four core_clk chains that pass the east
                                    end, 271 to 274 long
-4 clock                   1 s      67 clock pins on leaves, 2 gates, 8 new clock buffers
-5 route                   40 s     1,077 nets in two rounds of held routing (858 new, 13 start nets
-                                   released), no router marker
-6 repair                  68 s     83 cells on extracted wires; 270 nets in two rounds of held
-                                   routing (1 start net released)
-6 repair, second round    49 s     3 buffers for the slew that the first round's routes left; 17 nets
-7 finish                  15 s     fill, checks, netlist, SPEF; setup +51.7 ps, hold +5.4 ps FF
-GDS                       26 s     tile merged
+4 clock                   1 s      2 gates and 2 copies, 7 new leaf buffers, all on start leaf nets
+5 route                   48 s     1,070 nets in two rounds of held routing (4 start nets released),
+                                   1,746 rule blockages, no router marker
+6 repair                  46 s     103 cells on extracted wires; 289 nets in one round of held
+                                   routing
+6 repair, second round    43 s     a buffer for the slew that the first round's routes left and a
+                                   hold buffer; 29 nets
+7 finish                  12 s     fill, checks, netlist, SPEF; setup +53.7 ps, hold +6.1 ps FF
+                                   on the flow's extraction
+GDS                       27 s     tile merged
 ========================= ======== ==================================================================
 
 2.1 ECO netlist
@@ -135,18 +144,25 @@ Chain   Flops    Added    First flip-flop
 38      274      30       u_gradient_sum.column_sum[329]
 ======= ======== ======== ==============================================
 
-New flip-flops hang on the nearest leaves of the core register tree that lie
-within 20 um, take at most four new pins each and clock early, or on a new
-leaf buffer. Each new clock gate stands in for a leaf buffer; the result
-registers' gate (45 flip-flops) drives three buffers of its own and stands in
-for the branch buffer above as well. The start's core_clk flip-flops are
-clocked between 313.6 and 323.9 ps at SS on its own parasitics. On the ECO'd
-top the new flip-flops are clocked between 305.3 and 337.2 ps; 7 of the 119
-lie before the start's earliest, by at most 8.3 ps, and 52 after its latest,
-by at most 13.3 ps (``reports/new_clock_pins.rpt``). Before the held routing
-of section 2.3, 37 lay outside, by at most 10.1 ps. Tries with fewer pins a
-leaf, more new leaf buffers or other places for the gates moved that count
-between 37 and 58 and did not bring every flip-flop inside.
+Every new flip-flop is clocked one stage below a start leaf, so that no
+branch of the start tree gains a pin (section 2.5). Each new clock gate hangs
+on the start leaf net within 20 um that clocks earliest for its distance
+(0.3 ps a um), and the result registers' gate (45 flip-flops) drives 15 of
+them and has a copy of itself, on its own leaf, for each further 15. The
+other 67 flip-flops go, in groups of up to 10 by place, to 7 new leaf
+buffers, each hung the same way on a start leaf net and placed beside that
+leaf's buffer, so that the leaf's own flip-flops see little more wire.
+Leaves that carry the clock rule take no new pin. Three start leaves gained
+pins: ``clknet_leaf_48_core_clk`` (the MONITOR register's gate),
+``clknet_leaf_72_core_clk`` (3) and ``clknet_leaf_73_core_clk`` (7).
+
+The start's core_clk flip-flops are clocked between 313.6 and 323.9 ps at SS
+on its own parasitics. On the ECO'd top the new flip-flops are clocked
+between 352.2 and 368.6 ps, every one of the 119 after the start's latest,
+by 28.3 to 44.7 ps (``reports/new_clock_pins.rpt``). In release 1.2, with
+pins on start leaves and gates on branches, they lay between 305.3 and
+337.2 ps, 7 before the start's earliest by at most 8.3 ps and 52 after its
+latest by at most 13.3 ps.
 
 2.3 Routing and repair
 ----------------------
@@ -164,27 +180,183 @@ held-nets-bad`` compares the repair's database against the routing stage's
 list, which lacks the repair's nets, and fails.
 
 A held wire cannot give way. Start nets whose wires a new cell's M1, M2
-obstruction or pin access needs are released before the first round (7
-nets), and a round that leaves router violations releases the held nets
-that the violations name, or that lie within 0.3 um of a violation between
-two routed nets, to the next round. The routing stage took two rounds: 14
-violations at M2 pins of the new cells released 6 more start nets, and the
-second round was clean.
+obstruction or pin access needs are released before the first round, and a
+round that leaves router violations releases the held nets that the
+violations name, or that lie within 0.3 um of a violation between two routed
+nets, to the next round. Held clock nets are never released. The routing
+stage took two rounds: 8 violations at M2 pins of the new cells released 4
+start nets, and the second round was clean.
+
+Held nets that carry the clock tree's non-default rule keep its spacing
+(section 2.4). Special wiring carries no rule, so the scratch design holds,
+round each wire and via of such a net, a blockage grown by the rule's
+spacing less the LEF's (0.018 um on M1 to M3, 0.024 um on M4 and M5, 0.032
+um on M6 and M7), which the router spaces from as from a wire of the
+layer's width (1,746 blockages in the routing stage). The blockages are not
+spliced back. The router's own check reports each of them as a short with
+the held net that it covers; those reports lie in the scratch design alone
+and are not counted, while every violation that names a routed net is. A
+first try that counted them released 2,155 start nets.
 
 Repair works on the extraction that the sign-off uses, with every start cell
 held, and with buffers allowed only on new nets and on start nets that reach
 a new cell. The layout tool's noise cures, which buffer nets among the
 hardened tiles for sharper edges than any sign-off limit asks, are off
-(``tools/eco_repair.tcl``): with them the first repair added 222 cells.
-Without them the monitor's limit register, which drives 56 compare gates,
-was left unbuffered, missed setup by 146 ps, and setup repair set that cone
-apart as too far behind and changed nothing; new nets are therefore held to
-a fanout of 20. Setup is aimed 50 ps past zero, which sizing reaches, and
-slew keeps the flow's 20% margin. The first round found 56 slew, 38
-capacitance and 15 fanout violations and added 74 buffers and 9 hold
-buffers. Its routes ran longer than its estimates and left one pin of the
-read patch 31 ps over the slew limit, which a second round mended with three
-buffers.
+(``tools/eco_repair.tcl``): with them release 1.2's first repair added 222
+cells. Without them the monitor's limit register, which drives 56 compare
+gates, was left unbuffered, missed setup by 146 ps, and setup repair set
+that cone apart as too far behind and changed nothing; new nets are
+therefore held to a fanout of 20. Setup is aimed 50 ps past zero, which
+sizing reaches, and slew keeps the flow's 20% margin. The first round found
+59 slew, 39 capacitance and 15 fanout violations and added 78 buffers and
+25 hold buffers. Its routes ran longer than its estimates and left one net
+over the slew limit, which a second round mended with one buffer, with one
+more hold buffer.
+
+2.4 Clock rule and clock nets
+-----------------------------
+
+The clock tree's branches, its root nets and seven of its leaves carry the
+non-default rule ``CTS_NDR_0`` (35 nets), which doubles the spacing on every
+layer. ``make eco-clock-check`` measures it on the ECO'd top's final DEF
+(``scripts/eco_clock_check.py spacing``). For each pair of a shape of a
+ruled net and a shape that the ECO laid (the wiring of every net that is new
+or whose wiring differs from the start's) on one layer, it counts the pairs
+closer than the rule's spacing and gives the worst distance, and it fails
+on any. Pairs of two start shapes are counted apart and not judged, and so
+are pairs with a tapered path of a ruled net, which takes the default rule
+by the DEF's definition. Its figures for release 1.2's ECO'd DEF and for
+release 1.2.1's are given in this table.
+
+====== ========= ================= ================= ======== ========
+Layer  Rule      Below, 1.2        Below, 1.2.1      Tapered  Start
+                 (worst)           (worst)           1.2.1    1.2.1
+====== ========= ================= ================= ======== ========
+M2     0.036 um  0                 0                 24       333
+M3     0.036 um  19 (0.018 um)     0                 0        27
+M4     0.048 um  103 (0.024 um)    0                 0        15
+M5     0.048 um  44 (0.024 um)     0                 0        12
+M6     0.064 um  65 (0.032 um)     0                 0        14
+M7     0.064 um  0                 0                 0        5
+all              231 (0.018 um)    0                 24       406
+====== ========= ================= ================= ======== ========
+
+The check printed these lines in the release 1.2.1 run.
+
+.. code-block:: text
+
+   rule nets: 35, 3079 shapes
+   nets laid by the ECO: 1175, 39560 shapes
+   layer    rule  below    worst  tapered  start
+   M2      0.036      0        -       24    333
+   M3      0.036      0        -        0     27
+   M4      0.048      0        -        0     15
+   CLOCK RULE SPACING PASS: 0 pairs below the rule's spacing
+   leaf   clknet_leaf_48_core_clk: 20 pins at the start, 1 gained, 0 lost
+   leaf   clknet_leaf_72_core_clk: 12 pins at the start, 3 gained, 0 lost
+   leaf   clknet_leaf_73_core_clk: 14 pins at the start, 7 gained, 0 lost
+   start clock nets: 170, rerouted: 3
+   CLOCK NETS PASS: 0 faults
+
+On release 1.2's DEF the check fails (``CLOCK RULE SPACING FAIL: 231 pairs
+below the rule's spacing, worst 0.018 um``). The worst pairs there lie on
+``clknet_4_2__f_core_clk``, the branch that the MONITOR register's gate
+joined, whose new wires the router laid against held wires. ``make
+eco-clock-spacing-bad`` plants a wire one M4 track beside a ruled M4 wire in
+a copy of the final DEF, and the check fails on it. Release 1.2 had 104
+tapered pairs too, on M2 to M6; release 1.2.1 has 24 on M2, where the ruled
+nets' tapered paths reach the pins of their buffers.
+
+The same ECO without the blockages (a build of the same commit with the
+held routing's rule option taken out) left 211 pairs below the rule's
+spacing, on M3 to M6 with the same worst distances, so the pairs do not come
+from the rerouted branches alone. It rerouted 1,172 nets and added 916
+cells, against 1,175 and 919 with the blockages: the rule's spacing costs 3
+nets and 3 cells. Its flow figures were setup +56.0 ps at SS and hold +6.0
+ps at FF, against +53.7 and +6.1 ps.
+
+``scripts/eco_clock_check.py nets`` lists every start clock net whose
+wiring the ECO changed, and fails unless each is a leaf (a net whose start
+loads are all clock pins of flip-flops or gates) that gained a pin. Release
+1.2.1 reroutes three, all such leaves, and release 1.2's DEF fails with four
+faults: the branches ``clknet_4_2__f_core_clk``, ``clknet_4_4_0_core_clk``
+and ``clknet_5_7__f_core_clk``, which gained gate and leaf buffer pins, and
+the leaf ``clknet_leaf_48_core_clk``, which the held routing released with
+no new pin. ``make eco-clock-nets-bad`` adds a segment to a branch's wiring
+in a copy of the final DEF, and the check fails on it.
+
+2.5 Clock pins on leaves against branches
+-----------------------------------------
+
+Release 1.2 hung its new clock gates in the place of a leaf buffer, on the
+branch that fed it, and its new leaf buffers on branches too, and gave the
+other new flip-flops up to four pins on each start leaf within 20 um. Its
+new flip-flops were clocked with the start's (section 2.2), but three
+branches were routed again, and the MONITOR gate's branch delayed the leaf
+that captures the start path from ``u_tap_update.g_tap[8].value[17]`` into
+``u_reg_block.level[5]``. Hanging everything on leaves puts one stage more
+below the new flip-flops. The tries are given in this table, each a whole
+``make eco-final`` on the same start, with the flow's own figures after the
+finish stage.
+
+=========================================== ======== ====== ===== ====== ====== ============
+Try                                         Setup SS Hold   Cells Nets   Hold   New flip-
+                                                     FF     added        buf.,  flops (ps)
+                                                                         first
+=========================================== ======== ====== ===== ====== ====== ============
+release 1.2: gates and new leaf buffers on  +51.7    +5.4   899   1,164  9      305 to 337
+branches, up to 4 pins a start leaf
+on leaves, gate buffers in groups of 20, up +88.0    +6.8   1,083 1,347  85     (not kept)
+to 4 pins a start leaf
+on leaves, the result gate alone drives 45, +55.6    +5.8   964   1,226  78     325 to 394
+up to 8 pins a start leaf
+as before, gate buffers in groups of 16     +53.0    +5.8   969   1,236  74     325 to 399
+no pin on start leaves, gate copies for     +56.1    +5.3   910   1,166  19     352 to 374
+groups of 16
+as before, new leaf buffers beside their    +53.7    +6.1   919   1,175  25     352 to 369
+leaf's buffer (release 1.2.1)
+=========================================== ======== ====== ===== ====== ====== ============
+
+With pins on start leaves, the new flip-flops behind the gates and the new
+leaf buffers were clocked 25 to 70 ps after those on start leaves. The
+running count is copied into LOWCONF, bit for bit, and the scan runs pass
+from one kind to the other, so hold repair added 74 to 85 buffers (33 on
+LOWCONF's data inputs and 38 on the scan inputs of the new flip-flops), and
+the rerouted nets passed the goal of 1,200. With every new flip-flop one
+stage below a leaf, they lie within 17 ps of each other and the first hold
+repair adds 25. The result gate's 45 flip-flops on one gate were clocked at about
+390 ps, with or without buffers of its own; copies of the gate for each 15
+bring them to the others. A new leaf buffer placed by its first flip-flop
+left up to 20 um of new wire on its start leaf, whose flip-flops then came
+later, and the start's worst hold at FF fell to +5.3 ps; placed beside the
+leaf's buffer it is +6.1 ps.
+
+Hanging lower puts every new flip-flop 28 to 45 ps after the start's latest,
+against 13 ps at most in release 1.2, but it gives back more slack than it
+costs, so release 1.2.1 keeps it: the start path into ``u_reg_block.level[5]``
+returns to its frozen figure, setup and hold at the top stay at or above
+release 1.2's, and cells and nets rise by 20 and 11. The figures of the
+sign-off for both are given in this table. The first three rows come from
+flat timing at FF of each top with its tiles on its sign-off's netlists and
+parasitics (``make start-hold``; release 1.2's from its record in section 5
+and from ``make flat-timing``), the last two from the sign-off itself.
+
+The start's own worst hold at FF is a scan shift from
+``u_output_assembly.dec_soft[58]`` into ``dec_soft[95]`` (+6.1 ps), whose
+capture leaf ``clknet_leaf_73_core_clk`` took a copy of the result gate and
+six new leaf buffers. On the frozen top it is the register port's input ``reg_wdata[1]``
+into the register bridge (+6.6 ps in flat timing, +7.7 ps in the top's own
+sign-off).
+
+=================================================== ============ ============ ============
+Figure                                              Frozen       Release 1.2  Release 1.2.1
+=================================================== ============ ============ ============
+Hold, ``g_tap[8].value[17]`` to ``level[5]``        +14.0 ps     +5.4 ps      +13.9 ps
+Worst hold, paths of start cells alone              +6.6 ps      +5.4 ps      +6.1 ps
+Worst hold, whole top                               +6.6 ps      +5.3 ps      +6.1 ps
+Setup at SS, sign-off                               +90.3 ps     +51.7 ps     +53.9 ps
+Hold at FF, sign-off                                +7.7 ps      +5.4 ps      +6.1 ps
+=================================================== ============ ============ ============
 
 3 Frozen start
 ==============
@@ -196,21 +368,23 @@ the ECO's own targets are given in this table.
 ========================= ============== ========
 Figure                    Target         Measured
 ========================= ============== ========
-cells_added               at most 1,200  899
-nets_rerouted             at most 1,200  1,164
+cells_added               at most 1,200  919
+nets_rerouted             at most 1,200  1,175
 cells_resized             0              0
 cells_moved               0 (kept)       0
 cells_removed             0 (kept)       0
 ========================= ============== ========
 
 Both goals are met. The sign-off counts a net as rerouted when its wire
-differs from the start's or when the start has no such net. Of the 1,164,
-944 are new nets, 206 are start nets that gained or lost a pin (the scan,
-clock, reset, address and enable nets that the new cells join, the read
-hold's inputs and the 137 output nets that the unit reads), and 14 are start
-nets that the held routing released (section 2.3). Release 1.2's first run
-had 1,657: 1,083 new nets, 208 start nets with new pins, and 366 start wires
-that the router moved. Each attempt is given in this table.
+differs from the start's or when the start has no such net. Of the 1,175,
+964 are new nets, 199 are start nets that gained or lost a pin (the scan,
+clock leaf, reset, address and enable nets that the new cells join, the
+read hold's inputs and the 137 output nets that the unit reads), and 12 are
+start nets that the held routing released or that a new cell's pins needed
+(section 2.3). Release 1.2 had 1,164 (944, 206 and 14), and its first run
+1,657: 1,083 new nets, 208 start nets with new pins, and 366 start wires
+that the router moved. Each attempt up to release 1.2 is given in this
+table; those of release 1.2.1 are in section 2.5.
 
 ===================================================== =========== ============= ===================
 Attempt                                               Cells added Nets rerouted Note
@@ -233,122 +407,106 @@ scan by nearest chain, noise cures off, held routing  876         1,193         
                                                                                 released
 new cells moved clear of start wires, fanout 20       896         1,160         whole sign-off run
                                                                                 (runs.rst, run 32)
-the same and a second repair round                    899         1,164         this run
+the same and a second repair round                    899         1,164         release 1.2
 ===================================================== =========== ============= ===================
 
 4 Frozen top against the ECO'd top
 ==================================
 
 The frozen top is that of release 1.1 (whole sign-off run of the same
-layout, ``release.rst``); the ECO'd top is that of this run. Slacks are the
-sign-off's worst over both modes.
+layout, ``release.rst``); the ECO'd tops are those of the release 1.2 and
+1.2.1 runs. Slacks are the sign-off's worst over both modes.
 
-============================== ============ ============
-Figure                         Frozen       ECO'd
-============================== ============ ============
-Setup slack, SS                +90.3 ps     +51.7 ps
-Setup slack, TT                +319.4 ps    +284.7 ps
-Setup slack, FF                +361.7 ps    +340.3 ps
-Hold slack, SS                 +16.7 ps     +15.9 ps
-Hold slack, TT                 +14.3 ps     +12.2 ps
-Hold slack, FF                 +7.7 ps      +5.4 ps
-Placed cells                   16,026       16,925
-Hold buffers                   1,432        1,441
-Virus power, whole design, TT  58.40 mW     58.64 mW
-Static drop, top, VDD          0.560%       0.560%
-============================== ============ ============
+============================== ============ ============ =============
+Figure                         Frozen       Release 1.2  Release 1.2.1
+============================== ============ ============ =============
+Setup slack, SS                +90.3 ps     +51.7 ps     +53.9 ps
+Setup slack, TT                +319.4 ps    +284.7 ps    +289.1 ps
+Setup slack, FF                +361.7 ps    +340.3 ps    +342.2 ps
+Hold slack, SS                 +16.7 ps     +15.9 ps     +17.0 ps
+Hold slack, TT                 +14.3 ps     +12.2 ps     +12.9 ps
+Hold slack, FF                 +7.7 ps      +5.4 ps      +6.1 ps
+Placed cells                   16,026       16,925       16,945
+Hold buffers                   1,432        1,441        1,458
+Virus power, whole design, TT  58.40 mW     58.64 mW     58.64 mW
+Static drop, top, VDD          0.560%       0.560%       0.560%
+============================== ============ ============ =============
 
 5 Paths through the new logic
 =============================
 
 The five worst paths through a new cell were read in flat timing of the
 ECO'd top with its eight tiles, on the sign-off's netlists and parasitics
-(``make eco-paths``, service mode, release 1.2 run of ``release.rst``).
-Setup at SS is given in this table.
+(``make eco-paths``, service mode, release 1.2.1 run). Setup at SS on
+core_clk is given in this table.
 
 ===== ============================================ ===================================== ========
 Rank  Start                                        End                                   Slack
 ===== ============================================ ===================================== ========
-1     u_quality_monitor.running_count[1]           u_quality_monitor.lowconf[28]         +51.7 ps
-2     u_output_assembly.dec_soft[80]               u_quality_monitor.stage_count[4]      +51.8 ps
-3     u_output_assembly.dec_soft[80]               u_quality_monitor.stage_count[5]      +53.1 ps
-4     u_quality_monitor.running_count[1]           u_quality_monitor.running_count[28]   +54.2 ps
-5     u_output_assembly.dec_soft[80]               u_quality_monitor.stage_count[2]      +62.7 ps
+1     u_quality_monitor.limit[2]                   u_quality_monitor.stage_count[4]      +53.9 ps
+2     u_quality_monitor.running_count[1]           u_quality_monitor.running_count[28]   +60.9 ps
+3     u_quality_monitor.limit[2]                   u_quality_monitor.stage_count[5]      +61.3 ps
+4     u_quality_monitor.limit[2]                   u_quality_monitor.stage_count[3]      +66.1 ps
+5     u_quality_monitor.limit[2]                   u_quality_monitor.stage_count[2]      +67.7 ps
 ===== ============================================ ===================================== ========
 
-The first and fourth are the window sum's 29-bit adder: five full adders'
-carries, then an OR tree and a chain of NAND and NOR gates to bit 28 of
-LOWCONF and of the running count. The running count's flip-flop hangs on a
-new leaf buffer and is clocked at 327.3 ps at SS; LOWCONF sits behind the
-result registers' gate and is clocked at 276.6 ps, so the path has 50.7 ps
-less than a cycle, of which the common part of the two clock paths gives
-back 34.6 ps. The second, third and fifth start at a start flip-flop of the
-output register (a soft bit of the decided symbols) and run through its
-new tap, the compare with the limit and the population count's full adders
-into the stage count. The limit register now drives its compares through
-buffers at a fanout of 20 (section 2.3), so it no longer leads, as it did in
-release 1.2's first run (+39.1 ps). The worst setup slack of the whole top
-is the first of these, so the top's setup at SS fell from +90.3 ps to
-+51.7 ps. The crossings from the held request into the read hold, which
-the written patch lengthens, stay at +285.4 ps and more against their bound.
+The first, third, fourth and fifth run from the unit's limit register
+through its buffers at a fanout of 20 (section 2.3), the compare with the
+soft values and the population count's full adders into the stage count.
+Both ends hang on new leaf buffers and are clocked at about 360 ps at SS.
+The second is the window sum's 29-bit adder, whose path into LOWCONF led in
+release 1.2 (+51.7 ps). The worst setup slack
+of the whole top is the first of these. The crossings from the held request
+into the read hold stay at +295.5 ps and more against their bound.
 
 Hold at FF is given in this table.
 
 ===== ============================================ ===================================== ========
 Rank  Start                                        End                                   Slack
 ===== ============================================ ===================================== ========
-1     u_quality_monitor.running_count[27]          u_quality_monitor.running_count[25]   +11.2 ps
-                                                   (SI)
-2     u_quality_monitor.running_count[28]          u_quality_monitor.running_count[24]   +12.0 ps
-                                                   (SI)
-3     u_quality_monitor.block_count[16]            u_quality_monitor.code[3] (SI)        +12.1 ps
-4     u_quality_monitor.lowconf[16]                u_quality_monitor.lowconf[13] (SI)    +12.4 ps
-5     u_quality_monitor.clear                      u_quality_monitor.running_count[13]   +12.4 ps
-                                                   (SI)
+1     u_quality_monitor.lowconf[17]                u_quality_monitor.windows[12] (SI)    +12.1 ps
+2     u_quality_monitor.lowconf[24]                u_quality_monitor.windows[10] (SI)    +12.3 ps
+3     u_quality_monitor.windows[15]                u_quality_monitor.lowconf[15] (SI)    +14.0 ps
+4     u_quality_monitor.block_count[4]             u_quality_monitor.stage_count[5]      +14.2 ps
+5     u_quality_monitor.stage_count[3]             u_quality_monitor.stage_count[1]      +14.4 ps
 ===== ============================================ ===================================== ========
 
-All five are scan shifts inside a run of new flip-flops, timed in the
-service mode too because the scan enable is not held there. Each launches
-from a flip-flop clocked at about 180 ps at FF and captures at one clocked
-26 to 32 ps later, on another leaf, with no logic between, and hold repair
-padded them to at least 11 ps.
-
-The top's worst hold at FF, +5.4 ps, is not in the new logic but on start
-cells: the scan shift from ``u_tap_update.g_tap[8].value[17]`` into
-``u_reg_block.level[5]``. The MONITOR register's new clock gate hangs on
-the branch net ``clknet_4_2__f_core_clk``, which feeds the start leaves 4,
-5 and 6, and that net was routed again with its new pin. At FF the capture
-leaf (``clkbuf_leaf_5_core_clk``) now switches 11.0 ps later than on the
-frozen top (198.0 against 187.0 ps) and the launch leaf 2.5 ps later, so
-the path went from +14.0 to +5.4 ps. These figures come from flat timing of
-that one path at FF on both tops of the release 1.2 run, with the sign-off's
-netlists and parasitics: the design as ``flow/flat/timing.tcl`` reads it,
-then ``report_checks -path_delay min -from`` the one flip-flop ``-to`` the
-other, run for this record outside ``make``. Release 1.1's worst hold at FF, +7.7 ps, is the register port's
-input ``reg_wdata[1]`` into the register bridge, which reads +7.2 ps on
-the ECO'd top.
+The first three are scan shifts between the result registers, which hang on
+the gate and its copies on two leaves, timed in the service mode too because
+the scan enable is not held there. Hold repair padded them to at least 12
+ps. The top's worst hold at FF, +6.1 ps, is on start cells (section 2.5).
 
 6 Picture
 =========
 
-The ECO'd top is shown with its new cells in red: the unit in the east
-guide, the MONITOR register and the read patch by the register block in the
-middle of the spine, and the clock and repair buffers between them.
+The ECO'd top of release 1.2.1 is shown with its new cells in red: the unit
+in the east guide, the MONITOR register and the read patch by the register
+block in the middle of the spine, and the clock and repair buffers between
+them.
 
-.. image:: release_1.2_eq_top_eco.png
+.. image:: release_1.2.1_eq_top_eco.png
 
 The east end is shown at a larger scale.
 
-.. image:: release_1.2_eq_top_eco_window.png
+.. image:: release_1.2.1_eq_top_eco_window.png
+
+Release 1.2's pictures are kept as ``release_1.2_eq_top_eco.png`` and
+``release_1.2_eq_top_eco_window.png``.
 
 7 Not checked
 =============
 
-- The clock arrivals of 7 new flip-flops lie before the start's spread and
-  of 52 after it, as section 2.2 gives.
+- Every new flip-flop is clocked 28 to 45 ps after the start's latest
+  arrival at SS (section 2.2). Setup and hold are met with these arrivals.
+- Tapered paths of ruled nets take the default rule, and 24 pairs of such a
+  path and a new wire on M2 keep only the LEF's spacing (section 2.4). The
+  check counts them apart and does not judge them.
 - The five paths of each table in section 5 were read in flat timing; no
   other path of the new logic was read by hand.
 - The repair ran without the layout tool's noise cures, and no crosstalk
   analysis was run on the new nets (section 2.3).
-- Held clock nets kept the LEF's spacing from new wires, not their
-  non-default rule's double spacing (section 2.3).
+- The held clock nets' spacing was measured on wires and vias as the DEF
+  gives them; pins of cells are not in the DEF and were not measured.
+- 406 pairs of two start shapes lie closer than the rule's spacing, as
+  release 1.1's router left them (section 2.4). They are counted and not
+  judged.

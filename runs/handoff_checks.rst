@@ -211,9 +211,10 @@ ECO'd top.
 
 Sections 1 and 5 left pin access from the die edge to the technology LEF's
 spacing, because no router had read the abstract. ``make abstract-route``
-now routes to it. The figures below come from commit ``723bbdf``, on the
-abstract of the ECO'd top that ``make build/eq_top_eco/views/eq_top.lef``
-wrote from the release 1.2 flow.
+now routes to it. The figures below come from the release 1.2.1 run at
+commit ``7546f6b`` (``release.rst``), and the same lines came from the
+abstract that release 1.2's flow wrote, which equals it and release 1.1's by
+SHA-256.
 
 The scratch design holds one ``eq_top`` instance of the abstract at 0.576 um
 from each side of a 380.016 x 126.432 um die, with the kit's technology LEF
@@ -278,3 +279,14 @@ obstructed over the pins. Antennas, timing and coupling were not judged, and
 neither were a chip's own rules and track offsets. Only the project's router
 was run, and its violation check does not see a wire over an obstruction that
 covers the pin the wire enters.
+
+8 Release 1.2.1
+===============
+
+In the release 1.2.1 run at commit ``7546f6b`` the package is again the
+ECO'd top's. The hand-off SDC alone read every figure within 0.43 ps of the
+sign-off at SS, TT and FF, the top's views were within 1.1 ps of the routed
+top (the hold figure at TT of the input ``test_mode``, -1.06 ps, as in
+release 1.2), the abstract check found no fault, the router reached every
+pin of the abstract (section 7), and the package read alone gave ``PACKAGE
+PASS``.

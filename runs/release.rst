@@ -3,6 +3,154 @@
 .. Releases: whole rebuild and sign-off with the release bars
 .. ============================================================================
 
+======================================
+Run: release 1.2.1, clean checkout
+======================================
+
+``make signoff SIGNOFF_FLAGS=--release`` was run in a fresh clone of commit
+``7546f6b`` with an empty build folder, beside the specification's lock, on a
+machine of 15 cores and 47 GB, from 14:28 UTC on 2026-12-21. CI
+(``.ci/run``) ran on another clone of the same commit during the run's first
+11 minutes. A plain sign-off run of the ECO'd top in the working folder
+(``eq_top_eco``, 6 workers) ran beside the frozen top's sign-off for 23
+minutes, and nothing else ran. The run rebuilt the frozen design of release
+1.1 from its RTL to GDS, made the monitor ECO on its routed top with held
+routing, the clock rule's blockages and every new clock pin below a start
+leaf (``eco.rst``), ran the sign-off command with ``--release`` at the tile,
+the frozen top and the ECO'd top, then the project's own checks and ``make
+handoff``. It took 1 h 44 min 28 s (6,268 s) and ended with ``71 passed, 0
+failed``. ``signoff/pending`` was empty. The start matched release 1.1's
+hand-off manifests (6 files equal), and the tile's GDS, netlist and views
+equal release 1.1's. The ECO'd top's DEF and GDS (SHA-256 ``0db1b8c3...``
+and ``81a1b135...``) equal those of a build of the same commit in the
+working folder. The package's manifest names commit ``7546f6b``, and its
+abstract equals release 1.1's.
+
+The figures that this release set out to change are given against release
+1.2's release run (commit ``fdd70bb``) in this table.
+
+=============================================== ============== ==============
+Figure                                          Release 1.2    Release 1.2.1
+=============================================== ============== ==============
+Setup slack, ECO'd top, SS                      +51.7 ps       +53.9 ps
+Hold slack, ECO'd top, FF                       +5.4 ps        +6.1 ps
+Cells added (at most 1,200)                     899            919
+Nets rerouted (at most 1,200)                   1,164          1,175
+Ruled clock wires below the rule's spacing      231 pairs      0 pairs
+from the ECO's wires
+Start clock nets routed again                   3 branches,    3 leaves, each
+                                                1 leaf without with new pins
+                                                a new pin
+Hold at FF, ``g_tap[8].value[17]`` to           +5.4 ps        +13.9 ps
+``level[5]`` (frozen +14.0 ps)
+Start's own worst hold at FF, flat timing       +5.4 ps        +6.1 ps
+(frozen +6.6 ps)
+New flip-flops' clock at SS against the         7 before, 52   all 119 after,
+start's 313.6 to 323.9 ps                       after (up to   28 to 45 ps
+                                                13 ps)
+Virus power, whole design, TT                   58.64 mW       58.64 mW
+Steps of ``make signoff``                       61             71
+Run time                                        2 h 52 min     1 h 44 min
+=============================================== ============== ==============
+
+The steps and their results are given in this table. The steps new since
+release 1.2 are marked with an asterisk; the monitor, reset, tile testbench
+and placed SLVT steps came from CI (``ci.rst``).
+
+========================== ======= ======== =================================================================
+Step                       Result  Time     Note
+========================== ======= ======== =================================================================
+layout                     pass    174 s    both levels of release 1.1 from RTL to GDS, tile views between
+eco-start                  pass    2 s      start against release 1.1's manifests, 6 files equal
+eco-layout                 pass    247 s    synthesis of the patched RTL, edits, proof, seven stages with
+                                            held routing, GDS
+eco-clock-check*           pass    31 s     0 pairs below the clock rule's spacing; 3 start clock nets
+                                            rerouted, all leaves with new pins
+eq_tile                    pass    456 s    SIGNOFF PASS eq_tile, 28 passed, record within 2%
+eq_top                     pass    1,352 s  SIGNOFF PASS eq_top, 30 passed, record within 2%
+eq_top_eco                 pass    1,362 s  SIGNOFF PASS eq_top_eco, 31 passed; goals 5 of 5: cells_added
+                                            919, nets_rerouted 1,175; record within 2% of release 1.2's
+monitor-bench              pass    10 s     six runs of the unit testbench, window of 2^23 blocks
+floorplan                  pass    1 s      tile placement and settings
+vt-mix                     pass    6 s      SLVT 25.5% tile, 7.4% ECO'd top
+vt-mix-placed*             pass    1 s      SLVT 28.7% placed tile, 8.0% placed frozen top
+toggle-rate                pass    40 s     44.0% of datapath flops per cycle, RTL dump of the patched RTL
+gate-toggle-rate           pass    5 s      44.0% on the final netlists; 32.8% in the sign-off's activity
+reset-check                pass    1 s      no output unknown after reset, patched RTL
+reset-check-frozen*        pass    1 s      the same for release 1.1's RTL
+tile-testbench             pass    2 s      four runs on the tile's own ports
+scan-flush-tile            pass    3 s      4 chains
+scan-flush-top             pass    7 s      40 chains of the ECO'd top's routed netlist
+flat-timing                pass    9 s      setup +41.2 ps (a tile path), hold +6.1 ps, func and shift,
+                                            SS and FF
+eco-paths                  pass    145 s    five worst setup and hold paths through the new cells
+start-hold*                pass    167 s    start's own worst hold at FF: frozen +6.6 ps, ECO'd +6.1 ps;
+                                            the path into level[5] +14.0 and +13.9 ps
+ir-total                   pass    0 s      0.902% at 1.25 times the virus power
+cell-total                 pass    1 s      115,009 against 114,000 within 10%
+tile-maps                  pass    2 s      density and drop maps of the tile
+ir-maps                    pass    17 s     drop maps of the tile and the ECO'd top
+handoff-sdc-check          pass    168 s    SS, TT and FF, within 0.43 ps of the sign-off
+top-abstract-check         pass    12 s     no fault
+abstract-route*            pass    2 s      643 of 643 pins reached, 0 violations, 373.3 um
+top-views-check            pass    208 s    SS, TT, FF within 1.1 ps
+tile-views-compare         pass    5 s      no difference at SS, TT and FF
+extraction-correlation     pass    208 s    SPEF equal at both levels; 1,000 worst endpoints, 0.000 ps
+stage-correlation          pass    10 s     frozen levels
+wire-rc                    pass    9 s      frozen levels
+handoff                    pass    26 s     package of the tile and the ECO'd top, with manifests and
+                                            the verdict file
+tile-unchanged             pass    28 s     tile GDS, netlist, LEF and views equal release 1.1's
+package-read               pass    106 s    PACKAGE PASS, verdict file SIGNOFF PASS
+drc-markers                pass    51 s     21,900 and 161,444 markers by rule and place
+drc-markers-empty          pass    10 s     a window report with no markers counts zero
+========================== ======= ======== =================================================================
+
+The 33 failing-case steps each failed as they must, and each log held its
+planted fault's message. New since release 1.2 are ``eco-clock-spacing-bad``
+(a wire one track beside a ruled wire), ``eco-clock-nets-bad`` (a segment
+on a branch), ``abstract-route-bad`` (the cut-out of dec_valid closed),
+``reset-check-bad`` and ``vt-mix-placed-bad``.
+
+The verdict lines were these.
+
+.. code-block:: text
+
+   SIGNOFF PASS eq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  frozen       5 of 5 items passed             (eq_top_eco)
+   PASS  goals        5 of 5 items passed             (eq_top_eco)
+   PASS  record       20 of 20 items passed           (eq_top_eco)
+   SIGNOFF PASS eq_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   CLOCK RULE SPACING PASS: 0 pairs below the rule's spacing
+   CLOCK NETS PASS: 0 faults
+   FLAT TIMING PASS
+   IR TOTAL PASS: 0.902% at most, limit 3.0%
+   RELEASE MATCH PASS: 6 compared, 0 failed          (tile-unchanged)
+   ABSTRACT PASS eq_top
+   ABSTRACT ROUTE PASS eq_top: 643 nets, 643 of 643 pins reached, 0 violations, wire 373.3 um, 0.2 s
+   VIEWS PASS eq_top
+   PACKAGE PASS build/handoff/eq_top
+   HANDOFF SDC PASS eq_tile
+   HANDOFF SDC PASS eq_top
+   DRC MARKERS eq_tile: 21900 markers in 12 rules from 36 windows
+   DRC MARKERS eq_top_eco: 161444 markers in 15 rules from 99 windows
+   71 passed, 0 failed
+
+CI passed on the same commit in 11 min 19 s (18 steps), with this run
+alongside.
+
+The run was faster than release 1.2's (the two tops' sign-off 1,352 and
+1,362 s against 2,281 and 2,162 s); the machine and the load differed, and
+the cause was not looked into. What was not checked: the sign-off's DRC
+ran on a sample of windows and did not judge 21,900 and 161,444 markers in
+rules that stock blocks also break (``drc_markers.rst``). LVS on ASAP7
+traces metal and vias to the cells' pins and extracts no device. The router
+run against the abstract enters every pin straight on its own track
+(``handoff_checks.rst``, section 7). The ECO's repair ran without the layout
+tool's noise cures, and no crosstalk analysis was run (``eco.rst``, section
+2.3).
+
 ====================================
 Run: release 1.2, clean checkout
 ====================================

@@ -25,7 +25,9 @@ nets; run 31 is the first release 1.2 run. Run 32 is the ECO with held
 routing on the same start, before its second repair round, whose sign-off
 run failed only because ``signoff/pending`` still listed the goal on
 rerouted nets, which it met; run 33 is the release 1.2 run at which all
-three levels pass, with the ECO'd top's own area.
+three levels pass, with the ECO'd top's own area. Run 34 is the release
+1.2.1 run, whose ECO keeps the clock rule's spacing and hangs its clock pins
+on start leaves; its tries are in ``eco.rst``, section 2.5.
 
 ===== ============ ============== ========= ========= ======== ========== ===== ============ ============
 Run   Level        Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow   DRC   Area (um2)   Record
@@ -63,4 +65,5 @@ Run   Level        Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow   DRC   
 31    all three    release        +39.1     0         +7.0     0          0     (as 28, 30)  release.rst
 32    eq_top_eco   stale pending  +52.4     0         +5.4     0          0     2,254        eco.rst
 33    all three    release PASS   +41.1     0         +5.4     0          0     2,254        release.rst
+34    all three    release PASS   +41.1     0         +6.1     0          0     2,256        release.rst
 ===== ============ ============== ========= ========= ======== ========== ===== ============ ============
