@@ -10,10 +10,15 @@ Run: CI, clean clone
 1 Run
 =====
 
-``.ci/run`` was run as CI runs it, in a fresh clone of commit ``aa80fb5``
-with an empty build folder and an empty home folder, on a machine of 15
-cores and 47 GB. It ended with ``18 passed, 0 failed`` in 637 s
+``.ci/run`` was run as CI runs it, in a fresh clone of the split on top of
+commit ``d716b5d`` (the commit ``aa80fb5`` of a side branch, whose change
+landed as ``a196492``), with an empty build folder and an empty home
+folder, on a machine of 15 cores and 47 GB. It ended with ``18 passed, 0 failed`` in 637 s
 (10 min 37 s).
+
+On commit ``7546f6b``, whose code this split is part of, CI passed again in
+a fresh clone (18 of 18 in 679 s, 11 min 19 s) with the release 1.2.1 run
+alongside (``release.rst``).
 
 The machine is shared with other jobs. The one-minute load average was
 1.76 at the start and 5.51 at the end, and lay between 4.1 and 13.9 in
@@ -112,12 +117,13 @@ tile-vt-mix-bad    ``make vt-mix-bad``                     ``VT MIX FAIL``      
                                                                                             vt-mix-placed-bad
 ================== ======================================= ================================ ==================
 
-``make signoff`` now has 65 steps, 30 of them failing cases. Its
+``make signoff`` then had 65 steps, 30 of them failing cases; with the
+steps that release 1.2.1 added it has 71, 33 of them failing cases. Its
 ``vt-mix-placed`` step judges the placed top as well as the placed tile,
 because the whole run places both. In CI only the tile was placed.
 
 Each moved step was run once alone, with the step and failing-case functions
-of ``scripts/signoff.sh``, in a checkout of ``aa80fb5`` after ``make
+of ``scripts/signoff.sh``, in a checkout of that side branch after ``make
 tile-place top-place eco-src``. All 11 passed or failed as they must. Some
 lines of their logs:
 
