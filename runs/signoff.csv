@@ -39,16 +39,16 @@ eq_top_eco,bench_loop_cycles,10
 eq_top_eco,bench_symbols_per_cycle,48
 eq_top_eco,bench_window_end_ns,4922.7
 eq_top_eco,bench_window_start_ns,1066.7
-eq_top_eco,cell_area_um2,2253.81
+eq_top_eco,cell_area_um2,2255.58
 eq_top_eco,core_area_um2,46379.8
 eq_top_eco,die_area_um2,47464.1
 eq_top_eco,excepted_endpoints,1406
 eq_top_eco,exceptions,15
-eq_top_eco,hold_slack_ns,0.005404
+eq_top_eco,hold_slack_ns,0.006055
 eq_top_eco,max_delays_ns,5.9645
 eq_top_eco,period_ns,0.9645
-eq_top_eco,power_mw,58.6369
-eq_top_eco,setup_slack_ns,0.05172
+eq_top_eco,power_mw,58.6413
+eq_top_eco,setup_slack_ns,0.053856
 eq_top_eco,synth_cells,8183
-eq_top_eco,timed_endpoints,13249
-eq_top_eco,wire_length_um,325959
+eq_top_eco,timed_endpoints,13255
+eq_top_eco,wire_length_um,326003
