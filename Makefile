@@ -430,10 +430,10 @@ eco-start-bad: top-final
 ECO_LEFS := $(foreach lef,$(foreach vt,L SL R,asap7sc7p5t_28_$(vt)_1x_220121a),--lef $(PLATFORM_DIR)/lef/$(lef).lef) \
             --lef $(TILE_VIEWS)/eq_tile.lef
 
-$(BUILD)/eq_top_eco/edits.tcl: $(ECO_SYNTH) $(ECO_START) eco/read_patch.v scripts/eco_netlist.py
+$(BUILD)/eq_top_eco/edits.tcl: $(ECO_SYNTH) $(ECO_START) eco/read_patch.v eco/bridge_patch.v scripts/eco_netlist.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/eco_netlist.py --start $(TOP_LAYOUT)/10_finish.v --synth $(ECO_SYNTH) --patch eco/read_patch.v \
-	  $(ECO_LEFS) --tcl $@ --cells $(@D)/new_cells.txt
+	  --bridge-patch eco/bridge_patch.v $(ECO_LEFS) --tcl $@ --cells $(@D)/new_cells.txt
 
 ECO_FLOW := flow/eq_top_eco/settings.tcl flow/eq_top/settings.tcl constraints/eq_top/flow.sdc constraints/eq_top/shift.sdc \
             $(TILE_VIEWS)/eq_tile.lef $(TILE_VIEWS)/eq_tile_SS.lib $(TILE_VIEWS)/eq_tile_FF.lib
@@ -460,7 +460,8 @@ eco-equiv-bad: $(ECO_LAYOUT)/1_netlist.odb
 	    -e 's/\.Y(new_data_swap)/.Y(new_data[10])/' eco/read_patch.v > $(BUILD)/eq_top_eco/bad/read_patch.v
 	! cmp -s eco/read_patch.v $(BUILD)/eq_top_eco/bad/read_patch.v
 	$(PYTHON) scripts/eco_netlist.py --start $(TOP_LAYOUT)/10_finish.v --synth $(ECO_SYNTH) \
-	  --patch $(BUILD)/eq_top_eco/bad/read_patch.v $(ECO_LEFS) --tcl $(BUILD)/eq_top_eco/bad/edits.tcl \
+	  --patch $(BUILD)/eq_top_eco/bad/read_patch.v --bridge-patch eco/bridge_patch.v $(ECO_LEFS) \
+	  --tcl $(BUILD)/eq_top_eco/bad/edits.tcl \
 	  --cells $(BUILD)/eq_top_eco/bad/new_cells.txt
 	$(ECO_ENV) OUT=$(abspath $(BUILD)/eq_top_eco/bad) EDITS=$(abspath $(BUILD)/eq_top_eco/bad/edits.tcl) \
 	  $(PNR) -log $(BUILD)/eq_top_eco/bad/1_netlist.log flow/eq_top_eco/netlist.tcl > /dev/null 2>&1
@@ -569,7 +570,7 @@ eco-picture: $(ECO_FINAL)/eq_top.def
 	  $(foreach vt,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --lef $(TILE_VIEWS)/eq_tile.lef \
 	  --out $(ECO_PICTURE) --window 300,40,378.864,86 --width $(ECO_PICTURE_WIDTH)
 
-.PHONY: start-hold eco-clock-check eco-clock-spacing-bad eco-clock-nets-bad held-nets-bad eco-picture tile-unchanged eco-start-bad eco-paths eco-bench-e1-bad eco-bench-e3-bad eco-src eco-synth eco-start eco-equiv eco-equiv-bad eco-final monitor-bench monitor-bench-bad
+.PHONY: start-hold eco-clock-check eco-clock-spacing-bad eco-clock-nets-bad held-nets-bad eco-picture tile-unchanged eco-start-bad eco-paths eco-bench-e1-bad eco-bench-e3-bad eco-bench-bridge-bad eco-src eco-synth eco-start eco-equiv eco-equiv-bad eco-final monitor-bench monitor-bench-bad
 eco-synth: $(ECO_SYNTH)
 eco-final: $(ECO_FINAL)/eq_top.def $(ECO_FINAL)/eq_top.v $(ECO_FINAL)/eq_top.gds
 
@@ -589,6 +590,25 @@ eco-bench-e1-bad eco-bench-e3-bad: eco-bench-%-bad: $(BUILD)/eco/bench.f
 	! cmp -s $< $(ECO_BENCH)/$*/bad.f
 	$(SIMULATE_BENCH_FILES) -f $(ECO_BENCH)/$*/bad.f +test=monitor +period_ns=0.9645 > $(ECO_BENCH)/$*/bad.log 2>&1; \
 	  grep -m 3 "^BENCH FAIL [0-9]" $(ECO_BENCH)/$*/bad.log; ! grep -q "^BENCH FAIL monitor:" $(ECO_BENCH)/$*/bad.log
+
+# The ECO's top bench on a copy of the patched RTL and model whose bridge
+# handshake keeps running until the reg_clk side is cleared, as in release 1.1.
+# The run's one-cycle reg_clk resets must fail on their own checks.
+BRIDGE_BAD := $(ECO_BENCH)/bridge
+
+eco-bench-bridge-bad: $(BUILD)/eco/bench.f
+	@mkdir -p $(BRIDGE_BAD)/rtl $(BRIDGE_BAD)/model
+	sed 's/assign bridge_open = reg_first_rst_n;/assign bridge_open = 1'"'"'b1;/' $(ECO_SRC)/rtl/eq_core_reset.sv \
+	  > $(BRIDGE_BAD)/rtl/eq_core_reset.sv
+	sed 's/open = !reg_stopped();/open = 1'"'"'b1;/' $(ECO_SRC)/model/eq_model.sv > $(BRIDGE_BAD)/model/eq_model.sv
+	! cmp -s $(ECO_SRC)/rtl/eq_core_reset.sv $(BRIDGE_BAD)/rtl/eq_core_reset.sv
+	! cmp -s $(ECO_SRC)/model/eq_model.sv $(BRIDGE_BAD)/model/eq_model.sv
+	sed -e 's#^.*/eq_core_reset.sv$$#$(BRIDGE_BAD)/rtl/eq_core_reset.sv#' \
+	    -e 's#^.*/eq_model.sv$$#$(BRIDGE_BAD)/model/eq_model.sv#' $< > $(BRIDGE_BAD)/bad.f
+	test $$(grep -c "^$(BRIDGE_BAD)/" $(BRIDGE_BAD)/bad.f) = 2
+	$(SIMULATE_BENCH_FILES) -f $(BRIDGE_BAD)/bad.f +test=reg_reset +period_ns=0.9645 > $(BRIDGE_BAD)/bad.log 2>&1; \
+	  grep "^BENCH FAIL [0-9]" $(BRIDGE_BAD)/bad.log; \
+	  ! grep -q "one-cycle reset returned" $(BRIDGE_BAD)/bad.log || ! grep -q "one-cycle reset was made before" $(BRIDGE_BAD)/bad.log
 
 # Unit testbench of the link-quality monitor on the patched RTL, every run
 MONITOR_BENCH := $(BUILD)/eco/monitor_bench

@@ -1,6 +1,18 @@
 --- a/model/eq_model.sv
 +++ b/model/eq_model.sv
-@@ -39,16 +39,27 @@
+@@ -25,6 +25,11 @@
+   localparam int REG_RESET_ENTRY  = 4;
+   localparam int REG_RESET_EXIT   = 13;
+ 
++  // The bridge's handshake stops from the STOP_ENTRY edge after reg_rst_n
++  // falls until the STOP_EXIT edge after it rises, which overlaps the clear
++  localparam int REG_STOP_ENTRY   = 2;
++  localparam int REG_STOP_EXIT    = 4;
++
+   // Pipeline, in core edges from the edge that takes a block
+   localparam int PORT_LATENCY = 5;
+   localparam int UPDATE_DELAY = 8;
+@@ -39,16 +44,27 @@
    localparam logic [7:0]  ADDRESS_THRESHOLD = 8'h02;
    localparam logic [7:0]  ADDRESS_LEVEL     = 8'h03;
    localparam logic [7:0]  ADDRESS_SOFT      = 8'h04;
@@ -29,7 +41,7 @@
    typedef logic [BLOCK_SIZE*6-1:0]   block_t;
    typedef logic [HISTORY_SIZE*6-1:0] history_t;
    typedef logic [TAPS*8-1:0]         taps_t;
-@@ -217,6 +228,20 @@
+@@ -217,6 +233,20 @@
    logic                    update_valid    [UPDATE_DELAY];
    logic [TAPS*12-1:0]      update_gradient [UPDATE_DELAY];
  
@@ -50,7 +62,20 @@
    // Core side of the bridge
    logic        request_sync1;
    logic        request_sync2;
-@@ -322,6 +347,9 @@
+@@ -303,6 +333,12 @@
+     return !(core_rise_seen && core_edges - core_rise_edge >= CORE_RESET_EXIT);
+   endfunction
+ 
++  function automatic logic reg_stopped();
++    if (!reg_fall_seen || reg_edges - reg_fall_edge < REG_STOP_ENTRY)
++      return 1'b0;
++    return !(reg_rise_seen && reg_edges - reg_rise_edge >= REG_STOP_EXIT);
++  endfunction
++
+   function automatic logic reg_in_reset();
+     if (!reg_fall_seen || reg_edges - reg_fall_edge < REG_RESET_ENTRY)
+       return 1'b0;
+@@ -322,6 +358,9 @@
        ADDRESS_THRESHOLD: return {16'd0, 16'(threshold)};
        ADDRESS_LEVEL:     return {16'd0, 16'(level)};
        ADDRESS_SOFT:      return {28'd0, 4'(soft_shift)};
@@ -60,7 +85,7 @@
        default:           return '0;
      endcase
    endfunction
-@@ -335,6 +363,17 @@
+@@ -335,6 +374,17 @@
      level      = int'(LEVEL_RESET[15:0]);
      soft_shift = int'(SOFT_RESET[3:0]);
      history    = '0;
@@ -78,7 +103,7 @@
      foreach (output_valid[i]) begin
        output_valid[i] = 1'b0;
        output_hard[i]  = '0;
-@@ -351,6 +390,45 @@
+@@ -351,6 +401,45 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -124,7 +149,7 @@
    // Core clock edge
    // ---------------------------------------------------------------------------
  
-@@ -367,12 +445,18 @@
+@@ -367,12 +456,18 @@
      logic [BLOCK_SIZE-1:0]   new_hard;
      logic [BLOCK_SIZE*3-1:0] new_soft;
      logic [TAPS*12-1:0]      new_gradient;
@@ -143,7 +168,7 @@
  
      // Register access, reading the state from before the edge
      if (request_sync2 && !acknowledge_level) begin
-@@ -391,6 +475,11 @@
+@@ -391,6 +486,11 @@
            ADDRESS_THRESHOLD: threshold  = int'(held_data[15:0]);
            ADDRESS_LEVEL:     level      = int'(held_data[15:0]);
            ADDRESS_SOFT:      soft_shift = int'(held_data[3:0]);
@@ -155,7 +180,7 @@
            default: ;
          endcase
        end
-@@ -426,6 +515,8 @@
+@@ -426,6 +526,8 @@
        history      = next_history(adc_data);
      end
  
@@ -164,3 +189,34 @@
      // Pipelines
      dec_valid = output_valid[PORT_LATENCY-1];
      dec_hard  = output_hard[PORT_LATENCY-1];
+@@ -468,6 +570,7 @@
+ 
+   always @(posedge reg_clk) begin
+     logic idle;
++    logic open;
+ 
+     reg_edges++;
+     if (reg_in_reset()) begin
+@@ -476,18 +579,19 @@
+       reg_rdata     = '0;
+       reg_known     = 1'b1;
+     end else if (reg_known) begin
++      open = !reg_stopped();
+       idle = !request_level && !acknowledge_sync2 && !reg_ack;
+ 
+-      if (reg_ack && !reg_req) begin
++      if (reg_ack && !(reg_req && open)) begin
+         reg_ack   = 1'b0;
+         reg_rdata = '0;
+-      end else if (!reg_ack && request_level && acknowledge_sync2) begin
++      end else if (!reg_ack && request_level && acknowledge_sync2 && open) begin
+         reg_ack       = 1'b1;
+         reg_rdata     = held_write ? '0 : read_value;
+         request_level = 1'b0;
+       end
+ 
+-      if (idle && reg_req) begin
++      if (idle && reg_req && open) begin
+         request_level = 1'b1;
+         held_write    = reg_write;
+         held_address  = reg_addr;

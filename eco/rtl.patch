@@ -1,3 +1,67 @@
+diff -ruN a/rtl/eq_core_reset.sv b/rtl/eq_core_reset.sv
+--- a/rtl/eq_core_reset.sv
++++ b/rtl/eq_core_reset.sv
+@@ -13,7 +13,8 @@
+   input  logic test_mode,
+   output logic tile_rst_n,
+   output logic logic_rst_n,
+-  output logic bridge_rst_n
++  output logic bridge_rst_n,
++  output logic bridge_open
+ );
+ 
+   localparam int CORE_COUNT_W = $clog2(CORE_RESET_HOLD);
+@@ -28,6 +29,7 @@
+   logic [RESET_DEPTH-1:0]  core_pipe;
+ 
+   logic                    reg_sync_rst_n;
++  logic                    reg_first_rst_n;
+   logic [REG_COUNT_W-1:0]  reg_hold_count;
+   logic                    reg_hold_done;
+ 
+@@ -36,10 +38,11 @@
+   // ---------------------------------------------------------------------------
+ 
+   eq_reset_sync u_core_sync (
+-    .clk       (core_clk),
+-    .rst_n_in  (core_rst_n),
+-    .test_mode (test_mode),
+-    .rst_n_out (core_sync_rst_n)
++    .clk         (core_clk),
++    .rst_n_in    (core_rst_n),
++    .test_mode   (test_mode),
++    .rst_n_out   (core_sync_rst_n),
++    .rst_n_first ()
+   );
+ 
+   // Hold after release
+@@ -69,10 +72,11 @@
+   // ---------------------------------------------------------------------------
+ 
+   eq_reset_sync u_reg_sync (
+-    .clk       (reg_clk),
+-    .rst_n_in  (reg_rst_n),
+-    .test_mode (test_mode),
+-    .rst_n_out (reg_sync_rst_n)
++    .clk         (reg_clk),
++    .rst_n_in    (reg_rst_n),
++    .test_mode   (test_mode),
++    .rst_n_out   (reg_sync_rst_n),
++    .rst_n_first (reg_first_rst_n)
+   );
+ 
+   // Hold after release
+@@ -88,4 +92,10 @@
+ 
+   assign bridge_rst_n = reg_hold_done;
+ 
++  // The bridge is cleared only at the fourth edge after reg_rst_n falls, when
++  // a short reset may have ended at the port already. Its handshake stops
++  // from the edge after the first plain stage sees the reset, so that it
++  // neither takes a new request nor completes a cut one in between.
++  assign bridge_open = reg_first_rst_n;
++
+ endmodule
 diff -ruN a/rtl/eq_pkg.sv b/rtl/eq_pkg.sv
 --- a/rtl/eq_pkg.sv
 +++ b/rtl/eq_pkg.sv
@@ -282,10 +346,79 @@ diff -ruN a/rtl/eq_reg_block.sv b/rtl/eq_reg_block.sv
 +  assign read_data = own_read_data | monitor_read_data;
 +
  endmodule
+diff -ruN a/rtl/eq_reg_bridge.sv b/rtl/eq_reg_bridge.sv
+--- a/rtl/eq_reg_bridge.sv
++++ b/rtl/eq_reg_bridge.sv
+@@ -8,6 +8,7 @@
+ (
+   input  logic              reg_clk,
+   input  logic              reg_rst_n,
++  input  logic              reg_open,
+   input  logic              reg_req,
+   input  logic              reg_write,
+   input  logic [ADDR_W-1:0] reg_addr,
+@@ -26,6 +27,8 @@
+ 
+   logic              request_level;
+   logic              ack_seen;
++  logic              request_open;
++  logic              ack_open;
+   logic              take;
+   logic              complete;
+   logic              release_ack;
+@@ -47,10 +50,15 @@
+ 
+   // Handshake
+   // A request is taken only when the core acknowledge is seen low, so that a
+-  // late acknowledge of an earlier request cannot complete it.
+-  assign take        = reg_rst_n & reg_req & ~request_level & ~reg_ack & ~ack_seen;
+-  assign complete    = request_level & ack_seen;
+-  assign release_ack = reg_ack & ~reg_req;
++  // late acknowledge of an earlier request cannot complete it. While reg_open
++  // is low, ahead of this side's own clear, the request and the acknowledge
++  // are both masked, so nothing is taken or completed and reg_ack falls.
++  assign request_open = reg_req & reg_open;
++  assign ack_open     = ack_seen & reg_open;
++
++  assign take        = reg_rst_n & request_open & ~request_level & ~reg_ack & ~ack_open;
++  assign complete    = request_level & ack_open;
++  assign release_ack = reg_ack & ~request_open;
+ 
+   always_ff @(posedge reg_clk) begin
+     if (!reg_rst_n) begin
+diff -ruN a/rtl/eq_reset_sync.sv b/rtl/eq_reset_sync.sv
+--- a/rtl/eq_reset_sync.sv
++++ b/rtl/eq_reset_sync.sv
+@@ -7,7 +7,8 @@
+   input  logic clk,
+   input  logic rst_n_in,
+   input  logic test_mode,
+-  output logic rst_n_out
++  output logic rst_n_out,
++  output logic rst_n_first
+ );
+ 
+   logic async_stage1;
+@@ -35,4 +36,7 @@
+   // Test bypass
+   assign rst_n_out = test_mode ? rst_n_in : sync_stage2;
+ 
++  // First plain stage, for logic that must stop ahead of the reset
++  assign rst_n_first = sync_stage1;
++
+ endmodule
 diff -ruN a/rtl/eq_top.sv b/rtl/eq_top.sv
 --- a/rtl/eq_top.sv
 +++ b/rtl/eq_top.sv
-@@ -76,6 +76,12 @@
+@@ -33,6 +33,7 @@
+   logic tile_rst_n;
+   logic logic_rst_n;
+   logic bridge_rst_n;
++  logic bridge_open;
+ 
+   // Samples
+   logic                                  window_valid;
+@@ -76,6 +77,12 @@
    logic [SETTING_W-1:0] level;
    logic [SHIFT_W-1:0]   soft_shift;
  
@@ -298,7 +431,25 @@ diff -ruN a/rtl/eq_top.sv b/rtl/eq_top.sv
    // ---------------------------------------------------------------------------
    // Resets
    // ---------------------------------------------------------------------------
-@@ -207,23 +213,41 @@
+@@ -88,7 +95,8 @@
+     .test_mode    (test_mode),
+     .tile_rst_n   (tile_rst_n),
+     .logic_rst_n  (logic_rst_n),
+-    .bridge_rst_n (bridge_rst_n)
++    .bridge_rst_n (bridge_rst_n),
++    .bridge_open  (bridge_open)
+   );
+ 
+   // ---------------------------------------------------------------------------
+@@ -190,6 +198,7 @@
+   eq_reg_bridge u_reg_bridge (
+     .reg_clk      (reg_clk),
+     .reg_rst_n    (bridge_rst_n),
++    .reg_open     (bridge_open),
+     .reg_req      (reg_req),
+     .reg_write    (reg_write),
+     .reg_addr     (reg_addr),
+@@ -207,23 +216,41 @@
    );
  
    eq_reg_block u_reg_block (

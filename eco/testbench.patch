@@ -75,7 +75,90 @@
  
      // Writes and presets against full-rate and gapped traffic
      for (int k = 0; k < TAPS; k++)
-@@ -1180,6 +1195,345 @@
+@@ -1144,6 +1159,73 @@
+     read_register(address, data);
+   endtask
+ 
++  // One-cycle reg_clk resets, each low at a single rising edge. The host
++  // lowers reg_req as the reset falls and raises its next request at the
++  // first edge after the rise, once reg_ack is low.
++  task automatic short_reg_reset();
++    #(700 * 1ps);
++    reg_rst_n = 1'b0;
++    reg_req   = 1'b0;
++    scramble_request_fields();
++    #(5300 * 1ps);
++    reg_rst_n = 1'b1;
++    @(posedge reg_clk);
++    if (reg_ack !== 1'b0) wait_release();
++  endtask
++
++  // Reset just after the bridge takes a write; the next read must not take
++  // the acknowledge of the write that the reset cut
++  task automatic short_reset_after_take();
++    longint      rises_before;
++    logic [31:0] data;
++
++    raise_request(1'b1, ADDRESS_THRESHOLD, 32'h0000_027E);
++    @(posedge reg_clk);
++    short_reg_reset();
++    rises_before = ack_rises;
++    raise_request(1'b0, ADDRESS_ID, '0);
++    wait_acknowledge(data);
++    if (model.reg_edges < reg_exit_edge())
++      fail("reg_reset: a read after a one-cycle reset was acknowledged before the reset hold ended");
++    wait_release();
++    if (data !== ID_VALUE)
++      fail($sformatf("reg_reset: a read of ID after a one-cycle reset returned %h", data));
++    if (ack_rises != rises_before + 1)
++      fail($sformatf("reg_reset: %0d reg_ack rises for the read after a one-cycle reset",
++                     ack_rises - rises_before));
++  endtask
++
++  // Reset with nothing in flight; the write raised after it must be made
++  // once, after the reset hold. THRESHOLD goes from 0 to 0xFFFF, which turns
++  // every hard bit from 0 to 1, so the outputs show when it is made.
++  task automatic short_reset_then_write();
++    int          failures_before;
++    logic        made_early;
++    logic [31:0] unused;
++
++    write_register(ADDRESS_THRESHOLD, 32'h0);
++    @(posedge reg_clk);
++    short_reg_reset();
++    failures_before = failures;
++    made_early      = 1'b0;
++    fork
++      register_access(1'b1, ADDRESS_THRESHOLD, 32'h0000_FFFF, unused);
++      while (model.reg_edges < reg_exit_edge()) begin
++        @(negedge core_clk);
++        if (dec_valid === 1'b1 && &dec_hard) made_early = 1'b1;
++      end
++    join
++    wait_core(20);
++    while (dec_valid !== 1'b1) @(negedge core_clk);
++    if (!(&dec_hard))
++      fail("reg_reset: the write of THRESHOLD after a one-cycle reset does not show at dec_hard");
++    expect_register(ADDRESS_THRESHOLD, 32'h0000_FFFF);
++    if (failures != failures_before)
++      fail("reg_reset: the outputs differ from one making of a write raised after a one-cycle reset");
++    if (made_early)
++      fail("reg_reset: a write raised after a one-cycle reset was made before the reset hold ended");
++  endtask
++
+   task automatic test_reg_reset();
+     for (int k = 0; k < TAPS; k++)
+       preset_tap(k, tap_accumulator($urandom_range(80) - 40));
+@@ -1158,6 +1240,8 @@
+              acknowledged, made_unacknowledged, not_made);
+     if (acknowledged == 0 || made_unacknowledged == 0 || not_made == 0)
+       fail("the phases do not reach every outcome of a request in flight");
++    short_reset_after_take();
++    short_reset_then_write();
+     traffic = IDLE;
+     wait_core(20);
+     read_all_taps();
+@@ -1180,6 +1264,345 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -421,7 +504,7 @@
    // Main sequence
    // ---------------------------------------------------------------------------
  
-@@ -1194,6 +1548,7 @@
+@@ -1194,6 +1617,7 @@
        "adapt_limits":            return 20;
        "core_reset":              return 25;
        "reg_reset":               return 30;
@@ -429,7 +512,7 @@
        default:                   return 50;
      endcase
    endfunction
-@@ -1240,6 +1595,7 @@
+@@ -1240,6 +1664,7 @@
        "core_reset":   test_core_reset();
        "reg_reset":    test_reg_reset();
        "reset_check":  test_reset_check();

@@ -205,7 +205,6 @@ class Edits:
         self.top = self.synth[args.top]
         self.unit = self.synth[args.module]
         self.start = parse_verilog(args.start)[args.top]
-        self.patch_module = list(parse_verilog(args.patch).values())[0]
         self.unit_instance = args.instance
         self.scan_map = dict(pair.split(":") for pair in args.scan_map)
         self.tap_cell = args.tap_cell
@@ -392,18 +391,44 @@ class Edits:
                 self.new_registers.append(name)
                 self.copy_top_cell(name)
 
+    # Input pins of the start netlist on the net of a port or of a cell's
+    # pin, scan inputs left out, since the chains keep their order
+    def loads_of(self, target):
+        if target.startswith("port "):
+            net = target[len("port "):]
+        else:
+            name, pin = target.rsplit("/", 1)
+            if name not in self.start.instances:
+                raise SystemExit("eco_netlist.py: no cell %s in the start netlist" % name)
+            net = self.start.instances[name][1][pin][0]
+        loads = []
+        for name, (master, pins) in self.start.instances.items():
+            for pin, bits in pins.items():
+                if net in bits and len(bits) == 1 and pin != "SI" \
+                        and self.directions.get(master, {}).get(pin) == "INPUT":
+                    loads.append("%s/%s" % (name, pin))
+        if not loads:
+            raise SystemExit("eco_netlist.py: no load on the net of %s" % target)
+        return loads
+
     # Hand-written patch: its ports bind to pins of the database by a table
-    def apply_patch(self, bindings, split_pins):
+    def apply_patch(self, patch_module, bindings):
         replaced = {}
-        for port, (direction, bits) in self.patch_module.ports.items():
+        for port, (direction, bits) in patch_module.ports.items():
             if port not in bindings:
                 raise SystemExit("eco_netlist.py: patch port %s has no binding" % port)
         outside = {}
-        for port, (direction, bits) in self.patch_module.ports.items():
+        for port, (direction, bits) in patch_module.ports.items():
             kind, pattern = bindings[port]
             for index, bit in enumerate(reversed(bits)):
                 target = pattern.format(index=index)
-                if kind == "old":
+                if kind == "loads":
+                    outside[bit] = self.new_net("patch_", bit)
+                    for load in self.loads_of(target):
+                        replaced[load] = outside[bit]
+                elif kind == "port":
+                    outside[bit] = self.present_port(target)
+                elif kind == "old":
                     name, pin = target.rsplit("/", 1)
                     outside[bit] = self.present_pin(name, pin)
                     replaced[target] = None
@@ -421,7 +446,7 @@ class Edits:
                     if ("eco_net_unit_" + safe(target)) not in self.nets:
                         raise SystemExit("eco_netlist.py: unit output %s is not in the unit" % target)
                     outside[bit] = self.new_net("unit_", target)
-        for name, (cell, cell_pins) in self.patch_module.instances.items():
+        for name, (cell, cell_pins) in patch_module.instances.items():
             connections = OrderedDict()
             for pin, bits in cell_pins.items():
                 bit = bits[0]
@@ -471,7 +496,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("--start", required=True, help="netlist of the routed top")
     parser.add_argument("--synth", required=True, help="synthesis of the patched RTL, the unit kept")
-    parser.add_argument("--patch", required=True, help="hand-written gate-level patch")
+    parser.add_argument("--patch", required=True, help="hand-written gate-level patch of the read data")
+    parser.add_argument("--bridge-patch", required=True, help="hand-written gate-level patch of the bridge handshake")
     parser.add_argument("--top", default="eq_top")
     parser.add_argument("--module", default="eq_quality_monitor")
     parser.add_argument("--instance", default="u_quality_monitor")
@@ -497,7 +523,22 @@ def main():
         "code_n":       ("pin",  "u_reg_block.monitor_code[{index}]$_DFF_P_/QN"),
         "monitor_data": ("unit", "read_data[{index}]"),
     }
-    reconnect = edits.apply_patch(bindings, None)
+    reconnect = edits.apply_patch(list(parse_verilog(args.patch).values())[0], bindings)
+
+    # Bridge handshake: the port's request and the acknowledge synchronizer's
+    # output, each masked by the reg_clk reset synchronizer's first plain stage
+    bridge_bindings = {
+        "request":      ("port",  "reg_req"),
+        "request_open": ("loads", "port reg_req"),
+        "first_rst_n":  ("pin",   "u_core_reset.u_reg_sync.sync_stage2$_DFF_P_/D"),
+        "first_rst":    ("pin",   "u_core_reset.u_reg_sync.sync_stage1$_DFF_P_/QN"),
+        "ack_seen_n":   ("pin",   "u_reg_bridge.u_ack_sync.stage2$_DFF_P_/QN"),
+        "ack_open_n":   ("loads", "u_reg_bridge.u_ack_sync.stage2$_DFF_P_/QN"),
+    }
+    bridge = edits.apply_patch(list(parse_verilog(args.bridge_patch).values())[0], bridge_bindings)
+    if set(bridge) & set(reconnect):
+        raise SystemExit("eco_netlist.py: the two patches change one pin")
+    reconnect.update(bridge)
     edits.swap_scan(edits.present_port("scan_en"))
     edits.write_tcl(args.tcl, reconnect)
 

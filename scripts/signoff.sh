@@ -68,6 +68,7 @@ step monitor-bench make monitor-bench
 step_fails monitor-bench-bad 'BENCH FAIL' make monitor-bench-bad
 step_fails eco-bench-e1-bad 'BENCH FAIL .*reg_rdata' make eco-bench-e1-bad
 step_fails eco-bench-e3-bad 'BENCH FAIL .*reg_rdata' make eco-bench-e3-bad
+step_fails eco-bench-bridge-bad 'BENCH FAIL .*one-cycle reset (returned|was made before)' make eco-bench-bridge-bad
 
 # The project's own checks of what the command does not measure, on the
 # released top, the ECO'd one
