@@ -110,7 +110,7 @@ set touched [dict create]
 if {$setup < $eco_setup_margin || min($hold_slow, $hold_fast) < $eco_hold_margin || $limits > 0} {
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
   repair_timing -hold -hold_margin $eco_hold_margin
   eco_padding
   detailed_placement -max_displacement $eco_max_displacement

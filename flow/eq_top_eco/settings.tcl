@@ -98,7 +98,9 @@ proc eco_write_nets {path names} {
 
 # Without the noise cures the monitor's compare and count path keeps its slow
 # edges: a 5 ps aim left 2.9 ps on extracted wires. Setup is aimed 50 ps
-# past zero, which sizing of the new cells reaches without new buffers (ps).
+# past zero by sizing the new cells alone. Sizing reached +52 ps on one
+# synthesis of the monitor and +33 ps on another, where buffering up to the
+# aim took 119 buffers and 126 rerouted nets (ps).
 set eco_setup_margin        50
 
 # The monitor's limit register drives about 56 compare gates. Unbuffered,
