@@ -143,7 +143,9 @@ S2    acquisition from reset: bit errors at the reset taps, none after       ben
       1,000 blocks
 S3    no repeated acknowledge in 41 reset phases; reg_ack held until         bench, test=core_reset
       reg_req falls
-S4    reset branches only after two plain flops; crossings check passes      runs/signoff_top.rst
+S4    reset branches only after two plain flops; crossings check passes. The  runs/signoff_top.rst
+      ECO's bridge mask takes the first plain stage, with a reg_clk cycle to
+      settle (specification, section 5.2)
 E1    fixed in the RTL patch; test=monitor reads LOWCONF and WINDOWS in the  runs/release.rst, release
       first access after a core reset from non-zero counts and passes in the 1.2;
       ECO's bench; with the fault the run fails on that read                 make eco-bench-e1-bad

@@ -292,9 +292,13 @@ cycle of its own clock. Release is synchronized inside. The core domain is
 cleared at the 8th rising core_clk edge after core_rst_n falls, and the first
 block taken is the one at the 41st rising edge after core_rst_n rises, so the
 ADC interface may start at once and lose the first 40 blocks, or wait. The
-reg_clk side of the bridge is cleared at the 4th rising reg_clk edge after
-reg_rst_n falls, and takes a request again from the 13th edge after it rises.
-While core_rst_n is asserted no register request is acknowledged. The core
+bridge takes no request and completes none from the 2nd rising reg_clk edge
+after reg_rst_n falls, its reg_clk side is cleared at the 4th, and it takes a
+request again from the 13th edge after reg_rst_n rises, also after a reset of
+one cycle. The register host must be reset with reg_rst_n (interface
+document, section 3). No request is made from the 8th core_clk edge after
+core_rst_n falls until the 41st after it rises. The acknowledge of a request
+made before that edge can rise while core_rst_n is still low. The core
 reset clears the link-quality monitor, and the reg_clk reset alone leaves it
 running. The specification (section 5.3) gives the outcome of a reset of
 either domain alone, and the interface document (section 1.3) what a tile's

@@ -179,9 +179,13 @@ The register port uses a four-phase handshake on reg_clk.
 4. The block lowers ``reg_ack`` at the first reg_clk edge that sees ``reg_req``
    low. The host must wait for ``reg_ack`` low before the next request.
 
+The host is reset with reg_rst_n, so ``reg_req`` is low from the first
+reg_clk edge after reg_rst_n falls until reg_rst_n rises.
+
 The bridge takes a request only when it is idle: no acknowledge pending in the
 core domain and ``reg_ack`` low. A request raised earlier waits, and the host
-sees only a later ``reg_ack``. In zero-delay simulation, the access is made at
+sees only a later ``reg_ack``. The bridge is idle again at the latest at the
+second rising reg_clk edge after ``reg_ack`` falls (the third in silicon). In zero-delay simulation, the access is made at
 the third rising core_clk edge after the reg_clk edge that takes the request,
 and ``reg_ack`` rises at the third rising reg_clk edge after the access. In
 silicon either count can be one more, because each crosses a synchronizer.
@@ -207,11 +211,16 @@ Core reset in mid-transfer         reg_ack rises exactly once. The access is
                                    or both. A request already acknowledged is
                                    not repeated, and no later request is
                                    acknowledged by it.
-reg_clk reset in mid-transfer      reg_ack and reg_rdata go low. The access may
+reg_clk reset in mid-transfer      From the 2nd rising reg_clk edge after
+                                   reg_rst_n falls no request is completed, and
+                                   reg_ack and reg_rdata go low. The access may
                                    still be made in the core domain. No request
                                    is taken until the core has finished it.
 Request at the first edge after    Held off by the reset hold (32 core cycles,
-a reset ends                       8 reg_clk cycles), then made as normal.
+a reset ends                       8 reg_clk cycles), then made once, as
+                                   normal, for a reset of any length. The
+                                   bridge takes it from the 13th rising reg_clk
+                                   edge after reg_rst_n rises.
 Write to CONTROL, THRESHOLD,       The new value is used from the cycle after
 LEVEL or SOFT during traffic       the access edge; see the specification,
                                    section 3, for the block it first applies to.

@@ -165,7 +165,9 @@ other accumulator with zero, where ``MAIN_TAP = (TAPS - 1) / 2``. With the reset
 threshold (512) and level (1024), an input of more than 8 in magnitude then
 reaches an outer level, so adaptation can leave the reset taps. Zero taps would
 hold every output at the middle level, and sign-error adaptation would then
-keep them at zero.
+keep them at zero. Noise alone, as during a loss of signal, also drives the
+taps towards zero. The host must set freeze while the signal is lost, or
+preset the taps before it returns.
 
 2.6 Output
 ----------
@@ -198,6 +200,9 @@ write at the edge at which a window ends wins, and that window is discarded.
 With the access edge ``E`` (section 4), the first block of the new window is
 the first valid block that the output register takes at edge ``E+1`` or
 later.
+
+Zero taps hold every output at the middle level with soft value 7, so the
+monitor counts a collapsed equalizer as a link of high confidence.
 
 The core reset clears the whole monitor, MONITOR, LOWCONF and WINDOWS
 included. The reg_clk reset alone leaves it running. The outcome of each case
@@ -252,6 +257,8 @@ The fixed latencies follow from the table:
   block held after edge ``n-1``. The settings pass one broadcast register and
   the tile's input register, and the soft shift is delayed once more inside
   the tile so that all three apply to the same block.
+- A write of CONTROL acts on the accumulator update at the edge after its
+  access edge.
 - A block on ``adc_data`` at edge ``e`` is taken into P at edge ``e+6`` and
   counted into its window at edge ``e+7``. When it is the
   last block of a window, LOWCONF and WINDOWS change at edge ``e+7``.
@@ -346,17 +353,41 @@ in a tile is its own input register. The reg_clk reset is held for
 holds make every reset at least 24 core cycles long, so that a request that
 the bridge has withdrawn is seen as withdrawn before the core leaves reset.
 
+The bridge's reg_clk side is cleared by the held reset, which reaches it only
+at the 4th edge after reg_rst_n falls. A reset of one or two cycles has ended
+at the port by then, and the host may already be issuing its next request.
+The bridge's request and acknowledge are therefore also masked by the first
+plain stage of the reg_clk synchronizer, so that the handshake stops at the
+2nd edge after the fall, whatever the length of the reset. That stage is the
+first to sample the asynchronous assertion, so the mask is given a whole
+reg_clk cycle to settle before the handshake's registers take it.
+
 The figures below hold in zero-delay simulation, with each reset port
-changing between two edges of its clock.
+changing between two edges of its clock. In silicon each synchronizer can
+take one edge more.
 
 - The core domain is cleared at the 8th rising core_clk edge after core_rst_n
   falls. Blocks taken before that edge are cleared with it.
 - The first block taken is the one on ``adc_data`` at the 41st rising edge
   after core_rst_n rises. Blocks before it are ignored.
-- The reg_clk side of the bridge is cleared at the 4th rising reg_clk edge
-  after reg_rst_n falls.
+- If core_rst_n falls again before the core has left reset, and the 8th edge
+  after that fall comes at or before the 41st edge after the previous rise,
+  the core stays in reset until the next release.
+- From the 2nd rising reg_clk edge after reg_rst_n falls, the bridge takes no
+  request and completes none, and a high ``reg_ack`` falls. Its reg_clk side is
+  cleared at the 4th edge.
 - The bridge takes a request again from the 13th rising reg_clk edge after
   reg_rst_n rises.
+
+At the 1st edge after reg_rst_n falls, the host, which is reset with
+reg_rst_n, holds ``reg_req`` low, so no request is taken there. An
+acknowledge of the request that the reset cut can still rise at that edge,
+while the host is in reset.
+
+In release 1.1 the handshake runs on until the clear at the 4th edge. After
+a reset of one cycle, the acknowledge of the request that the reset cut can
+then complete the host's next request, and a request raised at the first
+edge after the rise can be taken, made, and made again after the hold.
 
 5.3 Reset of one domain alone
 -----------------------------
@@ -365,8 +396,8 @@ A reset of one domain leaves the other running.
 
 - Core reset: the history, all valids, the accumulators (to the reset taps),
   the register block, the monitor and the core side of the bridge return to
-  their reset state. Samples are ignored and no request is acknowledged until
-  the reset ends. A request in flight is completed with exactly one rise of
+  their reset state. Samples are ignored, and no request is made from the 8th
+  edge after core_rst_n falls until the reset ends. A request in flight is completed with exactly one rise of
   ``reg_ack``. Its access is made before the reset (its effect is then
   cleared), after the reset ends, or both, when the reset clears the core
   acknowledge before the reg_clk side has seen it. A write made twice writes the same data. A request
@@ -376,8 +407,10 @@ A reset of one domain leaves the other running.
 - reg_clk reset: the bridge's reg_clk side returns to idle with ``reg_ack`` and
   ``reg_rdata`` low. A request taken before the reset may still be made in the
   core domain. The bridge takes no new request until the core side has finished
-  it, so a late acknowledge never completes a later request. The monitor
-  runs on.
+  it, so a late acknowledge never completes a later request. From the 2nd
+  edge after the fall until the hold ends, it takes no request and completes
+  none, so a request raised after a short reset is made once, after the
+  hold. The monitor runs on.
 
 6 Floorplan
 ===========
