@@ -114,12 +114,14 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # registers until the acknowledge. The core samples them two synchronizer
 # stages after the request, so one core_clk cycle bounds these paths.
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk] $core_period
-# The two clocks are unrelated, so there is no hold relation to check
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# The two clocks are unrelated, so the paths between their registers have no
+# hold relation to check
+set_false_path -hold -from [all_registers -clock reg_clk] -to [get_clocks core_clk]
 
 # Read data and the acknowledge level stay until the request falls. reg_clk
 # samples the data two synchronizer stages after the acknowledge, so one
 # reg_clk cycle bounds these paths.
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk] $reg_period
-# The two clocks are unrelated, so there is no hold relation to check
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# The two clocks are unrelated, so the paths between their registers have no
+# hold relation to check. Paths from ports keep theirs.
+set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks reg_clk]

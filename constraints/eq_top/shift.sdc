@@ -79,11 +79,15 @@ set_output_delay {*}$reg_outside -min 0 $reg_outputs
 # pins that scan_en deselects, and no chain of the top mixes the two clocks.
 # The paths keep their service bound of one core_clk cycle.
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk] 964.5
-# Shift values never take these paths, so there is no hold relation to check
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# Shift values never take the paths between the registers of the two clocks,
+# so they have no hold relation to check
+set_false_path -hold -from [all_registers -clock reg_clk] -to [get_clocks core_clk]
 
 # Read data and the acknowledge level back, with their service bound of one
 # reg_clk cycle for the same reason
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk] 5000
-# Shift values never take these paths, so there is no hold relation to check
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# Shift values never take the paths between the registers of the two clocks,
+# so they have no hold relation to check. The exception starts at the core_clk
+# registers alone, so that scan_en keeps its hold check at the reg_clk
+# flip-flops and clock gates, as at the core_clk ones.
+set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks reg_clk]
