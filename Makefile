@@ -435,7 +435,8 @@ $(BUILD)/eq_top_eco/edits.tcl: $(ECO_SYNTH) $(ECO_START) eco/read_patch.v eco/br
 	$(PYTHON) scripts/eco_netlist.py --start $(TOP_LAYOUT)/10_finish.v --synth $(ECO_SYNTH) --patch eco/read_patch.v \
 	  --bridge-patch eco/bridge_patch.v $(ECO_LEFS) --tcl $@ --cells $(@D)/new_cells.txt
 
-ECO_FLOW := flow/eq_top_eco/settings.tcl flow/eq_top/settings.tcl constraints/eq_top/flow.sdc constraints/eq_top/shift.sdc \
+ECO_FLOW := flow/eq_top_eco/settings.tcl flow/eq_top/settings.tcl constraints/eq_top_eco/flow.sdc constraints/eq_top/flow.sdc \
+            constraints/eq_top/shift.sdc \
             $(TILE_VIEWS)/eq_tile.lef $(TILE_VIEWS)/eq_tile_SS.lib $(TILE_VIEWS)/eq_tile_FF.lib
 ECO_ENV  := OUT=$(abspath $(ECO_LAYOUT)) START_DB=$(abspath $(ECO_START)) EDITS=$(abspath $(BUILD)/eq_top_eco/edits.tcl) \
             TILE_LEF=$(abspath $(TILE_VIEWS)/eq_tile.lef) TILE_LIB=$(abspath $(TILE_VIEWS)/eq_tile_SS.lib) \
