@@ -549,6 +549,31 @@ eco-clock-nets-bad: $(ECO_FINAL)/eq_top.def
 	$(PYTHON) scripts/eco_clock_check.py plant $< $(ECO_CLOCK)/planted_branch.def --fault branch --tech $(TECH_LEF)
 	$(PYTHON) scripts/eco_clock_check.py nets $(TOP_LAYOUT)/10_finish.def $(ECO_CLOCK)/planted_branch.def
 
+# Hold of scan_en at the reg_clk flip-flops and clock gates at FF, with the
+# sign-off's shift constraints on both tops and with the ECO's flow
+# constraints on the ECO'd top. Each such pin must end a timed hold path.
+SCAN_EN_HOLD := $(BUILD)/scan_en_hold
+
+# scan_en_hold(case, netlist, parasitics, constraints)
+scan_en_hold = rm -f $(SCAN_EN_HOLD)/$(1).rpt; \
+  CORNER=FF NETLIST=$(abspath $(2)) SPEF=$(abspath $(3)) SDC=$(4) \
+  REPORT=$(abspath $(SCAN_EN_HOLD))/$(1).rpt $(STA) flow/eq_top/scan_en_hold.tcl > $(SCAN_EN_HOLD)/$(1).log 2>&1 \
+  || { grep -h "SCAN EN HOLD\|Error" $(SCAN_EN_HOLD)/$(1).log; exit 1; }; tail -1 $(SCAN_EN_HOLD)/$(1).rpt
+
+scan-en-hold: $(TOP_FINAL)/eq_top.v $(ECO_FINAL)/eq_top.v
+	@mkdir -p $(SCAN_EN_HOLD)
+	$(call scan_en_hold,eq_top.shift,$(TOP_FINAL)/eq_top.v,$(TOP_LAYOUT)/10_finish.spef,constraints/eq_top/shift.sdc)
+	$(call scan_en_hold,eq_top_eco.shift,$(ECO_FINAL)/eq_top.v,$(ECO_LAYOUT)/7_finish.spef,constraints/eq_top/shift.sdc)
+	$(call scan_en_hold,eq_top_eco.flow,$(ECO_FINAL)/eq_top.v,$(ECO_LAYOUT)/7_finish.spef,constraints/eq_top_eco/flow.sdc)
+
+# The shift constraints with release 1.1's hold exception over both whole
+# clocks put back; it must fail
+scan-en-hold-bad: $(ECO_FINAL)/eq_top.v
+	@mkdir -p $(SCAN_EN_HOLD)
+	cp constraints/eq_top/shift.sdc $(SCAN_EN_HOLD)/shift_clock_wide.sdc
+	echo 'set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]' >> $(SCAN_EN_HOLD)/shift_clock_wide.sdc
+	$(call scan_en_hold,clock_wide.shift,$(ECO_FINAL)/eq_top.v,$(ECO_LAYOUT)/7_finish.spef,$(SCAN_EN_HOLD)/shift_clock_wide.sdc)
+
 $(ECO_FINAL)/eq_top.def: $(ECO_LAYOUT)/7_finish.odb
 	@mkdir -p $(@D)
 	cp $(ECO_LAYOUT)/7_finish.def $@
@@ -571,7 +596,7 @@ eco-picture: $(ECO_FINAL)/eq_top.def
 	  $(foreach vt,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --lef $(TILE_VIEWS)/eq_tile.lef \
 	  --out $(ECO_PICTURE) --window 300,40,378.864,86 --width $(ECO_PICTURE_WIDTH)
 
-.PHONY: start-hold eco-clock-check eco-clock-spacing-bad eco-clock-nets-bad held-nets-bad eco-picture tile-unchanged eco-start-bad eco-paths eco-bench-e1-bad eco-bench-e3-bad eco-bench-bridge-bad eco-src eco-synth eco-start eco-equiv eco-equiv-bad eco-final monitor-bench monitor-bench-bad
+.PHONY: scan-en-hold scan-en-hold-bad start-hold eco-clock-check eco-clock-spacing-bad eco-clock-nets-bad held-nets-bad eco-picture tile-unchanged eco-start-bad eco-paths eco-bench-e1-bad eco-bench-e3-bad eco-bench-bridge-bad eco-src eco-synth eco-start eco-equiv eco-equiv-bad eco-final monitor-bench monitor-bench-bad
 eco-synth: $(ECO_SYNTH)
 eco-final: $(ECO_FINAL)/eq_top.def $(ECO_FINAL)/eq_top.v $(ECO_FINAL)/eq_top.gds
 

@@ -56,6 +56,8 @@ step_fails held-nets-bad 'in one DEF only: [1-9]' make held-nets-bad
 step eco-clock-check make eco-clock-check
 step_fails eco-clock-spacing-bad 'below: M4 [0-9.]+ um .* against planted_wire' make eco-clock-spacing-bad
 step_fails eco-clock-nets-bad 'fault: .* is a rerouted branch net' make eco-clock-nets-bad
+step scan-en-hold make scan-en-hold
+step_fails scan-en-hold-bad 'SCAN EN HOLD FAIL: [0-9]+ of [0-9]+ reg_clk scan-enable pins not timed' make scan-en-hold-bad
 
 # The sign-off command, the tile first; SIGNOFF_FLAGS=--release applies the
 # release bars
