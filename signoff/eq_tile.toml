@@ -57,9 +57,15 @@ top      = "eq_tile_tb"
 files    = ["tb/eq_tile_tb.sv"]
 plusargs = ["+test=reset_power_up", "+test=reset_power_up +seed=2 +reset_cycles=1", "+test=reset_mid_traffic", "+test=reset_mid_traffic +seed=2"]
 
-# The power run; the comparison runs name another bench run with -D
+# The power run; the comparison runs name another bench run with -D, which
+# must print the same window figures
 [vars]
 workload = "test=workload"
 
 [power]
 workload = "$workload"
+# Activity is counted over the virus window that the run prints: 4,000 core
+# cycles of full-rate traffic, after reset, the tap presets and 200 cycles of
+# the virus, so that power and drop are those of the virus alone
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"

@@ -77,6 +77,11 @@ reason = "request fields and read data are held stable while the request or ackn
 
 [power]
 workload = "test=workload"
+# Activity is counted over the virus window that the run prints: 4,000 core
+# cycles of full-rate traffic, after reset, the tap presets and 200 cycles of
+# the virus, so that power and drop are those of the virus alone
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"
 
 # Routed top of the frozen design, release 1.1, as the build makes it
 [frozen]
