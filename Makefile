@@ -242,12 +242,14 @@ REL_STAGE  := 7_finish
 REL_FINAL  := $(BUILD)/eq_top_eco/final
 REL_SOURCE := $(BUILD)/eco/src
 REL_BENCH  := $(BUILD)/eco/bench.f
+REL_SDC    := constraints/eq_top_eco/flow.sdc
 else ifeq ($(RELEASE_TOP),eq_top)
 REL_LAYOUT := $(TOP_LAYOUT)
 REL_STAGE  := 10_finish
 REL_FINAL  := $(TOP_FINAL)
 REL_SOURCE := .
 REL_BENCH  := tb/eq_tb.f
+REL_SDC    :=
 else
 $(error RELEASE_TOP is eq_top_eco or eq_top, not $(RELEASE_TOP))
 endif
@@ -258,9 +260,10 @@ TOP_SIGNOFF := $(SIGNOFF_OUT)/$(RELEASE_TOP)
 # top's whole sign-off run
 TOP_VIEWS := $(BUILD)/$(RELEASE_TOP)/views
 
-$(TOP_VIEWS)/eq_top_%.lib: $(REL_DB) flow/eq_top/views.tcl $(TOP_SIGNOFF)/report.json
+$(TOP_VIEWS)/eq_top_%.lib: $(REL_DB) flow/eq_top/views.tcl $(REL_SDC) $(TOP_SIGNOFF)/report.json
 	@mkdir -p $(@D)
-	$(TOP_ENV) FINAL_DB=$(abspath $(REL_DB)) CORNER=$* VIEWS=$(abspath $(TOP_VIEWS)) SPEF=$(abspath $(TOP_SIGNOFF)/parasitics/$*.spef) \
+	$(TOP_ENV) FINAL_DB=$(abspath $(REL_DB)) EXTRA_SDC="$(abspath $(REL_SDC))" CORNER=$* VIEWS=$(abspath $(TOP_VIEWS)) \
+	  SPEF=$(abspath $(TOP_SIGNOFF)/parasitics/$*.spef) \
 	  $(PNR) -log $(@D)/views_$*.log flow/eq_top/views.tcl > /dev/null 2>&1 || { tail -30 $(@D)/views_$*.log; exit 1; }
 
 # Top abstract: pins and supply straps from the routed top, obstructions cut
@@ -556,7 +559,7 @@ SCAN_EN_HOLD := $(BUILD)/scan_en_hold
 
 # scan_en_hold(case, netlist, parasitics, constraints)
 scan_en_hold = rm -f $(SCAN_EN_HOLD)/$(1).rpt; \
-  CORNER=FF NETLIST=$(abspath $(2)) SPEF=$(abspath $(3)) SDC=$(4) \
+  CORNER=FF NETLIST=$(abspath $(2)) SPEF=$(abspath $(3)) SDC="$(4)" \
   REPORT=$(abspath $(SCAN_EN_HOLD))/$(1).rpt $(STA) flow/eq_top/scan_en_hold.tcl > $(SCAN_EN_HOLD)/$(1).log 2>&1 \
   || { grep -h "SCAN EN HOLD\|Error" $(SCAN_EN_HOLD)/$(1).log; exit 1; }; tail -1 $(SCAN_EN_HOLD)/$(1).rpt
 
@@ -564,7 +567,7 @@ scan-en-hold: $(TOP_FINAL)/eq_top.v $(ECO_FINAL)/eq_top.v
 	@mkdir -p $(SCAN_EN_HOLD)
 	$(call scan_en_hold,eq_top.shift,$(TOP_FINAL)/eq_top.v,$(TOP_LAYOUT)/10_finish.spef,constraints/eq_top/shift.sdc)
 	$(call scan_en_hold,eq_top_eco.shift,$(ECO_FINAL)/eq_top.v,$(ECO_LAYOUT)/7_finish.spef,constraints/eq_top/shift.sdc)
-	$(call scan_en_hold,eq_top_eco.flow,$(ECO_FINAL)/eq_top.v,$(ECO_LAYOUT)/7_finish.spef,constraints/eq_top_eco/flow.sdc)
+	$(call scan_en_hold,eq_top_eco.flow,$(ECO_FINAL)/eq_top.v,$(ECO_LAYOUT)/7_finish.spef,constraints/eq_top/flow.sdc constraints/eq_top_eco/flow.sdc)
 
 # The shift constraints with release 1.1's hold exception over both whole
 # clocks put back; it must fail

@@ -213,18 +213,20 @@ sizing reaches, and slew keeps the flow's 20% margin. The first round found
 over the slew limit, which a second round mended with one buffer, with one
 more hold buffer.
 
-The ECO's stages read their own constraints
-(``constraints/eq_top_eco/flow.sdc``). These read the frozen top's, which
-its own flow reads unchanged so that release 1.1 is rebuilt exactly, and
-replace its two hold exceptions between core_clk and reg_clk. Those take the
+The ECO's stages read the frozen top's flow constraints, which its own flow
+reads unchanged so that release 1.1 is rebuilt exactly, and then their own
+additions (``constraints/eq_top_eco/flow.sdc``), which replace the two hold
+exceptions between core_clk and reg_clk. The ECO'd top's timing views are
+written from both files. Those take the
 whole clocks, and so also remove the hold check of scan_en at the 71 reg_clk
 flip-flops of chain 39 and the bridge's two reg_clk clock gates, and that of
 test_mode at the four flip-flops of the reset block's reg_clk hold counter.
 The ECO's exceptions start at the registers of each clock, as those of the
 sign-off's func and shift constraints do, so repair times the hold of these
-ports. The frozen top's clock tree, routing and repair stages read the
-narrowed shift constraints too, and ``make eco-start`` still finds its
-layout equal to release 1.1's. ``make scan-en-hold`` checks that every
+ports. Every one of those paths meets hold by more than 220 ps, so repair
+added nothing for them. The frozen top's clock tree, routing and repair
+stages read the narrowed shift constraints too, and ``make eco-start`` still
+finds its layout equal to release 1.1's. ``make scan-en-hold`` checks that every
 reg_clk scan-enable pin ends a timed hold path from scan_en, in the shift
 constraints on both tops and in the ECO's flow constraints. ``make
 scan-en-hold-bad`` puts the clock-wide exception back into a copy of the

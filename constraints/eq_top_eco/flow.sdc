@@ -1,11 +1,10 @@
 # ==============================================================================
 # flow.sdc
-# eq_top_eco constraints for ECO placement and repair
+# eq_top_eco additions to the frozen top's flow constraints
 # ==============================================================================
 
-# The frozen top's constraints. Its own flow reads them unchanged, so that
-# release 1.1 is rebuilt exactly.
-source [file join [file dirname [file normalize [info script]]] .. eq_top flow.sdc]
+# Read after the frozen top's constraints, which its own flow reads
+# unchanged, so that release 1.1 is rebuilt exactly
 
 # ------------------------------------------------------------------------------
 # core_clk and reg_clk crossing

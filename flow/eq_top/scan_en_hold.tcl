@@ -20,8 +20,11 @@ read_verilog $::env(NETLIST)
 link_design eq_top
 read_spef $::env(SPEF)
 
+# The ECO's flow constraints are read after the frozen top's
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+foreach sdc $::env(SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------

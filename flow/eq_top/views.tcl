@@ -19,11 +19,15 @@ read_liberty $tile_views/eq_tile_$corner.lib
 # The routed top of the frozen flow, or another one such as the ECO's
 read_db [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "$layout_dir/10_finish.odb"}]
 
-# Timed with the built trees and without the port driver
+# Timed with the built trees and without the port driver. The ECO'd top
+# adds its own constraints to the frozen top's.
 set ::clock_tree_built 1
-set sdc_file [open [top_sdc]]
-set sdc_text [regsub -all -line {^\s*set_driving_cell.*$} [read $sdc_file] ""]
-close $sdc_file
+set sdc_text ""
+foreach path [concat [top_sdc] [expr {[info exists ::env(EXTRA_SDC)] ? $::env(EXTRA_SDC) : ""}]] {
+  set sdc_file [open $path]
+  append sdc_text [regsub -all -line {^\s*set_driving_cell.*$} [read $sdc_file] ""] "\n"
+  close $sdc_file
+}
 set view_sdc $view_dir/eq_top_$corner.sdc
 set view_file [open $view_sdc w]
 puts $view_file $sdc_text

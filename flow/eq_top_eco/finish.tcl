@@ -18,6 +18,7 @@ set_wire_rc -signal {*}$signal_wire_rc
 set_wire_rc -clock -layer $clock_rc_layer
 set ::clock_tree_built 1
 read_sdc -mode flow $sdc_file
+read_sdc -mode flow $eco_sdc
 read_shift_mode
 
 # ------------------------------------------------------------------------------

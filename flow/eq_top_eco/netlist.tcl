@@ -21,6 +21,7 @@ set start_cells [llength [$block getInsts]]
 read_corners
 set ::clock_tree_built 1
 read_sdc -mode flow [top_sdc]
+read_sdc -mode flow $eco_sdc
 read_spef $start_spef
 lassign [clock_spread [lmap inst [$block getInsts] { $inst getName }]] low high count
 set file [open $layout_dir/start_clock_spread.txt w]

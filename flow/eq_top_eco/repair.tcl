@@ -28,6 +28,7 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_sdc -mode flow $sdc_file
+read_sdc -mode flow $eco_sdc
 read_shift_mode
 
 source $flow_dir/../common/parasitics.tcl

@@ -20,12 +20,8 @@ file mkdir $layout_dir $report_dir
 set start_db                [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "$build_dir/layout/10_finish.odb"}]
 set start_spef              [file rootname $start_db].spef
 
-# The ECO's own constraints: the frozen top's, with the crossing's hold
-# exceptions narrowed to the paths between registers
-proc top_sdc {} {
-  global project_dir
-  input_file SDC [list $project_dir/constraints/eq_top_eco/flow.sdc]
-}
+# The ECO's additions to the frozen top's constraints, read after them
+set eco_sdc                 $project_dir/constraints/eq_top_eco/flow.sdc
 
 # ------------------------------------------------------------------------------
 # Placement
