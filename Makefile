@@ -23,7 +23,7 @@ SS_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123
              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-.PHONY: abstract-route abstract-route-bad step-fails-test step-fails-test-bad drc-markers-empty drc-markers-missing-bad drc-markers-cut-bad drc-markers-text-bad handoff-sdc-check-tt-bad hold-paths release-figures drc-markers-grid-bad extraction-correlation extraction-correlation-bad stage-correlation stage-correlation-bad wire-rc tile-views-compare tile-views-compare-bad package-read package-read-bad top-views-check top-views-check-bad drc-markers drc-markers-bad top-abstract-check top-abstract-check-bad gate-toggle-rate gate-toggle-rate-bad handoff-sdc handoff-sdc-check handoff-sdc-check-bad ir-maps ir-maps-bad tile-bench tile-bench-bad cell-total-bad tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
+.PHONY: abstract-route abstract-route-bad step-fails-test step-fails-test-bad drc-markers-empty drc-markers-missing-bad drc-markers-cut-bad drc-markers-text-bad handoff-sdc-check-tt-bad hold-paths release-figures drc-markers-grid-bad extraction-correlation extraction-correlation-bad stage-correlation stage-correlation-bad wire-rc tile-views-compare tile-views-compare-bad package-read package-read-bad top-views-check top-views-check-bad drc-markers drc-markers-bad top-abstract-check top-abstract-check-bad gate-toggle-rate gate-toggle-rate-bad gate-toggle-activity gate-toggle-activity-bad handoff-sdc handoff-sdc-check handoff-sdc-check-bad ir-maps ir-maps-bad tile-bench tile-bench-bad cell-total-bad tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -880,7 +880,7 @@ scan-flush-top: $(SCAN)/cells.v $(SCAN)/top_stubs.v $(SCAN)/top.plusargs
 # Checks across both levels, from the whole sign-off runs
 # =============================================================================
 
-TILE_SIGNOFF := $(BUILD)/signoff/eq_tile
+TILE_SIGNOFF := $(SIGNOFF_OUT)/eq_tile
 FLAT         := $(BUILD)/flat
 
 # Flat timing of the top with its eight tiles, every mode at SS and FF
@@ -1294,10 +1294,15 @@ toggle-rate-bad: $(ACTIVITY)/workload.vcd
 	$(PYTHON) scripts/toggle_rate.py $< --log $(ACTIVITY)/reset_window.log
 
 # The same flops in the workload run of the final netlists, both levels at
-# gate level, over the same window; and their whole-run rate in the activity
-# files that the sign-off's power and drop analysis read
+# gate level, over the same window; and their rate in the activity that the
+# sign-off's power and drop analysis of both levels read, over the window that
+# it was counted in (gate-toggle-activity alone judges the latter)
 GATE_ACTIVITY := $(BUILD)/gate_activity
 GATE_NETLISTS := $(TILE_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v
+
+# signoff_activity(tile's sign-off run): the check of the activity, with the top's run
+signoff_activity = cd scripts && $(PYTHON) gate_toggle.py activity --top $(abspath $(TOP_SIGNOFF))/layout/final.v \
+  --tile $(abspath $(TILE_SIGNOFF))/layout/final.v --top-run $(abspath $(TOP_SIGNOFF)) --tile-run $(abspath $(1))
 
 gate-toggle-rate: $(SCAN)/cells.v $(REL_BENCH)
 	@mkdir -p $(GATE_ACTIVITY)
@@ -1312,9 +1317,10 @@ gate-toggle-rate: $(SCAN)/cells.v $(REL_BENCH)
 	test "$$(tail -1 $(GATE_ACTIVITY)/workload.log)" = "BENCH PASS"
 	cd scripts && $(PYTHON) gate_toggle.py rate --probe $(abspath $(GATE_ACTIVITY))/probe.sv \
 	  --counts $(abspath $(GATE_ACTIVITY))/counts.txt --log $(abspath $(GATE_ACTIVITY))/workload.log
-	cd scripts && $(PYTHON) gate_toggle.py activity --top $(abspath $(TOP_SIGNOFF))/layout/final.v \
-	  --tile $(abspath $(TILE_SIGNOFF))/layout/final.v --top-activity $(abspath $(TOP_SIGNOFF))/activity/activity.tcl \
-	  --tile-activity $(abspath $(TILE_SIGNOFF))/activity/activity.tcl --run-log $(abspath $(TOP_SIGNOFF))/activity/run.log
+	$(call signoff_activity,$(TILE_SIGNOFF))
+
+gate-toggle-activity:
+	$(call signoff_activity,$(TILE_SIGNOFF))
 
 # The same counts judged over the reset, where nothing moves; it must fail
 gate-toggle-rate-bad:
@@ -1322,6 +1328,19 @@ gate-toggle-rate-bad:
 	    -e 's/^FIGURE window_end_ns .*/FIGURE window_end_ns 30/' $(GATE_ACTIVITY)/workload.log > $(GATE_ACTIVITY)/reset_window.log
 	cd scripts && $(PYTHON) gate_toggle.py rate --probe $(abspath $(GATE_ACTIVITY))/probe.sv \
 	  --counts $(abspath $(GATE_ACTIVITY))/counts.txt --log $(abspath $(GATE_ACTIVITY))/reset_window.log
+
+# The tile's power run again on a copy of its configuration without the window,
+# whose activity averages the whole workload run with its reset and tap
+# presets, judged with the top's run; it must fail under 40%
+WHOLE_RUN := $(GATE_ACTIVITY)/whole_run
+
+gate-toggle-activity-bad:
+	@mkdir -p $(WHOLE_RUN)
+	sed '/^from_ns *=/d; /^to_ns *=/d' signoff/eq_tile.toml > $(WHOLE_RUN)/eq_tile.toml
+	! cmp -s signoff/eq_tile.toml $(WHOLE_RUN)/eq_tile.toml
+	signoff run $(WHOLE_RUN)/eq_tile.toml --only power --out $(WHOLE_RUN)/eq_tile -j 8 > $(WHOLE_RUN)/signoff.log 2>&1 \
+	  || { tail -20 $(WHOLE_RUN)/signoff.log; exit 1; }
+	$(call signoff_activity,$(WHOLE_RUN)/eq_tile)
 
 # Placed tile netlist against the RTL, and a copy with one gate changed
 tile-equiv: tile-checks

@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 # =============================================================================
 # gate_toggle.py
-# Datapath flip-flop toggle rate of the gate-level workload run
+# Datapath flip-flop toggle rate of the gate-level workload run, and in the
+# activity that the sign-off's power and drop analysis read
 # =============================================================================
 
 import argparse
+import json
 import re
 import sys
 
-from toggle_rate import DATAPATH, judge, read_window
+from toggle_rate import DATAPATH, TOGGLE_TARGET, judge, read_window
 
 FLOP = re.compile(r"^\s*((?:SDFH|DFFH|DFFL|SDFL)\w*_ASAP7_75t_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 TILE = re.compile(r"^\s*eq_tile\s+(\\\S+|\w+)\s*\(", re.M)
@@ -121,45 +123,117 @@ def rate(arguments):
     return judge(bits, edges, toggles, "gate_toggle_rate", "GATE TOGGLE")
 
 
-def activity(arguments):
-    """Whole-run rate of the same flops in the activity files of two sign-off runs."""
-    rates = {}
-    for level, path in (("top", arguments.top_activity), ("tile", arguments.tile_activity)):
-        rates[level] = {}
-        with open(path) as handle:
-            for line in handle:
-                match = re.fullmatch(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}', line.strip())
-                if match:
-                    rates[level][match.group(1).replace("\\", "")] = float(match.group(2))
-        if not rates[level]:
-            print(f"GATE TOGGLE FAIL: no activity in {path}")
-            return 1
+NOTE_WINDOW = re.compile(r"activity is counted from (\S+) to (\S+) ns of the run's (\S+)")
+NOTE_MACRO = re.compile(r"each eq_tile counts with the (\S+) mW of its own run")
 
+
+def power_check(run):
+    """The report of a sign-off run, and the notes of its power check, which must have passed."""
+    path = f"{run}/report.json"
+    with open(path) as handle:
+        report = json.load(handle)
+    try:
+        power = report["checks"]["power"]
+        notes, status = power["notes"], power["status"]
+    except (KeyError, TypeError) as error:
+        raise ValueError(f"{path}: no power check with notes and a status ({error})")
+    if status != "pass":
+        raise ValueError(f"{path}: the power check says {status}")
+    return report, notes
+
+
+def run_activity(run, level):
+    """(rates by pin, core clock period in ns, window in ns or None, failures) of the
+    activity that a sign-off run's power analysis read."""
+    _, notes = power_check(run)
+    failures = []
+    rates = {}
+    with open(f"{run}/activity/activity.tcl") as handle:
+        for line in handle:
+            match = re.fullmatch(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}', line.strip())
+            if match:
+                rates[match.group(1).replace("\\", "")] = float(match.group(2))
+    if not rates:
+        raise ValueError(f"no activity in {run}/activity/activity.tcl")
+    with open(f"{run}/activity/run.log") as handle:
+        log = handle.read()
+    period = re.search(r"^SIGNOFF clock core_clk (\S+)", log, re.M)
+    if not period:
+        raise ValueError(f"no core clock period in {run}/activity/run.log")
+    printed = dict(re.findall(r"^FIGURE (window_start_ns|window_end_ns) (\S+)$", log, re.M))
+    if set(printed) != {"window_start_ns", "window_end_ns"}:
+        raise ValueError(f"{run}/activity/run.log gives no activity window")
+    counted = [NOTE_WINDOW.fullmatch(note) for note in notes if NOTE_WINDOW.fullmatch(note)]
+    window = None
+    if len(counted) != 1:
+        failures.append(f"the {level} run's power check states no activity window, so it averaged the whole run")
+    else:
+        # The sign-off states the window with six digits, as Python's g format
+        # gives them; the run prints it with three decimals
+        window = tuple(float(counted[0].group(index)) for index in (1, 2))
+        wanted = tuple(f"{float(printed[name]):g}" for name in ("window_start_ns", "window_end_ns"))
+        if counted[0].group(1, 2) != wanted:
+            failures.append(f"the {level} run's power check counted {window[0]:g} to {window[1]:g} ns, "
+                            f"not the virus window {wanted[0]} to {wanted[1]} ns that the run printed")
+    return rates, float(period.group(1)), window, failures
+
+
+def activity(arguments):
+    """Datapath flop toggle rate in the activity that the power analysis of two sign-off
+    runs read, over the window it was counted in."""
     top_text, top_flops = flops(arguments.top)
     _, tile_flops = flops(arguments.tile)
     tiles = len(TILE.findall(top_text))
-    with open(arguments.run_log) as handle:
-        period = re.search(r"^SIGNOFF clock core_clk (\S+)", handle.read(), re.M)
-    if not period:
-        print(f"GATE TOGGLE FAIL: no core clock period in {arguments.run_log}")
+    if tiles == 0:
+        print(f"GATE TOGGLE FAIL: no eq_tile instance in {arguments.top}")
         return 1
-    cycle_rate = 1.0 / (float(period.group(1)) * 1e-9)
-    total = bits = 0
-    for level, found, prefix, copies in (("top", top_flops, "", 1), ("tile", tile_flops, "u_tile[0].", tiles)):
+
+    failures = []
+    totals = {}
+    for level, run, found, prefix, copies in (("top", arguments.top_run, top_flops, "", 1),
+                                              ("tile", arguments.tile_run, tile_flops, f"{arguments.tile_instance}.", tiles)):
+        rates, period, window, missed = run_activity(run, level)
+        failures += missed
+        toggles = bits = 0
         for register, instance, pin in found:
             if not datapath(prefix + register):
                 continue
             name = f"{instance.lstrip(chr(92))}.{pin}"
-            if name not in rates[level]:
+            if name not in rates:
                 print(f"GATE TOGGLE FAIL: no activity for {name} in the {level} run")
                 return 1
-            total += copies * rates[level][name] / cycle_rate
+            toggles += copies * rates[name] * period * 1e-9
             bits += copies
+        totals[level] = (toggles, bits)
+        where = f"{window[0]:g} to {window[1]:g} ns, {(window[1] - window[0]) / period:.1f} cycles" if window else "the whole run"
+        share = f"{100 * toggles / bits:.1f}%" if bits else "no datapath flop"
+        print(f"{level}: {run}, datapath flop bits {bits}, {share} per cycle over {where}")
+
+    toggles = sum(toggles for toggles, _ in totals.values())
+    bits = sum(bits for _, bits in totals.values())
     if bits == 0:
         print("GATE TOGGLE FAIL: no datapath flip-flop in the netlists")
         return 1
-    print(f"datapath flop bits {bits}, sign-off activity over the whole workload run")
-    print(f"FIGURE signoff_activity_toggle_rate {total / bits:.3f}")
+    # The top's power must have counted each tile with the power of the run judged here
+    _, top_notes = power_check(arguments.top_run)
+    tile_report, _ = power_check(arguments.tile_run)
+    counted = [NOTE_MACRO.fullmatch(note).group(1) for note in top_notes if NOTE_MACRO.fullmatch(note)]
+    tile_mw = tile_report.get("figures", {}).get("power_mw")
+    tile_mw = f"{tile_mw:.4g}" if isinstance(tile_mw, (int, float)) else "no power figure"
+    if counted != [tile_mw]:
+        failures.append(f"the top's power counted each tile with {' and '.join(counted) or 'no'} mW of its own run, "
+                        f"not the {tile_mw} mW of the tile run judged")
+
+    rate = toggles / bits
+    print(f"datapath flop bits {bits}, sign-off activity of both levels")
+    print(f"FIGURE signoff_activity_toggle_rate {rate:.3f}")
+    if rate < TOGGLE_TARGET:
+        failures.append(f"{100 * rate:.1f}% under {100 * TOGGLE_TARGET:.0f}%")
+    for failure in failures:
+        print(f"GATE TOGGLE FAIL: {failure}")
+    if failures:
+        return 1
+    print(f"GATE TOGGLE PASS: {100 * rate:.1f}% of datapath flops toggle per cycle in the sign-off's activity")
     return 0
 
 
@@ -180,12 +254,12 @@ def main():
     judge.add_argument("--counts", required=True)
     judge.add_argument("--log", required=True, help="simulation log with the window figures")
 
-    whole_run = commands.add_parser("activity", help="the same flops in the sign-off's activity files")
-    whole_run.add_argument("--top", required=True, help="final netlist of the top")
-    whole_run.add_argument("--tile", required=True, help="final netlist of the tile")
-    whole_run.add_argument("--top-activity", required=True)
-    whole_run.add_argument("--tile-activity", required=True)
-    whole_run.add_argument("--run-log", required=True, help="log of the top's activity run, with its clock period")
+    signed = commands.add_parser("activity", help="the same flops in the activity that the sign-off's power analysis read")
+    signed.add_argument("--top", required=True, help="final netlist of the top")
+    signed.add_argument("--tile", required=True, help="final netlist of the tile")
+    signed.add_argument("--top-run", required=True, help="output folder of the top's sign-off run")
+    signed.add_argument("--tile-run", required=True, help="output folder of the tile's sign-off run")
+    signed.add_argument("--tile-instance", default="u_tile[0]", help="the tile whose activity the tile's run counts")
 
     arguments = parser.parse_args()
     try:

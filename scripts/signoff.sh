@@ -90,6 +90,7 @@ step scan-flush-top make scan-flush-top
 step_fails scan-flush-tile-bad 'SCAN FLUSH FAIL' make scan-flush-tile-bad
 step_fails toggle-rate-bad 'TOGGLE RATE FAIL' make toggle-rate-bad
 step_fails gate-toggle-rate-bad 'GATE TOGGLE FAIL' make gate-toggle-rate-bad
+step_fails gate-toggle-activity-bad 'GATE TOGGLE FAIL: [0-9.]+% under 40%' make gate-toggle-activity-bad
 step flat-timing make flat-timing
 step eco-paths make eco-paths
 step start-hold make start-hold
