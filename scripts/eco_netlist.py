@@ -391,6 +391,15 @@ class Edits:
                 self.new_registers.append(name)
                 self.copy_top_cell(name)
 
+    # The buffer that an input port drives alone, so that a patch joins the
+    # port's signal behind it and the port keeps its buffer
+    def port_buffer(self, port):
+        loads = [(name, pin) for name, (master, pins) in self.start.instances.items()
+                 for pin, bits in pins.items() if bits == [port]]
+        if len(loads) != 1 or not BUFFER.match(self.start.instances[loads[0][0]][0]):
+            raise SystemExit("eco_netlist.py: input %s does not drive one buffer alone" % port)
+        return loads[0][0]
+
     # Input pins of the start netlist on the net of a port or of a cell's
     # pin, scan inputs left out, since the chains keep their order
     def loads_of(self, target):
@@ -426,8 +435,6 @@ class Edits:
                     outside[bit] = self.new_net("patch_", bit)
                     for load in self.loads_of(target):
                         replaced[load] = outside[bit]
-                elif kind == "port":
-                    outside[bit] = self.present_port(target)
                 elif kind == "old":
                     name, pin = target.rsplit("/", 1)
                     outside[bit] = self.present_pin(name, pin)
@@ -525,11 +532,13 @@ def main():
     }
     reconnect = edits.apply_patch(list(parse_verilog(args.patch).values())[0], bindings)
 
-    # Bridge handshake: the port's request and the acknowledge synchronizer's
-    # output, each masked by the reg_clk reset synchronizer's first plain stage
+    # Bridge handshake: the request behind the port's buffer and the
+    # acknowledge synchronizer's output, each masked by the reg_clk reset
+    # synchronizer's first plain stage
+    request_buffer = edits.port_buffer("reg_req")
     bridge_bindings = {
-        "request":      ("port",  "reg_req"),
-        "request_open": ("loads", "port reg_req"),
+        "request":      ("pin",   request_buffer + "/Y"),
+        "request_open": ("loads", request_buffer + "/Y"),
         "first_rst_n":  ("pin",   "u_core_reset.u_reg_sync.sync_stage2$_DFF_P_/D"),
         "first_rst":    ("pin",   "u_core_reset.u_reg_sync.sync_stage1$_DFF_P_/QN"),
         "ack_seen_n":   ("pin",   "u_reg_bridge.u_ack_sync.stage2$_DFF_P_/QN"),

@@ -100,10 +100,11 @@ proc eco_write_nets {path names} {
 # ------------------------------------------------------------------------------
 
 # Without the noise cures the monitor's compare and count path keeps its slow
-# edges: a 5 ps aim left 2.9 ps on extracted wires. Setup is aimed 50 ps
-# past zero by sizing the new cells alone. Sizing reached +52 ps on one
-# synthesis of the monitor and +33 ps on another, where buffering up to the
-# aim took 119 buffers and 126 rerouted nets (ps).
+# edges: a 5 ps aim left 2.9 ps on extracted wires. Setup is repaired by
+# sizing the new cells alone, aimed 50 ps past zero, since buffering one
+# synthesis of the monitor up to that aim took 119 buffers and 126 rerouted
+# nets. An 80 ps aim upsized a cell whose pin the held wires then shut in
+# (DRT-0073) (ps).
 set eco_setup_margin        50
 
 # The monitor's limit register drives about 56 compare gates. Unbuffered,
