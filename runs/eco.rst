@@ -216,14 +216,13 @@ more hold buffer.
 The ECO's stages read the frozen top's flow constraints, which its own flow
 reads unchanged so that release 1.1 is rebuilt exactly, and then their own
 additions (``constraints/eq_top_eco/flow.sdc``), which replace the two hold
-exceptions between core_clk and reg_clk. The ECO'd top's timing views are
-written from both files. Those take the
+exceptions between core_clk and reg_clk. The frozen exceptions take the
 whole clocks, and so also remove the hold check of scan_en at the 71 reg_clk
 flip-flops of chain 39 and the bridge's two reg_clk clock gates, and that of
 test_mode at the four flip-flops of the reset block's reg_clk hold counter.
 The ECO's exceptions start at the registers of each clock, as those of the
 sign-off's func and shift constraints do, so repair times the hold of these
-ports. Every one of those paths meets hold by more than 220 ps, so repair
+ports, and the ECO'd top's timing views are written from both files. Every one of those paths meets hold by more than 220 ps, so repair
 added nothing for them. The frozen top's clock tree, routing and repair
 stages read the narrowed shift constraints too, and ``make eco-start`` still
 finds its layout equal to release 1.1's. ``make scan-en-hold`` checks that every
