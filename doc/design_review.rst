@@ -123,8 +123,11 @@ The state of each cover, and the run that shows it, is given in this table.
 ID    Result                                                                 Run
 ===== ====================================================================== =========================
 R1    loop_cycles 10, equal to the specification, limit 15                   bench, test=loop
-R2    virus 5.97 mW against 4.02 mW for ordinary traffic (tile, TT)          runs/power.rst
-R3    44.0% of datapath flop bits toggle per cycle                           runs/power.rst
+R2    virus 7.685 mW over its window (tile, TT); no stretch of ordinary      runs/power.rst
+      traffic reaches 60% of its transitions
+R3    44.0% of datapath flop bits toggle per cycle in the gate-level run,    runs/power.rst,
+      44.2% in the activity that the sign-off's power and drop read; make    make gate-toggle-rate
+      gate-toggle-rate fails below 40%
 R4    writes during traffic stay bit-exact against the model                 bench, test=registers
 R5    every flop but the four asynchronous synchronizer stages on a chain;   make scan-flush-tile,
       all 44 chains flush                                                    scan-flush-top
@@ -134,7 +137,7 @@ R7    first block taken at the 41st edge after core_rst_n rises              ben
 R8    each reset alone in mid-transfer; crossings check passes               bench, test=core_reset,
                                                                              test=reg_reset
 R9    no output unknown from the end of reset; fails without the reset       make reset-check
-R10   0.902% for both levels at 1.25 times the virus power (limit 3%)        runs/release.rst
+R10   1.069% for both levels at 1.25 times the virus power (limit 3%)        runs/release.rst
 R11   50.7% placed, 1:2                                                      runs/release.rst
 R12   keep-out slice no denser than the others; no hot spot at the corner;   runs/tile_maps.rst,
       the drop lay at clock leaves along the pin edge, cleared there         runs/ir_hot_spots.rst
@@ -143,9 +146,9 @@ S2    acquisition from reset: bit errors at the reset taps, none after       ben
       1,000 blocks
 S3    no repeated acknowledge in 41 reset phases; reg_ack held until         bench, test=core_reset
       reg_req falls
-S4    reset branches only after two plain flops; crossings check passes. The  runs/signoff_top.rst
-      ECO's bridge mask takes the first plain stage, with a reg_clk cycle to
-      settle (specification, section 5.2)
+S4    reset branches only after two plain flops; crossings check passes;     runs/signoff_top.rst
+      the ECO's bridge mask takes the first plain stage, with a reg_clk
+      cycle to settle (specification, section 5.2)
 E1    fixed in the RTL patch; test=monitor reads LOWCONF and WINDOWS in the  runs/release.rst, release
       first access after a core reset from non-zero counts and passes in the 1.2;
       ECO's bench; with the fault the run fails on that read                 make eco-bench-e1-bad

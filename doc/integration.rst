@@ -243,18 +243,20 @@ gives the feed points that the drop analysis used. It is generated from the
 grid stage's DEF by ``scripts/bumps.py``.
 
 The static drop at the power-virus power is shared between the levels as
-given in this table, with the figures of the release 1.2 run
-(``runs/release.rst``).
+given in this table, with the figures of the release 1.2.2 run
+(``runs/release.rst``). The power and drop analysis counts the virus's
+activity over its 4,000-cycle window, in which 44.2% of the datapath
+flip-flops toggle per cycle.
 
 =========== ================================ =========== =================
 Level       Path                             Limit       Measured
 =========== ================================ =========== =================
-eq_top      bumps to the tile pins and cells 1.8%        0.560% VDD, 0.303% VSS
-eq_tile     tile pins to cells               0.6%        0.162% VDD, 0.152% VSS
-both        at 1.25 times the virus power    3%          0.902%
+eq_top      bumps to the tile pins and cells 1.8%        0.677% VDD, 0.356% VSS
+eq_tile     tile pins to cells               0.6%        0.179% VDD, 0.173% VSS
+both        at 1.25 times the virus power    3%          1.069%
 =========== ================================ =========== =================
 
-The virus draws 58.6 mW at TT in the whole design. A chip grid that feeds
+The virus draws 75.3 mW at TT in the whole design. A chip grid that feeds
 the bumps must keep its own drop within what these figures leave of 3%.
 
 3 Clocks
@@ -412,3 +414,43 @@ The figures in sections 1 and 2 hold for release 1.2.1 within the bounds
 that its release run checked (``runs/release.rst``): the top's setup at SS
 is +53.9 ps and its hold at FF +6.1 ps on the sign-off's extraction, and
 the router run of section 1.1 reaches every pin of the abstract.
+
+10 Release 1.2.2
+================
+
+Release 1.2.2 makes the monitor ECO of release 1.2.1 again on the same
+routed top of release 1.1, with two gates more, which mask the register
+bridge's request and acknowledge from the 2nd rising reg_clk edge after
+reg_rst_n falls (section 4). The registers, the ID and the function are
+otherwise those of release 1.2, and the tile is release 1.1's, equal by
+SHA-256. The hold exceptions between core_clk and reg_clk start at the
+registers of each clock, so scan_en and test_mode keep their hold check at
+the reg_clk flip-flops and clock gates, in the sign-off's constraints, the
+hand-off SDC and the timing views. The files of the top's package compare
+with release 1.2.1's as given in this table.
+
+=============================== ============================================
+File                            Release 1.2.2 against release 1.2.1
+=============================== ============================================
+``eq_top.lef``                  equal to release 1.1's by SHA-256, as in 1.2
+``eq_top.gds``, ``eq_top.v``    the ECO'd top made again, 920 cells added
+SPEF of SS, TT and FF           extracted again from the ECO'd top
+``eq_top_SS.lib``, TT, FF       written again, with the narrowed exceptions
+``eq_top.func.sdc``, shift      written again, with the narrowed exceptions
+``scan_chains.txt``             the same chains as release 1.2
+``eq_tile/``                    release 1.1's files, equal by SHA-256
+``MANIFEST``, ``results/``      from the ECO'd top's sign-off run
+=============================== ============================================
+
+The figures of section 2 are those of the release 1.2.2 run, and those of
+section 1 held in it within the bounds that it checked: the hand-off SDC
+within 0.25 ps of the sign-off, the views within 1.1 ps, and the router run
+of section 1.1 reaching every pin. The top's setup at SS is +8.6 ps and its
+hold at FF +6.9 ps on the sign-off's extraction (``runs/release.rst``).
+
+The frozen top of release 1.1, which ``make handoff RELEASE_TOP=eq_top``
+still packages, keeps the bridge's fault. After a reg_clk reset of one
+cycle, the acknowledge of the request that the reset cut can complete the
+host's next request, and a request raised at the first edge after the rise
+can be taken, made, and made again after the reset hold (specification,
+section 5.2).

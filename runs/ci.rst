@@ -18,7 +18,12 @@ folder, on a machine of 15 cores and 47 GB. It ended with ``18 passed, 0 failed`
 
 On commit ``7546f6b``, whose code this split is part of, CI passed again in
 a fresh clone (18 of 18 in 679 s, 11 min 19 s) with the release 1.2.1 run
-alongside (``release.rst``).
+alongside (``release.rst``). On commit ``3e7cc22``, release 1.2.2's, it
+passed in a fresh clone with an empty home folder, 18 of 18 in 719 s (11
+min 59 s), with the release 1.2.2 run alongside. Its bench steps took
+longer than above (tile-bench 160 s, top-bench 520 s, top-eco-bench 557 s),
+as the ECO'd top's bench gained two cases in ``test=reg_reset`` and the
+release run shared the machine.
 
 The machine is shared with other jobs. The one-minute load average was
 1.76 at the start and 5.51 at the end, and lay between 4.1 and 13.9 in

@@ -15,16 +15,19 @@ before. The ECO is a chain of scripted stages on that database
 that the build applies to a copy under ``build/eco/src``. Release 1.2.1
 changes two of the stages so that the start's clock tree keeps what release
 1.1 gave it: its non-default rule's spacing, and its branches, which no
-longer gain a pin (sections 2.4 and 2.5).
+longer gain a pin (sections 2.4 and 2.5). Release 1.2.2 adds two gates that
+stop the register bridge's handshake after reg_rst_n falls, repairs setup
+by sizing alone, and reads constraints of its own that keep scan_en's hold
+check at the reg_clk flip-flops (sections 2.1, 2.3 and 2.6).
 
 The figures below come from ``make eco-final`` and the whole sign-off run of
-``signoff/eq_top_eco.toml`` on its result in the release 1.2.1 run at commit
-``7546f6b`` (run 34 of ``runs.rst``, ``release.rst``). The ECO'd DEF and GDS
+``signoff/eq_top_eco.toml`` on its result in the release 1.2.2 run at commit
+``3e7cc22`` (run 35 of ``runs.rst``, ``release.rst``). The ECO'd DEF and GDS
 of that run equal, byte for byte, those of a build of the same commit in the
-working folder, on which ``make start-hold`` and the tries of section 2.5
-were run. Release 1.2's figures come from its release run at commit
-``fdd70bb`` (run 33), and its first run, at which the ECO'd top missed its
-goal on rerouted nets, is run 30.
+working folder, on which ``make eco-paths`` and the pictures were made.
+Release 1.2.1's figures come from its release run at commit ``7546f6b`` (run
+34), where the tries of section 2.5 are also given, and release 1.2's from
+its release run at commit ``fdd70bb`` (run 33).
 
 1 Start
 =======
@@ -49,40 +52,41 @@ tile's and fails.
 2 Stages
 ========
 
-The stages and their wall times in the release 1.2.1 run on 8 threads, with
-the tile's sign-off not yet started, are given in this table. Each stage
-saves its database, and the build redoes a stage only when the content of
-its inputs changes.
+The stages of the release 1.2.2 run on 8 threads, with the tile's sign-off
+not yet started, are given in this table, with wall times read from the
+times of the stage logs. Each stage saves its database, and the build redoes
+a stage only when the content of its inputs changes.
 
 ========================= ======== ==================================================================
 Stage                     Time     Result
 ========================= ======== ==================================================================
-synthesis, patched RTL    2 s      eq_quality_monitor kept whole: 701 cells, 112 of them flip-flops
-edits                     1 s      801 cells: the unit's 701, 42 of the top (MONITOR, its gate and
-                                   decode), 8 output taps, 50 of the written read patch; 846 nets
-1 netlist                 4 s      edits on the start; the start's clock spread measured on its
-                                   own parasitics
-proof                     61 s     ECO netlist equal to the patched RTL, scan held off
-2 place                   2 s      start cells locked, fill out, new cells placed, unit fenced east;
-                                   49 cells moved clear of start wires
+synthesis, patched RTL    2 s      eq_quality_monitor kept whole: 702 cells, 112 of them flip-flops
+edits                     1 s      805 cells: the unit's 702, 43 of the top (MONITOR, its gate and
+                                   decode), 8 output taps, 50 of the read patch and 2 of the bridge
+                                   patch; 852 nets, 35 pins patched
+1 netlist and proof       75 s     edits on the start; the start's clock spread measured on its
+                                   own parasitics; ECO netlist equal to the patched RTL, scan held
+                                   off
+2 place                   1 s      start cells locked, fill out, new cells placed, unit fenced east;
+                                   46 cells moved clear of start wires, 2 without a clear site
 3 scan                    1 s      119 flip-flops over the four core_clk chains that pass the east
                                    end, 271 to 274 long
 4 clock                   1 s      2 gates and 2 copies, 7 new leaf buffers, all on start leaf nets
-5 route                   48 s     1,070 nets in two rounds of held routing (4 start nets released),
-                                   1,746 rule blockages, no router marker
-6 repair                  46 s     103 cells on extracted wires; 289 nets in one round of held
-                                   routing
-6 repair, second round    43 s     a buffer for the slew that the first round's routes left and a
-                                   hold buffer; 29 nets
-7 finish                  12 s     fill, checks, netlist, SPEF; setup +53.7 ps, hold +6.1 ps FF
-                                   on the flow's extraction
-GDS                       27 s     tile merged
+5 route                   96 s     1,079 nets in two rounds of held routing (15 start nets
+                                   released), 1,746 rule blockages, no router marker
+6 repair                  38 s     100 cells on extracted wires (75 for slew, load and fanout, 25
+                                   hold buffers), 37 resized for setup; 304 nets in one round
+6 repair, second round    58 s     31 cells resized for setup and 2 buffers for slew; 101 nets in
+                                   two rounds, one start net released
+7 finish                  31 s     fill, checks, netlist, SPEF; setup +8.7 ps, hold +7.0 ps FF on
+                                   the flow's extraction
+GDS                       9 s      tile merged
 ========================= ======== ==================================================================
 
 2.1 ECO netlist
 ---------------
 
-The patched RTL is synthesized with the unit kept whole, so its 701 cells
+The patched RTL is synthesized with the unit kept whole, so its 702 cells
 come over as they are, under the instance name ``u_quality_monitor``. The
 plan estimated about 600. The top's new registers (MONITOR and its clock
 gate) come with the gates between them and the registers, gates and ports
@@ -94,8 +98,18 @@ output bits that the unit reads start at a weak inverter (INVxp33) that was
 sized for the port's buffer alone; each of those gets a new inverter on the
 same input, and the other 137 are taken where the port's buffer starts.
 
+A second written patch (``eco/bridge_patch.v``, 2 cells) masks the bridge's
+handshake with the first plain stage of the reg_clk reset synchronizer. An
+AND2 takes ``reg_req`` behind the buffer that the port drives and feeds that
+buffer's two loads, and an OR2 takes the acknowledge synchronizer's QN
+output and feeds its four loads, the scan input of the next flip-flop left
+on the QN. Both bind to their nets by the start's register names and the
+loads of each net. A first try joined the AND2 to the port's net ahead of
+its buffer, and the sign-off's electrical check failed on ``port_buffers``
+for ``reg_req``.
+
 ``make eco-equiv`` proves the ECO netlist equal to the patched RTL before any
-layout step (``EQUIVALENCE PASS: eq_top``, 55 s). ``make eco-equiv-bad``
+layout step (``EQUIVALENCE PASS: eq_top``). ``make eco-equiv-bad``
 swaps the patch's outputs of bits 9 and 10 and fails (``NOT-EQUIVALENT (exit
 1)``).
 
@@ -118,8 +132,9 @@ where one of them would short its M1 or its M2 obstruction (the scan
 flip-flops have one), or would cover every M2 track over one of its pins.
 After legalization, each new cell in that position moves to the nearest free
 site within four rows and 6 um, inside its fence, where no start wire is in
-its way and each pin keeps two free M2 tracks. 49 cells moved, and none was
-left without such a site.
+its way and each pin keeps two free M2 tracks. 46 cells moved, and 2 found
+no such site and stayed, so the held routing released start nets round
+them (section 2.3).
 
 Each new flip-flop goes to the chain where it adds the least wire, while that
 chain stays within 274 flip-flops, and each chain takes its new flip-flops
@@ -158,8 +173,9 @@ pins: ``clknet_leaf_48_core_clk`` (the MONITOR register's gate),
 
 The start's core_clk flip-flops are clocked between 313.6 and 323.9 ps at SS
 on its own parasitics. On the ECO'd top the new flip-flops are clocked
-between 352.2 and 368.6 ps, every one of the 119 after the start's latest,
-by 28.3 to 44.7 ps (``reports/new_clock_pins.rpt``). In release 1.2, with
+between 351.6 and 371.0 ps, every one of the 119 after the start's latest,
+by 27.7 to 47.1 ps (``reports/new_clock_pins.rpt``). Release 1.2.1 had 352.2
+to 368.6 ps. In release 1.2, with
 pins on start leaves and gates on branches, they lay between 305.3 and
 337.2 ps, 7 before the start's earliest by at most 8.3 ps and 52 after its
 latest by at most 13.3 ps.
@@ -196,7 +212,8 @@ layer's width (1,746 blockages in the routing stage). The blockages are not
 spliced back. The router's own check reports each of them as a short with
 the held net that it covers; those reports lie in the scratch design alone
 and are not counted, while every violation that names a routed net is. A
-first try that counted them released 2,155 start nets.
+first try that counted them released 2,155 start nets. In release 1.2.2 the
+routing stage took two rounds, and the first released 15 start nets.
 
 Repair works on the extraction that the sign-off uses, with every start cell
 held, and with buffers allowed only on new nets and on start nets that reach
@@ -206,12 +223,14 @@ hardened tiles for sharper edges than any sign-off limit asks, are off
 cells. Without them the monitor's limit register, which drives 56 compare
 gates, was left unbuffered, missed setup by 146 ps, and setup repair set
 that cone apart as too far behind and changed nothing; new nets are
-therefore held to a fanout of 20. Setup is aimed 50 ps past zero, which
-sizing reaches, and slew keeps the flow's 20% margin. The first round found
-59 slew, 39 capacitance and 15 fanout violations and added 78 buffers and
-25 hold buffers. Its routes ran longer than its estimates and left one net
-over the slew limit, which a second round mended with one buffer, with one
-more hold buffer.
+therefore held to a fanout of 20. Setup is repaired by sizing the new cells
+alone, aimed 50 ps past zero (section 2.6), and slew keeps the flow's 20%
+margin. The first round found the slew, capacitance and fanout violations
+of the new nets and added 75 buffers for them, resized 37 cells for setup
+and added 25 hold buffers. Its routes ran longer than its estimates and
+left setup at -4.6 ps on the extracted wires, which a second round mended by
+resizing 31 cells, with two buffers for slew. Sizing's estimate then read
++51.5 ps, against +8.7 ps on the routes.
 
 The ECO's stages read the frozen top's flow constraints, which its own flow
 reads unchanged so that release 1.1 is rebuilt exactly, and then their own
@@ -376,6 +395,49 @@ Setup at SS, sign-off                               +90.3 ps     +51.7 ps     +5
 Hold at FF, sign-off                                +7.7 ps      +5.4 ps      +6.1 ps
 =================================================== ============ ============ ============
 
+2.6 Release 1.2.2: the bridge's mask and setup repair
+------------------------------------------------------
+
+The bridge's mask changes the patched RTL, and synthesis then gave the unit
+702 cells where it gave 701, with other names for the top's copied gates.
+The new cells were therefore placed differently, and the count path of the
+monitor (``limit[2]`` to ``stage_count[4]``) came out of sizing short of
+the 50 ps aim. Setup repair then buffered it, and the rerouted nets passed
+the goal. The tries, each a whole ``make eco-final`` from the same start,
+are given in this table with the sign-off's figures of ``--only
+frozen,goals,slack`` runs on them.
+
+=========================================== ======== ====== ===== ====== =====================
+Try                                         Setup SS Hold   Cells Nets   Note
+                                                     FF     added
+=========================================== ======== ====== ===== ====== =====================
+AND2 on the port's net, setup repair with   +89.7    +5.7   1,033 1,301  119 setup buffers for
+buffers, 50 ps aim                                                       a miss of 17 ps at
+                                                                         the aim
+the same, 30 ps aim                         stopped                      112 buffers for a
+                                                                         miss of 0.8 ps
+setup repair by sizing alone, 50 ps aim     +63.9    +5.7   913   1,180  electrical fails:
+                                                                         port_buffers on
+                                                                         reg_req
+AND2 behind the port's buffer               +8.6     +6.9   920   1,196  release 1.2.2
+the same, 80 ps aim                         stopped                      DRT-0073 in held
+                                                                         routing
+the same, 50 ps aim and a third repair      stopped                      DRT-0073 in held
+round                                                                    routing
+=========================================== ======== ====== ===== ====== =====================
+
+Sizing alone adds no net, so it keeps the goals, and the released top
+meets setup with +8.6 ps at SS, 45.3 ps below release 1.2.1. Sizing's own
+estimate read +51.5 ps after the second round, and the routes laid after it
+took 43 ps of that away. A higher aim, or a third round on the extracted
+wires, upsized an AOI22 of the count path into AOI22x1, whose B1 pin the
+held start wires then left without an access point, and the held routing
+stopped. Releasing the held nets round such a pin would add rerouted nets,
+of which 4 remain below the goal.
+
+The narrowed hold exceptions (section 2.3) cost nothing here: the ECO of
+release 1.2.1 with them alone came out byte for byte as before.
+
 3 Frozen start
 ==============
 
@@ -386,20 +448,22 @@ the ECO's own targets are given in this table.
 ========================= ============== ========
 Figure                    Target         Measured
 ========================= ============== ========
-cells_added               at most 1,200  919
-nets_rerouted             at most 1,200  1,175
+cells_added               at most 1,200  920
+nets_rerouted             at most 1,200  1,196
 cells_resized             0              0
 cells_moved               0 (kept)       0
 cells_removed             0 (kept)       0
 ========================= ============== ========
 
 Both goals are met. The sign-off counts a net as rerouted when its wire
-differs from the start's or when the start has no such net. Of the 1,175,
-964 are new nets, 199 are start nets that gained or lost a pin (the scan,
-clock leaf, reset, address and enable nets that the new cells join, the
-read hold's inputs and the 137 output nets that the unit reads), and 12 are
-start nets that the held routing released or that a new cell's pins needed
-(section 2.3). Release 1.2 had 1,164 (944, 206 and 14), and its first run
+differs from the start's or when the start has no such net. Of the 1,196,
+967 are new nets and 229 are start nets: those that gained or lost a pin
+(the scan, clock leaf, reset, address and enable nets that the new cells
+join, the read hold's inputs, the 137 output nets that the unit reads, and
+the four nets of the bridge's mask), and those that the held routing
+released or that a new cell's pins needed (section 2.3). Release 1.2.1 had
+1,175 (964 new nets, 199 start nets with new pins and 12 released), release
+1.2 1,164 (944, 206 and 14), and its first run
 1,657: 1,083 new nets, 208 start nets with new pins, and 366 start wires
 that the router moved. Each attempt up to release 1.2 is given in this
 table; those of release 1.2.1 are in section 2.5.
@@ -431,89 +495,104 @@ the same and a second repair round                    899         1,164         
 4 Frozen top against the ECO'd top
 ==================================
 
-The frozen top is that of release 1.1 (whole sign-off run of the same
-layout, ``release.rst``); the ECO'd tops are those of the release 1.2 and
-1.2.1 runs. Slacks are the sign-off's worst over both modes.
+The frozen top is that of release 1.1, signed off again in the release 1.2.2
+run; the ECO'd tops are those of the release 1.2, 1.2.1 and 1.2.2 runs.
+Slacks are the sign-off's worst over both modes. Power and drop of releases
+1.2 and 1.2.1 averaged the whole workload run, and those of the frozen top
+and release 1.2.2 the virus window alone (``power.rst``).
 
-============================== ============ ============ =============
-Figure                         Frozen       Release 1.2  Release 1.2.1
-============================== ============ ============ =============
-Setup slack, SS                +90.3 ps     +51.7 ps     +53.9 ps
-Setup slack, TT                +319.4 ps    +284.7 ps    +289.1 ps
-Setup slack, FF                +361.7 ps    +340.3 ps    +342.2 ps
-Hold slack, SS                 +16.7 ps     +15.9 ps     +17.0 ps
-Hold slack, TT                 +14.3 ps     +12.2 ps     +12.9 ps
-Hold slack, FF                 +7.7 ps      +5.4 ps      +6.1 ps
-Placed cells                   16,026       16,925       16,945
-Hold buffers                   1,432        1,441        1,458
-Virus power, whole design, TT  58.40 mW     58.64 mW     58.64 mW
-Static drop, top, VDD          0.560%       0.560%       0.560%
-============================== ============ ============ =============
+============================== ============ ============ ============= =============
+Figure                         Frozen       Release 1.2  Release 1.2.1 Release 1.2.2
+============================== ============ ============ ============= =============
+Setup slack, SS                +90.3 ps     +51.7 ps     +53.9 ps      +8.6 ps
+Setup slack, TT                +319.4 ps    +284.7 ps    +289.1 ps     +276.5 ps
+Setup slack, FF                +361.7 ps    +340.3 ps    +342.2 ps     +341.6 ps
+Hold slack, SS                 +16.7 ps     +15.9 ps     +17.0 ps      +17.0 ps
+Hold slack, TT                 +14.3 ps     +12.2 ps     +12.9 ps      +13.7 ps
+Hold slack, FF                 +7.7 ps      +5.4 ps      +6.1 ps       +6.9 ps
+Placed cells                   16,026       16,925       16,945        16,946
+Hold buffers                   1,432        1,441        1,458         1,457
+Virus power, whole design, TT  74.98 mW     58.64 mW     58.64 mW      75.25 mW
+Static drop, top, VDD          0.677%       0.560%       0.560%        0.677%
+============================== ============ ============ ============= =============
 
 5 Paths through the new logic
 =============================
 
 The five worst paths through a new cell were read in flat timing of the
 ECO'd top with its eight tiles, on the sign-off's netlists and parasitics
-(``make eco-paths``, service mode, release 1.2.1 run). Setup at SS on
+(``make eco-paths``, service mode, on the working build of commit
+``3e7cc22``, whose DEF equals the release 1.2.2 run's). Setup at SS on
 core_clk is given in this table.
 
 ===== ============================================ ===================================== ========
 Rank  Start                                        End                                   Slack
 ===== ============================================ ===================================== ========
-1     u_quality_monitor.limit[2]                   u_quality_monitor.stage_count[4]      +53.9 ps
-2     u_quality_monitor.running_count[1]           u_quality_monitor.running_count[28]   +60.9 ps
-3     u_quality_monitor.limit[2]                   u_quality_monitor.stage_count[5]      +61.3 ps
-4     u_quality_monitor.limit[2]                   u_quality_monitor.stage_count[3]      +66.1 ps
-5     u_quality_monitor.limit[2]                   u_quality_monitor.stage_count[2]      +67.7 ps
+1     u_quality_monitor.limit[2]                   u_quality_monitor.stage_count[4]      +8.6 ps
+2     u_quality_monitor.limit[2]                   u_quality_monitor.stage_count[5]      +24.7 ps
+3     u_quality_monitor.limit[2]                   u_quality_monitor.stage_count[3]      +35.3 ps
+4     u_quality_monitor.running_count[0]           u_quality_monitor.running_count[28]   +56.7 ps
+5     u_quality_monitor.running_count[0]           u_quality_monitor.running_count[27]   +57.3 ps
 ===== ============================================ ===================================== ========
 
-The first, third, fourth and fifth run from the unit's limit register
-through its buffers at a fanout of 20 (section 2.3), the compare with the
-soft values and the population count's full adders into the stage count.
-Both ends hang on new leaf buffers and are clocked at about 360 ps at SS.
-The second is the window sum's 29-bit adder, whose path into LOWCONF led in
-release 1.2 (+51.7 ps). The worst setup slack
+The first three run from the unit's limit register through its buffers at
+a fanout of 20 (section 2.3), the compare with the soft values and the
+population count's full adders into the stage count. On the first, a weak
+AOI22 of the compare drives 6.7 fF of route to the adders with a 244 ps
+slew (section 2.6). Both ends hang on new leaf buffers and are clocked at
+about 360 ps at SS. The fourth and fifth are the window sum's 29-bit adder,
+whose path into LOWCONF led in release 1.2 (+51.7 ps). The worst setup slack
 of the whole top is the first of these. The crossings from the held request
-into the read hold stay at +295.5 ps and more against their bound.
+into the read hold stay at +292.9 ps and more against their bound. Through
+the bridge's mask, the worst setup path runs from ``reg_req`` into the held
+request's clock gate (+2,195 ps at SS) and the worst hold path from the
+acknowledge synchronizer into ``request_level`` (+59.0 ps at FF).
 
 Hold at FF is given in this table.
 
 ===== ============================================ ===================================== ========
 Rank  Start                                        End                                   Slack
 ===== ============================================ ===================================== ========
-1     u_quality_monitor.lowconf[17]                u_quality_monitor.windows[12] (SI)    +12.1 ps
-2     u_quality_monitor.lowconf[24]                u_quality_monitor.windows[10] (SI)    +12.3 ps
-3     u_quality_monitor.windows[15]                u_quality_monitor.lowconf[15] (SI)    +14.0 ps
-4     u_quality_monitor.block_count[4]             u_quality_monitor.stage_count[5]      +14.2 ps
-5     u_quality_monitor.stage_count[3]             u_quality_monitor.stage_count[1]      +14.4 ps
+1     u_quality_monitor.lowconf[21]                u_quality_monitor.windows[9] (SI)     +12.2 ps
+2     u_quality_monitor.stage_count[5]             u_quality_monitor.block_count[7] (SI) +12.5 ps
+3     u_quality_monitor.stage_count[4]             u_quality_monitor.block_count[5] (SI) +12.9 ps
+4     u_quality_monitor.lowconf[2]                 u_quality_monitor.lowconf[0] (SI)     +13.1 ps
+5     u_quality_monitor.block_count[3]             u_quality_monitor.stage_count[4] (SI) +13.3 ps
 ===== ============================================ ===================================== ========
 
-The first three are scan shifts between the result registers, which hang on
-the gate and its copies on two leaves, timed in the service mode too because
-the scan enable is not held there. Hold repair padded them to at least 12
-ps. The top's worst hold at FF, +6.1 ps, is on start cells (section 2.5).
+All five are scan shifts between the unit's registers, timed in the service
+mode too because the scan enable is not held there. Hold repair padded them
+to at least 12 ps. The top's worst hold at FF, +6.9 ps, is on start cells
+(section 2.5).
 
 6 Picture
 =========
 
-The ECO'd top of release 1.2.1 is shown with its new cells in red: the unit
+The ECO'd top of release 1.2.2 is shown with its new cells in red: the unit
 in the east guide, the MONITOR register and the read patch by the register
 block in the middle of the spine, and the clock and repair buffers between
 them.
 
-.. image:: release_1.2.1_eq_top_eco.png
+.. image:: release_1.2.2_eq_top_eco.png
 
 The east end is shown at a larger scale.
 
-.. image:: release_1.2.1_eq_top_eco_window.png
+.. image:: release_1.2.2_eq_top_eco_window.png
 
-Release 1.2's pictures are kept as ``release_1.2_eq_top_eco.png`` and
-``release_1.2_eq_top_eco_window.png``.
+The pictures of releases 1.2 and 1.2.1 are kept as
+``release_1.2_eq_top_eco.png``, ``release_1.2.1_eq_top_eco.png`` and their
+``_window`` views.
 
 7 Not checked
 =============
 
+- The top's setup at SS is +8.6 ps, on the monitor's count path, against
+  +53.9 ps in release 1.2.1 (section 2.6). Sizing's estimate overstated the
+  routed slack by 43 ps, and no further round was possible within the held
+  routing and the goal on rerouted nets.
+- The bridge's mask takes the first plain stage of the reg_clk reset
+  synchronizer, which samples the asynchronous assertion. Its settling
+  within a reg_clk cycle is an argument, not a simulated or timed result.
 - Every new flip-flop is clocked 28 to 45 ps after the start's latest
   arrival at SS (section 2.2). Setup and hold are met with these arrivals.
 - Tapered paths of ruled nets take the default rule, and 24 pairs of such a

@@ -100,9 +100,10 @@ fails, as it must.
 Figures
 =======
 
-The runs were made on commit ``390f08e``, which added the window to the
-three configurations, with the build of ``make tile-final tile-views
-top-final`` and ``make eco-start eco-final``. They ran one at a time, with
+The runs were made on the layouts of release 1.2.1 (commit ``3ed094f``)
+with the window of commit ``2aa0d56`` added to the three configurations,
+built by ``make tile-final tile-views top-final`` and ``make eco-start
+eco-final``. They ran one at a time, with
 ``-j 8``. Power is at TT, for the whole design at the tops. The drop is the
 static drop, at the virus power, of each level's worst place.
 
@@ -134,7 +135,7 @@ Both levels added at 1.25 times the virus power
 ``make ir-total`` reads them): VDD (0.179% + 0.677%) x 1.25 = 1.069%, VSS
 0.663% for the ECO'd top and 0.652% for the frozen top, against 3%.
 
-The check on the same runs, at commit ``1d9293e`` (``make gate-toggle-rate
+The check on the same runs, with the check of commit ``c985145`` (``make gate-toggle-rate
 SIGNOFF_OUT=build/signoff_window``):
 
 =============================================== ============ ========= ===========
@@ -152,8 +153,8 @@ to 4,968.0 ns: it starts the workload 47 cycles later than the sign-off's
 run, and its random samples are its simulator's. Neither run counts
 glitches.
 
-``make gate-toggle-activity-bad SIGNOFF_OUT=build/signoff_window`` at
-commit ``1d9293e`` measured 5.961 mW at the tile over the whole run, with
+``make gate-toggle-activity-bad SIGNOFF_OUT=build/signoff_window`` on
+the same tree measured 5.961 mW at the tile over the whole run, with
 32.3% of the tile's datapath bits per cycle. Both levels gave 34.2%. The
 check failed on three counts: the tile run states no activity window, the
 top's power counted 7.685 mW per tile and not the 5.961 mW of the judged
@@ -162,7 +163,7 @@ run, and ``GATE TOGGLE FAIL: 34.2% under 40%``.
 Comparison runs
 ===============
 
-At commit ``390f08e``, ``signoff run signoff/eq_tile.toml --only power -D
+On the same tree, ``signoff run signoff/eq_tile.toml --only power -D
 workload=test=virus_mixed --out build/signoff_window/eq_tile_virus_mixed -j
 8`` gave 7.104 mW at the tile over the same window (taps alternately +127
 and -128), against 7.685 mW for the virus: taps of +127 draw 8.2% more (a

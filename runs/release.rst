@@ -4,6 +4,159 @@
 .. ============================================================================
 
 ======================================
+Run: release 1.2.2, clean checkout
+======================================
+
+``make signoff SIGNOFF_FLAGS=--release`` was run in a fresh clone of commit
+``3e7cc22`` with an empty build folder, beside the specification's lock, on a
+machine of 15 cores and 47 GB, from 02:42 UTC on 2026-12-22. CI
+(``.ci/run``) ran on another clone of the same commit, with an empty home
+folder, during the run's first 12 minutes, and nothing else ran. The run
+rebuilt the frozen design of release 1.1 from its RTL to GDS, made the
+monitor ECO on its routed top with the bridge's mask (``eco.rst``), ran the
+sign-off command with ``--release`` at the tile, the frozen top and the
+ECO'd top, then the project's own checks and ``make handoff``. It took 1 h
+37 min 42 s and ended with ``75 passed, 0 failed``. ``signoff/pending`` was
+empty. The start matched release 1.1's hand-off manifests (6 files equal),
+the tile's GDS, netlist and views equal release 1.1's, and the package's
+abstract equals release 1.1's by SHA-256. The ECO'd top's DEF and GDS
+(SHA-256 ``189ef623...`` and ``820265ab...``) equal those of a build of the
+same commit in the working folder. The package's manifest names commit
+``3e7cc22``. The record of ``runs/signoff.csv`` had been renewed from whole
+sign-off runs of that working build, all three ``SIGNOFF PASS``.
+
+The figures that this release set out to change are given against release
+1.2.1's release run (commit ``7546f6b``) in this table.
+
+=============================================== ============== ==============
+Figure                                          Release 1.2.1  Release 1.2.2
+=============================================== ============== ==============
+Read of ID at the first edge after a one-cycle  returns 0      returns the ID
+reg_clk reset just after a write is taken
+Write raised at the first edge after a          made, then     made once,
+one-cycle reg_clk reset                         made again     after the hold
+scan_en's hold at the 73 reg_clk scan-enable    not timed      timed, worst
+pins, scan shift, FF                                           +225.1 ps
+Datapath toggle rate in the activity that       32.8%          44.2%
+power and drop read
+Virus power, whole design, TT                   58.64 mW       75.25 mW
+Static drop, tile, VDD and VSS                  0.162%, 0.152% 0.179%, 0.173%
+Static drop, top, VDD and VSS                   0.560%, 0.311% 0.677%, 0.356%
+Both levels at 1.25 times the virus power       0.902%         1.069%
+Setup slack, ECO'd top, SS                      +53.9 ps       +8.6 ps
+Hold slack, ECO'd top, FF                       +6.1 ps        +6.9 ps
+Cells added (at most 1,200)                     919            920
+Nets rerouted (at most 1,200)                   1,175          1,196
+Flat timing, setup and hold                     +41.2, +6.1 ps +8.7, +6.6 ps
+Steps of ``make signoff``                       71             75
+Run time                                        1 h 44 min     1 h 38 min
+=============================================== ============== ==============
+
+The first two rows are the cases of ``test=reg_reset`` that the ECO'd top's
+bench gained; ``make eco-bench-bridge-bad`` runs them on the patched RTL
+without the mask, and they fail there as release 1.1's bridge does. The
+setup slack fell on the monitor's count path (``eco.rst``, section 2.6).
+
+The steps and their results are given in this table. The steps new since
+release 1.2.1 are marked with an asterisk.
+
+========================== ======= ======== =================================================================
+Step                       Result  Time     Note
+========================== ======= ======== =================================================================
+layout                     pass    177 s    both levels of release 1.1 from RTL to GDS, tile views between
+eco-start                  pass    1 s      start against release 1.1's manifests, 6 files equal
+eco-layout                 pass    317 s    synthesis of the patched RTL, edits, proof, seven stages with
+                                            held routing, GDS
+eco-clock-check            pass    24 s     0 pairs below the clock rule's spacing; start clock nets
+                                            rerouted are leaves with new pins
+scan-en-hold*              pass    41 s     73 of 73 reg_clk scan-enable pins timed from scan_en: frozen
+                                            +225.7 ps, ECO'd +225.1 ps (shift and flow constraints), FF
+eq_tile                    pass    369 s    SIGNOFF PASS eq_tile, 28 passed, record within 2%
+eq_top                     pass    1,128 s  SIGNOFF PASS eq_top, 30 passed, record within 2%
+eq_top_eco                 pass    1,195 s  SIGNOFF PASS eq_top_eco, 31 passed; goals 5 of 5: cells_added
+                                            920, nets_rerouted 1,196; mutants 100% and 100%
+monitor-bench              pass    16 s     six runs of the unit testbench, window of 2^23 blocks
+floorplan                  pass    1 s      tile placement and settings
+vt-mix                     pass    8 s      SLVT 25.5% tile, 7.4% ECO'd top
+vt-mix-placed              pass    1 s      SLVT 28.7% placed tile, 8.0% placed frozen top
+toggle-rate                pass    41 s     44.0% of datapath flops per cycle, RTL dump of the patched RTL
+gate-toggle-rate           pass    4 s      44.0% on the final netlists; 44.2% in the activity that the
+                                            sign-off's power read, over its window
+reset-check                pass    1 s      no output unknown after reset, patched RTL
+reset-check-frozen         pass    1 s      the same for release 1.1's RTL
+tile-testbench             pass    2 s      four runs on the tile's own ports
+scan-flush-tile            pass    3 s      4 chains
+scan-flush-top             pass    7 s      40 chains of the ECO'd top's routed netlist
+flat-timing                pass    15 s     setup +8.7 ps (the monitor's count path), hold +6.6 ps, func
+                                            and shift, SS and FF
+eco-paths                  pass    152 s    five worst setup and hold paths through the new cells
+start-hold                 pass    170 s    start's own worst hold at FF: +6.6 ps on both tops; the path
+                                            into level[5] +14.0 ps on both
+ir-total                   pass    1 s      1.069% at 1.25 times the virus power
+cell-total                 pass    1 s      115,010 against 114,000 within 10%
+tile-maps                  pass    2 s      density and drop maps of the tile
+ir-maps                    pass    15 s     drop maps of the tile and the ECO'd top
+handoff-sdc-check          pass    170 s    SS, TT and FF, within 0.25 ps of the sign-off
+top-abstract-check         pass    8 s      no fault
+abstract-route             pass    2 s      643 of 643 pins reached, 0 violations, 373.3 um
+top-views-check            pass    175 s    SS, TT, FF within 1.1 ps
+tile-views-compare         pass    4 s      no difference at SS, TT and FF
+extraction-correlation     pass    187 s    SPEF equal at both levels; 1,000 worst endpoints, 0.000 ps
+stage-correlation          pass    11 s     frozen levels
+wire-rc                    pass    11 s     frozen levels
+handoff                    pass    28 s     package of the tile and the ECO'd top, with manifests and
+                                            the verdict file
+tile-unchanged             pass    30 s     tile GDS, netlist, LEF and views equal release 1.1's
+package-read               pass    99 s     PACKAGE PASS, verdict file SIGNOFF PASS
+drc-markers                pass    41 s     21,900 and 161,455 markers by rule and place
+drc-markers-empty          pass    8 s      a window report with no markers counts zero
+========================== ======= ======== =================================================================
+
+The 36 failing-case steps each failed as they must, and each log held its
+planted fault's message. New since release 1.2.1 are ``scan-en-hold-bad``
+(the clock-wide hold exception put back into the shift constraints),
+``eco-bench-bridge-bad`` (the bridge without its mask) and
+``gate-toggle-activity-bad`` (the tile's activity over the whole workload
+run, 34.2% at both levels).
+
+The verdict lines were these.
+
+.. code-block:: text
+
+   SIGNOFF PASS eq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  frozen       5 of 5 items passed             (eq_top_eco)
+   PASS  goals        5 of 5 items passed             (eq_top_eco)
+   PASS  record       20 of 20 items passed           (eq_top_eco)
+   SIGNOFF PASS eq_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SCAN EN HOLD PASS: 73 of 73 reg_clk scan-enable pins timed, worst hold +225.1 ps
+   GATE TOGGLE PASS: 44.2% of datapath flops toggle per cycle in the sign-off's activity
+   FLAT TIMING PASS
+   IR TOTAL PASS: 1.069% at most, limit 3.0%
+   RELEASE MATCH PASS: 6 compared, 0 failed          (tile-unchanged)
+   ABSTRACT PASS eq_top
+   ABSTRACT ROUTE PASS eq_top: 643 nets, 643 of 643 pins reached, 0 violations, wire 373.3 um, 0.2 s
+   VIEWS PASS eq_top
+   HANDOFF SDC PASS eq_tile
+   HANDOFF SDC PASS eq_top
+   DRC MARKERS eq_tile: 21900 markers in 12 rules from 36 windows
+   DRC MARKERS eq_top_eco: 161455 markers in 15 rules from 99 windows
+   75 passed, 0 failed
+
+CI passed on the same commit in 11 min 59 s (18 steps), with this run
+alongside (``ci.rst``).
+
+What was not checked: the sign-off's DRC ran on a sample of windows and did
+not judge the markers in rules that stock blocks also break
+(``drc_markers.rst``; 11 more at the ECO'd top than in release 1.2.1). The
+hand-off shift SDC names the registers of each clock one by one in its hold
+exceptions (416 kB), as the sign-off's SDC writer expands them. The bridge's
+mask was simulated without delays; its settling in the first plain
+synchronizer stage is argued in the specification (section 5.2), not timed.
+The ECO's repair ran without the layout tool's noise cures, and no crosstalk
+analysis was run (``eco.rst``, section 2.3).
+
+======================================
 Run: release 1.2.1, clean checkout
 ======================================
 

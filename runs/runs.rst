@@ -27,7 +27,11 @@ run failed only because ``signoff/pending`` still listed the goal on
 rerouted nets, which it met; run 33 is the release 1.2 run at which all
 three levels pass, with the ECO'd top's own area. Run 34 is the release
 1.2.1 run, whose ECO keeps the clock rule's spacing and hangs its clock pins
-on start leaves; its tries are in ``eco.rst``, section 2.5.
+on start leaves; its tries are in ``eco.rst``, section 2.5. Run 35 is the
+release 1.2.2 run, whose ECO adds the bridge's mask and repairs setup by
+sizing alone; its tries are in ``eco.rst``, section 2.6. Its WNS is the
+ECO'd top's, the worst of the three levels, and its hold the ECO'd top's at
+FF.
 
 ===== ============ ============== ========= ========= ======== ========== ===== ============ ============
 Run   Level        Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow   DRC   Area (um2)   Record
@@ -66,4 +70,5 @@ Run   Level        Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow   DRC   
 32    eq_top_eco   stale pending  +52.4     0         +5.4     0          0     2,254        eco.rst
 33    all three    release PASS   +41.1     0         +5.4     0          0     2,254        release.rst
 34    all three    release PASS   +41.1     0         +6.1     0          0     2,256        release.rst
+35    all three    release PASS   +8.6      0         +6.9     0          0     2,256        release.rst
 ===== ============ ============== ========= ========= ======== ========== ===== ============ ============

@@ -9,63 +9,67 @@ set number of blocks (registers MONITOR, LOWCONF and WINDOWS). The design is
 built as eight identical hardened tiles (`eq_tile`, 82.6 x 41.3 um) around a
 spine (`eq_top`, 378.9 x 125.3 um).
 
-![The top with its eight tiles, the monitor's cells in red](runs/release_1.2.1_eq_top_eco_small.png)
+![The top with its eight tiles, the monitor's cells in red](runs/release_1.2.2_eq_top_eco_small.png)
 
-**Release 1.2.1, at commit `7546f6b`.** `make signoff SIGNOFF_FLAGS=--release`
+**Release 1.2.2, at commit `3e7cc22`.** `make signoff SIGNOFF_FLAGS=--release`
 in a clean checkout with an empty build folder gave `SIGNOFF PASS` at
 `eq_tile`, `eq_top` (the frozen top of release 1.1) and `eq_top_eco` (the
-top with the monitor, which is handed off), and `71 passed, 0 failed` over
+top with the monitor, which is handed off), and `75 passed, 0 failed` over
 the project's own steps (`runs/release.rst`). The monitor was added as a
 functional ECO on the routed top of release 1.1, so the tile, the ports, the
-pins and every placed cell of release 1.1 are kept. Release 1.2.1 keeps the
-clock tree's non-default spacing and its branches untouched through the ECO,
-and adds a router run against the top's abstract (`runs/eco.rst`,
-`runs/handoff_checks.rst`). The ECO's stages, the earlier releases and the
+pins and every placed cell of release 1.1 are kept. Release 1.2.2 stops the
+register bridge's handshake from the second reg_clk edge after `reg_rst_n`
+falls, so that a reset of one cycle no longer lets a cut request complete
+the next one or a new request be made twice. It counts the power and drop
+over the virus window, and keeps the hold check of `scan_en` at the reg_clk
+flip-flops in scan shift. The ECO's stages, the earlier releases and the
 attempts behind them are recorded in `runs/eco.rst` and `runs/release.rst`.
 
 ## Targets and results
 
-Each figure comes from the release 1.2.1 run (`runs/release.rst`) unless the
+Each figure comes from the release 1.2.2 run (`runs/release.rst`) unless the
 row names another record. The top's figures are those of the ECO'd top.
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
 | Sign-off, tile, frozen top, ECO'd top | SIGNOFF PASS, release bars | SIGNOFF PASS at all three | runs/release.rst |
 | ECO: start cells moved, resized or removed | none | none | runs/eco.rst, section 3 |
-| ECO: cells added | at most 1,200 | 919 | runs/eco.rst, section 3 |
-| ECO: nets rerouted | at most 1,200 | 1,175 | runs/eco.rst, section 3 |
+| ECO: cells added | at most 1,200 | 920 | runs/eco.rst, section 3 |
+| ECO: nets rerouted | at most 1,200 | 1,196 | runs/eco.rst, section 3 |
 | ECO: ruled clock wires against the ECO's wires, below the rule's spacing | none | 0 pairs (release 1.2: 231) | runs/eco.rst, section 2.4, make eco-clock-check |
 | ECO: start clock nets routed again | leaves with a new pin only | 3 leaves (release 1.2: 3 branches and a leaf) | runs/eco.rst, section 2.4, make eco-clock-check |
 | ECO netlist against the patched RTL, before layout | proved | proved | runs/eco.rst, make eco-equiv |
+| Register bridge after a one-cycle reg_clk reset: a read of ID raised at the first edge after the rise, and a write raised there with nothing in flight | the ID read back; the write made once, after the reset hold | both, and both fail without the bridge's mask | bench, test=reg_reset; make eco-bench-bridge-bad |
 | New flip-flops over the top's core_clk chains | none above 274 | 271 to 274 | runs/eco.rst, section 2.2 |
 | Setup slack, tile, SS | at least 0 | +41.1 ps | runs/release.rst |
 | Hold slack, tile, FF | at least 0 | +9.8 ps | runs/release.rst |
-| Setup slack, top, SS | at least 0 | +53.9 ps (release 1.2: +51.7 ps, release 1.1: +90.3 ps) | runs/release.rst |
-| Hold slack, top, FF | at least 0 | +6.1 ps (release 1.2: +5.4 ps, release 1.1: +7.7 ps) | runs/release.rst |
-| Flat timing, top with tiles, func and shift, SS and FF | at least 0 | setup +41.2 ps (a tile path), hold +6.1 ps | runs/release.rst |
-| Static drop, tile, at the virus power | 0.6% | 0.162% VDD, 0.152% VSS | runs/release.rst |
-| Static drop, top (bumps to tile pins) | 1.8% | 0.560% VDD, 0.311% VSS | runs/release.rst |
-| Both levels at 1.25 times the virus power | 3% | 0.902% | runs/release.rst, make ir-total |
-| Power, virus workload, whole design at TT | | 58.64 mW | runs/release.rst |
-| Datapath flop toggle rate in the virus run, final netlists | at least 40% | 44.0% | runs/release.rst, make gate-toggle-rate |
+| Setup slack, top, SS | at least 0 | +8.6 ps (release 1.2.1: +53.9 ps, release 1.1: +90.3 ps) | runs/release.rst, runs/eco.rst, section 2.6 |
+| Hold slack, top, FF | at least 0 | +6.9 ps (release 1.2.1: +6.1 ps, release 1.1: +7.7 ps) | runs/release.rst |
+| Hold of scan_en at the reg_clk flip-flops and clock gates, scan shift, FF | timed, at least 0 | 73 of 73 timed, worst +225.1 ps | make scan-en-hold |
+| Flat timing, top with tiles, func and shift, SS and FF | at least 0 | setup +8.7 ps, hold +6.6 ps | runs/release.rst |
+| Static drop, tile, at the virus power | 0.6% | 0.179% VDD, 0.173% VSS | runs/release.rst |
+| Static drop, top (bumps to tile pins) | 1.8% | 0.677% VDD, 0.356% VSS | runs/release.rst |
+| Both levels at 1.25 times the virus power | 3% | 1.069% | runs/release.rst, make ir-total |
+| Power, virus window, whole design at TT | | 75.25 mW | runs/release.rst, runs/power.rst |
+| Datapath flop toggle rate in the activity that power and drop read (virus window) | at least 40% | 44.2% (gate-level run of the final netlists: 44.0%) | runs/power.rst, make gate-toggle-rate |
 | Throughput | 48 symbols per cycle | 48.00 | bench, test=workload |
 | Coefficient loop | at most 15 cycles | 10 | bench, test=loop |
 | Monitor, largest window (2^23 blocks) and 29-bit count | exact | exact | make monitor-bench |
 | SLVT share of cells | at most 32% | tile 25.5%, top 7.4% | runs/release.rst |
 | Tile utilization over core less keep-out | 52% | 50.7% placed | runs/release.rst |
 | Tile aspect ratio, keep-out | 1:2, 16 x 16 um | 1:2, 16 x 16 um | runs/placement.rst |
-| Placed cells, eight tiles and top | corrected plan 114,000 within 10% (first estimate 212,000) | 115,009 | runs/release.rst, make cell-total |
+| Placed cells, eight tiles and top | corrected plan 114,000 within 10% (first estimate 212,000) | 115,010 | runs/release.rst, make cell-total |
 | TAPS | 5 to 9 | 9 | runs/taps.rst |
 | Scan chains flushed, routed netlists | every chain | 4 tile, 40 top | runs/release.rst |
 | Tile unchanged by the ECO | equal to release 1.1 by SHA-256 | equal | make tile-unchanged |
-| Hand-off SDC alone against sign-off, SS, TT and FF | within 1 ps | within 0.43 ps | runs/handoff_checks.rst |
+| Hand-off SDC alone against sign-off, SS, TT and FF | within 1 ps | within 0.25 ps | runs/release.rst |
 | Top abstract against the routed top | no fault | no fault | runs/handoff_checks.rst |
 | Top abstract routed from the die edge, every signal pin | no open net, no router violation | 643 of 643 pins reached, 0 violations | runs/handoff_checks.rst, section 7 |
-| Top timing views against the routed top, SS, TT and FF | 2 ps or 1% | within 1.1 ps | runs/handoff_checks.rst |
+| Top timing views against the routed top, SS, TT and FF | 2 ps or 1% | within 1.1 ps | runs/release.rst |
 | Top package read alone | no fault | PACKAGE PASS | runs/handoff_checks.rst |
 | Flow's routed SPEF and slacks against the sign-off's | 1% and 1 ps | 0.00%, 0.000 ps | make extraction-correlation |
 | Mutants caught (all, control), ECO'd top | 85%, 70% | 100%, 100% | runs/release.rst |
-| CI | about 20 minutes | 11 min 19 s, 18 steps, with the release run alongside | runs/ci.rst |
+| CI | about 20 minutes | 11 min 59 s, 18 steps, with the release run alongside | runs/ci.rst |
 
 The requirements' first size estimate (about 212,000 placed cells) counted
 gates; the kit's FAx1 cell holds a whole 3:2 compressor. The specification
@@ -77,7 +81,11 @@ accepted value, and no logic is added to reach a size.
 No sign-off item is open, and `signoff/pending` is empty. These limits of
 the checks stand:
 
-- The new flip-flops are clocked one stage below the start's leaves, 28 to 45 ps after its latest arrival at SS (runs/eco.rst, section 2.2).
+- The top's setup at SS is +8.6 ps, on the monitor's count path; repair's estimate ran 43 ps over the routed slack, and a further repair round stopped in the held routing (runs/eco.rst, section 2.6).
+- The bridge's mask takes the first plain stage of the reg_clk reset synchronizer, and an acknowledge of the request that a reset cuts can still rise at the first edge after `reg_rst_n` falls, while the host is in reset (doc/specification.rst, section 5.2).
+- Release 1.1's frozen top, which `make handoff RELEASE_TOP=eq_top` still packages, keeps the bridge's fault after a one-cycle reg_clk reset (doc/integration.rst, section 10).
+- The tile's power and drop count the activity of one tile (`u_tile[0]`) for all eight (runs/power.rst).
+- The new flip-flops are clocked one stage below the start's leaves, 28 to 47 ps after its latest arrival at SS (runs/eco.rst, section 2.2).
 - The ECO's repair runs without the layout tool's noise cures, so its new nets were not buffered against crosstalk (runs/eco.rst, section 2.3).
 - Tapered ends of ruled clock wires, which take the default rule, keep only the LEF's spacing in 24 pairs with new wires on M2 (runs/eco.rst, section 2.4).
 - The sign-off's DRC samples windows and leaves out rules that stock blocks break (runs/drc_markers.rst).
@@ -106,7 +114,9 @@ committed.
 | `make eco-clock-check` | the clock rule's spacing against the ECO's wires, and the start clock nets that it routed again |
 | `make eco-paths`, `make start-hold`, `make eco-picture` | the worst paths through the new cells, the start's own hold on both tops, and the layout picture with the new cells marked |
 | `make monitor-bench` | the monitor's unit testbench |
-| `make handoff` | the hand-off package of the tile and the ECO'd top in `build/handoff/` (doc/integration.rst); `RELEASE_TOP=eq_top` makes it, and the top's checks, for the frozen top |
+| `make eco-bench-bridge-bad` | the ECO'd top's one-cycle reg_clk reset cases on a copy without the bridge's mask, which must fail |
+| `make scan-en-hold`, `make gate-toggle-rate` | scan_en's hold at the reg_clk flip-flops in scan shift, and the datapath toggle rate of the activity that the sign-off's power and drop read (at least 40%) |
+| `make handoff` | the hand-off package of the tile and the ECO'd top in `build/handoff/` (doc/integration.rst); `RELEASE_TOP=eq_top` makes it, and the top's checks, for the frozen top of release 1.1, whose bridge keeps the fault after a one-cycle reg_clk reset |
 | `make top-abstract-check`, `make abstract-route`, `make top-views-check`, `make package-read` | the top's abstract, views and package as chip integration reads them, and a router run against the abstract |
 | `make extraction-correlation`, `make stage-correlation`, `make wire-rc` | the flow's parasitics and slacks against the sign-off's |
 | `make hold-paths`, `make release-figures OLD_BUILD=DIR` | the ten worst hold paths in flat timing, and the main sign-off figures of an earlier build against this one |
