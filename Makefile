@@ -23,7 +23,7 @@ SS_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123
              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-.PHONY: abstract-route abstract-route-bad step-fails-test step-fails-test-bad drc-markers-empty drc-markers-missing-bad drc-markers-cut-bad drc-markers-text-bad handoff-sdc-check-tt-bad hold-paths release-figures drc-markers-grid-bad extraction-correlation extraction-correlation-bad stage-correlation stage-correlation-bad wire-rc tile-views-compare tile-views-compare-bad package-read package-read-bad top-views-check top-views-check-bad drc-markers drc-markers-bad top-abstract-check top-abstract-check-bad gate-toggle-rate gate-toggle-rate-bad gate-toggle-activity gate-toggle-activity-bad handoff-sdc handoff-sdc-check handoff-sdc-check-bad ir-maps ir-maps-bad tile-bench tile-bench-bad cell-total-bad tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
+.PHONY: abstract-route abstract-route-bad step-fails-test step-fails-test-bad drc-markers-empty drc-markers-missing-bad drc-markers-cut-bad drc-markers-text-bad handoff-sdc-check-tt-bad hold-paths release-figures drc-markers-grid-bad extraction-correlation extraction-correlation-bad stage-correlation stage-correlation-bad wire-rc tile-views-compare tile-views-compare-bad package-read package-read-bad top-views-check top-views-check-bad drc-markers drc-markers-bad top-abstract-check top-abstract-check-bad gate-toggle-rate gate-toggle-rate-bad gate-toggle-activity gate-toggle-activity-bad handoff-sdc handoff-sdc-check handoff-sdc-check-bad ir-maps ir-maps-bad tile-bench tile-bench-bad cell-total-bad tile-maps top-views handoff flat-timing flat-timing-bad ir-total-bad ir-total cell-total vt-mix-final reset-check reset-check-frozen reset-check-bad scan-flush-top scan-flush-tile scan-flush-tile-bad toggle-rate toggle-rate-bad vt-mix vt-mix-bad pictures all synth tile-place tile-final tile-gds-bad tile-views top-place bench tile-checks floorplan-check floorplan-check-bad tile-equiv tile-equiv-bad ci signoff clean FORCE
 FORCE:
 
 all: tile-place top-place
@@ -233,26 +233,15 @@ top-backend: top-final
 # =============================================================================
 
 # Views, hand-off package and the checks of the top's whole sign-off run are
-# made for the top that the release hands off: the ECO'd top of release 1.2.
-# RELEASE_TOP=eq_top makes them for the frozen top of release 1.1.
-RELEASE_TOP ?= eq_top_eco
-ifeq ($(RELEASE_TOP),eq_top_eco)
+# made for the top that is handed off, the ECO'd top (level eq_top_eco). The
+# frozen top's routed database is the ECO's start and is not packaged.
+override RELEASE_TOP := eq_top_eco
 REL_LAYOUT := $(BUILD)/eq_top_eco/layout
 REL_STAGE  := 7_finish
 REL_FINAL  := $(BUILD)/eq_top_eco/final
 REL_SOURCE := $(BUILD)/eco/src
 REL_BENCH  := $(BUILD)/eco/bench.f
 REL_SDC    := constraints/eq_top_eco/flow.sdc
-else ifeq ($(RELEASE_TOP),eq_top)
-REL_LAYOUT := $(TOP_LAYOUT)
-REL_STAGE  := 10_finish
-REL_FINAL  := $(TOP_FINAL)
-REL_SOURCE := .
-REL_BENCH  := tb/eq_tb.f
-REL_SDC    :=
-else
-$(error RELEASE_TOP is eq_top_eco or eq_top, not $(RELEASE_TOP))
-endif
 REL_DB      := $(REL_LAYOUT)/$(REL_STAGE).odb
 TOP_SIGNOFF := $(SIGNOFF_OUT)/$(RELEASE_TOP)
 
@@ -1241,6 +1230,14 @@ reset-check: $(REL_BENCH)
 	tail -2 $(BUILD)/reset_check/run.log
 	test "$$(tail -1 $(BUILD)/reset_check/run.log)" = "BENCH PASS"
 
+# The same on the frozen top's RTL, the ECO's start
+reset-check-frozen:
+	@mkdir -p $(BUILD)/reset_check/frozen
+	$(SIMULATE_BENCH_FILES) -f tb/eq_tb.f +test=reset_check +period_ns=0.9645 > $(BUILD)/reset_check/frozen/run.log 2>&1 \
+	  || { tail -20 $(BUILD)/reset_check/frozen/run.log; exit 1; }
+	tail -2 $(BUILD)/reset_check/frozen/run.log
+	test "$$(tail -1 $(BUILD)/reset_check/frozen/run.log)" = "BENCH PASS"
+
 # The same on a copy of the RTL whose sample history has no reset; it must fail
 reset-check-bad:
 	@mkdir -p $(BUILD)/reset_check/rtl
@@ -1277,7 +1274,7 @@ tile-bench-bad:
 ACTIVITY := $(BUILD)/activity
 
 $(BUILD)/stamps/activity: FORCE
-	@$(STAMP) $@ $(TOP_RTL) tb/eq_tb.sv model/eq_model.sv tb/cells/icg_model.sv tb/eq_tb.f $(if $(filter eq_top_eco,$(RELEASE_TOP)),$(ECO_PATCHES))
+	@$(STAMP) $@ $(TOP_RTL) tb/eq_tb.sv model/eq_model.sv tb/cells/icg_model.sv tb/eq_tb.f $(ECO_PATCHES)
 
 $(ACTIVITY)/workload.vcd: $(BUILD)/stamps/activity $(REL_BENCH)
 	@mkdir -p $(@D)

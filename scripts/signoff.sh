@@ -81,7 +81,7 @@ step_fails vt-mix-placed-bad 'VT MIX FAIL' make vt-mix-bad
 step toggle-rate make toggle-rate
 step gate-toggle-rate make gate-toggle-rate
 step reset-check make reset-check
-step reset-check-frozen make reset-check RELEASE_TOP=eq_top
+step reset-check-frozen make reset-check-frozen
 step_fails reset-check-bad 'BENCH FAIL reset_check' make reset-check-bad
 step tile-testbench make tile-bench
 step_fails tile-testbench-bad 'BENCH FAIL reset_mid_traffic' make tile-bench-bad
