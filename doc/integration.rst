@@ -16,10 +16,11 @@ handoff`` builds the package from the committed files into
 ``build/handoff/eq_tile/`` and ``build/handoff/eq_top/``, once the whole
 sign-off run of each level has passed. None of these files is committed.
 
-Release 1.2's package holds the ECO'd top (sign-off level ``eq_top_eco``),
-which adds the link-quality monitor to the routed top of release 1.1, and the
-unchanged tile. Its ports, pins and abstract are those of release 1.1.
-Section 8 lists what changes.
+The package holds the ECO'd top (sign-off level ``eq_top_eco``), which adds
+the link-quality monitor to the routed top of release 1.1, and the unchanged
+tile. Its ports, pins and abstract are those of release 1.1. The frozen top
+of release 1.1 (level ``eq_top``) is built and signed off as the ECO's start
+and is not packaged. Section 8 lists what changes.
 
 Each level's folder holds the files in this table (``L`` is the level's
 name). The last column gives what each file was checked against, and by which
@@ -289,22 +290,22 @@ period on each side.
 4 Resets
 ========
 
-Each reset port may be asserted at any time and must be held for at least one
-cycle of its own clock. Release is synchronized inside. The core domain is
-cleared at the 8th rising core_clk edge after core_rst_n falls, and the first
-block taken is the one at the 41st rising edge after core_rst_n rises, so the
-ADC interface may start at once and lose the first 40 blocks, or wait. The
-bridge takes no request and completes none from the 2nd rising reg_clk edge
-after reg_rst_n falls, its reg_clk side is cleared at the 4th, and it takes a
-request again from the 13th edge after reg_rst_n rises, also after a reset of
-one cycle. The register host must be reset with reg_rst_n (interface
-document, section 3). No request is made from the 8th core_clk edge after
-core_rst_n falls until the 41st after it rises. The acknowledge of a request
-made before that edge can rise while core_rst_n is still low. The core
-reset clears the link-quality monitor, and the reg_clk reset alone leaves it
-running. The specification (section 5.3) gives the outcome of a reset of
-either domain alone, and the interface document (section 1.3) what a tile's
-outputs do around its reset.
+Each reset port may be asserted at any time. core_rst_n must be held for at
+least one cycle of core_clk, and reg_rst_n for at least two cycles of reg_clk
+(specification, section 5.2). Release is synchronized inside. The core domain
+is cleared at the 8th rising core_clk edge after core_rst_n falls, and the
+first block taken is the one at the 41st rising edge after core_rst_n rises,
+so the ADC interface may start at once and lose the first 40 blocks, or wait.
+The bridge takes no request and completes none from the 2nd rising reg_clk
+edge after reg_rst_n falls, its reg_clk side is cleared at the 4th, and it
+takes a request again from the 13th edge after reg_rst_n rises. The register
+host must be reset with reg_rst_n (interface document, section 3). No request
+is made from the 8th core_clk edge after core_rst_n falls until the 41st after
+it rises. The acknowledge of a request made before that edge can rise while
+core_rst_n is still low. The core reset clears the link-quality monitor, and
+the reg_clk reset alone leaves it running. The specification (section 5.3)
+gives the outcome of a reset of either domain alone, and the interface
+document (section 1.3) what a tile's outputs do around its reset.
 
 5 Droop monitor
 ===============
@@ -447,10 +448,3 @@ section 1 held in it within the bounds that it checked: the hand-off SDC
 within 0.25 ps of the sign-off, the views within 1.1 ps, and the router run
 of section 1.1 reaching every pin. The top's setup at SS is +8.6 ps and its
 hold at FF +6.9 ps on the sign-off's extraction (``runs/release.rst``).
-
-The frozen top of release 1.1, which ``make handoff RELEASE_TOP=eq_top``
-still packages, keeps the bridge's fault. After a reg_clk reset of one
-cycle, the acknowledge of the request that the reset cut can complete the
-host's next request, and a request raised at the first edge after the rise
-can be taken, made, and made again after the reset hold (specification,
-section 5.2).

@@ -218,9 +218,8 @@ reg_clk reset in mid-transfer      From the 2nd rising reg_clk edge after
                                    is taken until the core has finished it.
 Request at the first edge after    Held off by the reset hold (32 core cycles,
 a reset ends                       8 reg_clk cycles), then made once, as
-                                   normal, for a reset of any length. The
-                                   bridge takes it from the 13th rising reg_clk
-                                   edge after reg_rst_n rises.
+                                   normal. The bridge takes it from the 13th
+                                   rising reg_clk edge after reg_rst_n rises.
 Write to CONTROL, THRESHOLD,       The new value is used from the cycle after
 LEVEL or SOFT during traffic       the access edge; see the specification,
                                    section 3, for the block it first applies to.

@@ -354,11 +354,11 @@ holds make every reset at least 24 core cycles long, so that a request that
 the bridge has withdrawn is seen as withdrawn before the core leaves reset.
 
 The bridge's reg_clk side is cleared by the held reset, which reaches it only
-at the 4th edge after reg_rst_n falls. A reset of one or two cycles has ended
-at the port by then, and the host may already be issuing its next request.
-The bridge's request and acknowledge are therefore also masked by the first
-plain stage of the reg_clk synchronizer, so that the handshake stops at the
-2nd edge after the fall, whatever the length of the reset. That stage is the
+at the 4th edge after reg_rst_n falls. A reset of two or three cycles has
+ended at the port by then, and the host may already be issuing its next
+request. The bridge's request and acknowledge are therefore also masked by
+the first plain stage of the reg_clk synchronizer, so that the handshake
+stops at the 2nd edge after the fall. That stage is the
 first to sample the asynchronous assertion, so the mask is given a whole
 reg_clk cycle to settle before the handshake's registers take it.
 
@@ -382,12 +382,16 @@ take one edge more.
 At the 1st edge after reg_rst_n falls, the host, which is reset with
 reg_rst_n, holds ``reg_req`` low, so no request is taken there. An
 acknowledge of the request that the reset cut can still rise at that edge,
-while the host is in reset.
+and in silicon at the 2nd, while the host is in reset.
 
-In release 1.1 the handshake runs on until the clear at the 4th edge. After
-a reset of one cycle, the acknowledge of the request that the reset cut can
-then complete the host's next request, and a request raised at the first
-edge after the rise can be taken, made, and made again after the hold.
+The integration notes (section 4) therefore ask for reg_rst_n to be held
+low for at least two reg_clk cycles. After a reg_clk reset of two cycles, the
+host's first edge out of reset comes after the last edge at which the
+acknowledge of the cut request can rise, so the host sees that acknowledge
+high and waits for it to fall (interface document, section 3). After a reset
+of one cycle, that acknowledge can rise at the host's first edge out of
+reset, where the host sees ``reg_ack`` low and raises its next request, which
+the acknowledge then completes.
 
 5.3 Reset of one domain alone
 -----------------------------
@@ -409,8 +413,8 @@ A reset of one domain leaves the other running.
   core domain. The bridge takes no new request until the core side has finished
   it, so a late acknowledge never completes a later request. From the 2nd
   edge after the fall until the hold ends, it takes no request and completes
-  none, so a request raised after a short reset is made once, after the
-  hold. The monitor runs on.
+  none, so a request raised at the first edge after the reset ends is made
+  once, after the hold. The monitor runs on.
 
 6 Floorplan
 ===========

@@ -13,17 +13,18 @@ spine (`eq_top`, 378.9 x 125.3 um).
 
 **Release 1.2.2, at commit `3e7cc22`.** `make signoff SIGNOFF_FLAGS=--release`
 in a clean checkout with an empty build folder gave `SIGNOFF PASS` at
-`eq_tile`, `eq_top` (the frozen top of release 1.1) and `eq_top_eco` (the
-top with the monitor, which is handed off), and `75 passed, 0 failed` over
-the project's own steps (`runs/release.rst`). The monitor was added as a
+`eq_tile`, `eq_top` (the frozen top of release 1.1) and `eq_top_eco` (the top
+with the monitor, which is handed off), and `75 passed, 0 failed` over the
+project's own steps (`runs/release.rst`). The monitor was added as a
 functional ECO on the routed top of release 1.1, so the tile, the ports, the
-pins and every placed cell of release 1.1 are kept. Release 1.2.2 stops the
-register bridge's handshake from the second reg_clk edge after `reg_rst_n`
-falls, so that a reset of one cycle no longer lets a cut request complete
-the next one or a new request be made twice. It counts the power and drop
-over the virus window, and keeps the hold check of `scan_en` at the reg_clk
-flip-flops in scan shift. The ECO's stages, the earlier releases and the
-attempts behind them are recorded in `runs/eco.rst` and `runs/release.rst`.
+pins and every placed cell of release 1.1 are kept. The register bridge's
+handshake stops from the second reg_clk edge after `reg_rst_n` falls, and
+`reg_rst_n` is held for at least two reg_clk cycles (doc/integration.rst,
+section 4), so that a cut request never completes the host's next one and a
+new request is made once. Only the ECO'd top is handed off; the frozen top is
+built and signed off as the ECO's start. The ECO's stages, the earlier
+releases and the attempts behind them are recorded in `runs/eco.rst` and
+`runs/release.rst`.
 
 ## Targets and results
 
@@ -39,7 +40,7 @@ row names another record. The top's figures are those of the ECO'd top.
 | ECO: ruled clock wires against the ECO's wires, below the rule's spacing | none | 0 pairs (release 1.2: 231) | runs/eco.rst, section 2.4, make eco-clock-check |
 | ECO: start clock nets routed again | leaves with a new pin only | 3 leaves (release 1.2: 3 branches and a leaf) | runs/eco.rst, section 2.4, make eco-clock-check |
 | ECO netlist against the patched RTL, before layout | proved | proved | runs/eco.rst, make eco-equiv |
-| Register bridge after a one-cycle reg_clk reset: a read of ID raised at the first edge after the rise, and a write raised there with nothing in flight | the ID read back; the write made once, after the reset hold | both, and both fail without the bridge's mask | bench, test=reg_reset; make eco-bench-bridge-bad |
+| Register bridge after a reg_clk reset of one cycle in zero-delay simulation: a read of ID raised at the first edge after the rise, and a write raised there with nothing in flight | the ID read back; the write made once, after the reset hold | both, and both fail without the bridge's mask | bench, test=reg_reset; make eco-bench-bridge-bad |
 | New flip-flops over the top's core_clk chains | none above 274 | 271 to 274 | runs/eco.rst, section 2.2 |
 | Setup slack, tile, SS | at least 0 | +41.1 ps | runs/release.rst |
 | Hold slack, tile, FF | at least 0 | +9.8 ps | runs/release.rst |
@@ -82,8 +83,7 @@ No sign-off item is open, and `signoff/pending` is empty. These limits of
 the checks stand:
 
 - The top's setup at SS is +8.6 ps, on the monitor's count path; repair's estimate ran 43 ps over the routed slack, and a further repair round stopped in the held routing (runs/eco.rst, section 2.6).
-- The bridge's mask takes the first plain stage of the reg_clk reset synchronizer, and an acknowledge of the request that a reset cuts can still rise at the first edge after `reg_rst_n` falls, while the host is in reset (doc/specification.rst, section 5.2).
-- Release 1.1's frozen top, which `make handoff RELEASE_TOP=eq_top` still packages, keeps the bridge's fault after a one-cycle reg_clk reset (doc/integration.rst, section 10).
+- The bridge's mask takes the first plain stage of the reg_clk reset synchronizer, and an acknowledge of the request that a reset cuts can still rise at the first edge after `reg_rst_n` falls (the second in silicon), while the host is in reset; hence the two-cycle minimum of `reg_rst_n`. The bench's reg_clk reset cases are one cycle long in zero-delay simulation; no run with the synchronizers' extra edge was made, and the minimum rests on the edge count of doc/specification.rst, section 5.2.
 - The tile's power and drop count the activity of one tile (`u_tile[0]`) for all eight (runs/power.rst).
 - The new flip-flops are clocked one stage below the start's leaves, 28 to 47 ps after its latest arrival at SS (runs/eco.rst, section 2.2).
 - The ECO's repair runs without the layout tool's noise cures, so its new nets were not buffered against crosstalk (runs/eco.rst, section 2.3).
@@ -116,7 +116,7 @@ committed.
 | `make monitor-bench` | the monitor's unit testbench |
 | `make eco-bench-bridge-bad` | the ECO'd top's one-cycle reg_clk reset cases on a copy without the bridge's mask, which must fail |
 | `make scan-en-hold`, `make gate-toggle-rate` | scan_en's hold at the reg_clk flip-flops in scan shift, and the datapath toggle rate of the activity that the sign-off's power and drop read (at least 40%) |
-| `make handoff` | the hand-off package of the tile and the ECO'd top in `build/handoff/` (doc/integration.rst); `RELEASE_TOP=eq_top` makes it, and the top's checks, for the frozen top of release 1.1, whose bridge keeps the fault after a one-cycle reg_clk reset |
+| `make handoff` | the hand-off package of the tile and the ECO'd top in `build/handoff/` (doc/integration.rst) |
 | `make top-abstract-check`, `make abstract-route`, `make top-views-check`, `make package-read` | the top's abstract, views and package as chip integration reads them, and a router run against the abstract |
 | `make extraction-correlation`, `make stage-correlation`, `make wire-rc` | the flow's parasitics and slacks against the sign-off's |
 | `make hold-paths`, `make release-figures OLD_BUILD=DIR` | the ten worst hold paths in flat timing, and the main sign-off figures of an earlier build against this one |
