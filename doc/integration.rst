@@ -448,3 +448,14 @@ section 1 held in it within the bounds that it checked: the hand-off SDC
 within 0.25 ps of the sign-off, the views within 1.1 ps, and the router run
 of section 1.1 reaching every pin. The top's setup at SS is +8.6 ps and its
 hold at FF +6.9 ps on the sign-off's extraction (``runs/release.rst``).
+
+11 Release 1.2.3
+================
+
+Release 1.2.3 hands off the ECO'd top and the tile of release 1.2.2, made
+again from the same design files: the ECO'd top's GDS and DEF equal release
+1.2.2's by SHA-256, and the tile's files equal release 1.1's. Its terms of
+use change: reg_rst_n must be held for at least two reg_clk cycles
+(section 4), and the package holds no other top than the ECO'd one
+(section 1). The figures of sections 1 and 2 are those of release 1.2.2,
+which the release 1.2.3 run gave again (``runs/release.rst``).

@@ -20,7 +20,9 @@ On commit ``7546f6b``, whose code this split is part of, CI passed again in
 a fresh clone (18 of 18 in 679 s, 11 min 19 s) with the release 1.2.1 run
 alongside (``release.rst``). On commit ``3e7cc22``, release 1.2.2's, it
 passed in a fresh clone with an empty home folder, 18 of 18 in 719 s (11
-min 59 s), with the release 1.2.2 run alongside. Its bench steps took
+min 59 s), with the release 1.2.2 run alongside. On commit ``c4bfa9f``, release
+1.2.3's, it passed in the same way, 18 of 18 in 761 s (12 min 41 s), with
+the release 1.2.3 run alongside. Its bench steps took
 longer than above (tile-bench 160 s, top-bench 520 s, top-eco-bench 557 s),
 as the ECO'd top's bench gained two cases in ``test=reg_reset`` and the
 release run shared the machine.
@@ -121,6 +123,10 @@ tile-vt-mix        ``make vt-mix``                         (passes)             
 tile-vt-mix-bad    ``make vt-mix-bad``                     ``VT MIX FAIL``                  added, as
                                                                                             vt-mix-placed-bad
 ================== ======================================= ================================ ==================
+
+Since release 1.2.3 the step reset-check-frozen runs ``make
+reset-check-frozen``, the same bench and test; make no longer takes
+``RELEASE_TOP``.
 
 ``make signoff`` then had 65 steps, 30 of them failing cases; with the
 steps that release 1.2.1 added it has 71, 33 of them failing cases. Its

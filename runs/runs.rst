@@ -31,7 +31,9 @@ on start leaves; its tries are in ``eco.rst``, section 2.5. Run 35 is the
 release 1.2.2 run, whose ECO adds the bridge's mask and repairs setup by
 sizing alone; its tries are in ``eco.rst``, section 2.6. Its WNS is the
 ECO'd top's, the worst of the three levels, and its hold the ECO'd top's at
-FF.
+FF. Run 36 is the release 1.2.3 run, which changed documents and the
+hand-off package's choice of top only; its layout equals run 35's by
+SHA-256.
 
 ===== ============ ============== ========= ========= ======== ========== ===== ============ ============
 Run   Level        Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow   DRC   Area (um2)   Record
@@ -71,4 +73,5 @@ Run   Level        Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow   DRC   
 33    all three    release PASS   +41.1     0         +5.4     0          0     2,254        release.rst
 34    all three    release PASS   +41.1     0         +6.1     0          0     2,256        release.rst
 35    all three    release PASS   +8.6      0         +6.9     0          0     2,256        release.rst
+36    all three    release PASS   +8.6      0         +6.9     0          0     2,256        release.rst
 ===== ============ ============== ========= ========= ======== ========== ===== ============ ============

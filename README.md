@@ -11,7 +11,7 @@ spine (`eq_top`, 378.9 x 125.3 um).
 
 ![The top with its eight tiles, the monitor's cells in red](runs/release_1.2.2_eq_top_eco_small.png)
 
-**Release 1.2.2, at commit `3e7cc22`.** `make signoff SIGNOFF_FLAGS=--release`
+**Release 1.2.3, at commit `c4bfa9f`.** `make signoff SIGNOFF_FLAGS=--release`
 in a clean checkout with an empty build folder gave `SIGNOFF PASS` at
 `eq_tile`, `eq_top` (the frozen top of release 1.1) and `eq_top_eco` (the top
 with the monitor, which is handed off), and `75 passed, 0 failed` over the
@@ -28,8 +28,9 @@ releases and the attempts behind them are recorded in `runs/eco.rst` and
 
 ## Targets and results
 
-Each figure comes from the release 1.2.2 run (`runs/release.rst`) unless the
-row names another record. The top's figures are those of the ECO'd top.
+Each figure comes from the release 1.2.3 run (`runs/release.rst`), which
+gave the layout and the figures of release 1.2.2 again, unless the row
+names another record. The top's figures are those of the ECO'd top.
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
