@@ -387,8 +387,9 @@ and in silicon at the 2nd, while the host is in reset.
 The integration notes (section 4) therefore ask for reg_rst_n to be held
 low for at least two reg_clk cycles. After a reg_clk reset of two cycles, the
 host's first edge out of reset comes after the last edge at which the
-acknowledge of the cut request can rise, so the host sees that acknowledge
-high and waits for it to fall (interface document, section 3). After a reset
+acknowledge of the cut request can rise, so by that edge the acknowledge has
+either fallen, and the host raises its next request, or is seen high, and the
+host waits for it to fall (interface document, section 3). After a reset
 of one cycle, that acknowledge can rise at the host's first edge out of
 reset, where the host sees ``reg_ack`` low and raises its next request, which
 the acknowledge then completes.
